@@ -1,0 +1,228 @@
+Verification
+============
+
+The behaviour of DJEMBE-HA is checked against a reference model written in Python from the interface
+specification, before and apart from the RTL. The model stands for one slice (allocation, tracker and
+every transaction's message flow) and for the top's interleave hash and register block. The testbench
+predicts outcomes with it, and its own tests replay each design-review finding and each Murphi
+counterexample.
+
+Reference model
+---------------
+
+The model is the package ``model/`` and uses only the Python standard library. It reads sizes,
+opcodes and flit layouts from ``rtl/ha_pkg.sv`` at import, so a change to the package reaches the
+model without an edit.
+
+=====================  ==================================================================
+module                 contents
+=====================  ==================================================================
+``model/package.py``   parser of ``ha_pkg``, flit layouts with ``pack`` and ``unpack``
+``model/slice.py``     ``SliceModel``: allocation, line compare, owner links, entry flows
+``model/top.py``       ``slice_of`` (interleave hash), ``RegisterBlock``, ``TopModel``
+``model/system.py``    ``Environment``: memory, I/O target, die caches and requesters
+``model/trace.py``     reader and replay of Murphi counterexample traces
+=====================  ==================================================================
+
+``SliceModel.step()`` is one ``clk_core`` cycle of the allocation-grant stage. A test feeds the
+inbound channels and steps the clock. Every outbound message is appended to ``outbox`` as a
+``Message`` with its port, channel, cycle, flit fields named as in ``ha_pkg`` and, for a data beat,
+its 256-bit value. ``Message.flit()`` packs the full-width flit or tag with reserved bits zero.
+
+========================================  ============================================================
+call or attribute                         use
+========================================  ============================================================
+``request(port, opcode, die, ...)``       request at the tail of the port's receive queue
+``response(port, opcode, entry, ...)``    response flit (``CompAck``, ``MemComp``, ``SnpResp``)
+``data(port, opcode, entry, beat, v)``    data beat (``WrData``, ``MemData``, ``SnpRespData``)
+``request_flit``, ``response_flit``       the same from packed ``slice_*_in_t`` words
+``data_flit``                             a data beat from a packed ``slice_tag_in_t`` tag
+``configure(address, data)``              configuration bus write (``CFG_*`` addresses)
+``step()``                                one cycle, returns the messages built in it
+``outbox``                                every outbound message in the order built
+``decisions``                             each allocation decision (port, request, entry, link)
+``consumed``                              each response and data flit taken from a queue, by cycle
+``events``, ``counts``                    ``event_*`` pulses of the last cycle and their totals
+``idle()``                                no live entry, no queued flit and no hold
+``check()``                               invariants below, run after every step by default
+========================================  ============================================================
+
+A flit that the entry's state does not expect raises ``ProtocolError``. So does a request that breaks
+the requester rule (a second request of one die to one line while an earlier one is ungranted, or a
+retried ``WriteBack`` sent again after its die answered a snoop with the line's data). A broken
+allocation or ownership rule raises ``InvariantError``.
+
+Cycle order
+~~~~~~~~~~~
+
+Within one step the model works in this order, which fixes the outcome where events meet:
+
+#. At most one response and one data flit is taken from each port's queue, responses first and the
+   mesh port before the die-to-die port. An entry whose last event arrives retires in this cycle.
+#. Each owner entry advances its flow and builds its outbound messages.
+#. The allocation-grant stage decides one request from the registered state. Entries retiring in
+   this cycle are still live, so a request to their line is linked behind them.
+#. The decision, the retirements, the hold and the counters are committed. A retired entry is free
+   from the next cycle. Its successor, including one linked in this same cycle, becomes owner and
+   acts from the next cycle.
+
+Decisions where the specification is silent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model settles these points as follows, and the testbench follows the model:
+
+* While the enable is clear, one request a cycle is still arbitrated and retried.
+* The round-robin pointer moves past the picked die on every decision, grant or retry. When both
+  heads belong to starving pairs, round-robin decides.
+* A request-channel flit with another opcode is dropped without taking the cycle's decision.
+* A hold starts from the starvation counters and hold state as registered at the start of the cycle,
+  so no hold starts in the cycle in which another ends. An entry frees into the shared pool when its
+  pair's registered occupancy, less earlier retirements of the same cycle, exceeds the pair's minimum.
+  If several entries qualify in one cycle, the lowest-numbered one is held.
+* A held entry is kept for ``HOLD_TIMEOUT`` cycles after the cycle in which it freed, and a time-out
+  of 0 keeps it for one cycle.
+* ``event_conflict`` is raised only for a granted request.
+* When two ports return ``SnpRespData`` for one ``ReadLine``, the beat that arrives later is kept.
+* ``SnpResp`` must name only snooped dies (``snoop_valid``), and ``snoop_dirty`` only answering dies.
+  ``CompAck`` and ``WrData`` must come on the requester's port, ``MemData`` and ``MemComp`` on the mesh.
+* A write to ``ID`` or to a reserved bit is ignored without ``apb_pslverr``, and ``apb_paddr[1:0]`` is
+  not decoded. A ``CONTROL`` write that changes the local die is checked against the enable before the
+  write.
+
+Invariants
+----------
+
+``SliceModel.check()`` runs after every step. Each rule below raises ``InvariantError`` when broken.
+
+=================================================  ==================================================
+rule                                               broken by
+=================================================  ==================================================
+occupancy counters match the live entries          a lost or doubled counter update
+minimums sum to at most ``ENTRIES``                a configuration the register block must refuse
+a held entry is free                               a grant of the held entry to another pair
+a hold leaves the shared pool at 0 or more         a hold on an entry owed to a reservation (DR-9)
+free less unused less held is 0 or more            a grant with no free entry that is not held
+no starvation count or hold with the enable clear  a hold that outlives reconfiguration (DR-10)
+one owner per line, and it is the oldest entry     a link lost at retirement (DR-6)
+each later entry linked behind the next older one  a broken successor chain
+=================================================  ==================================================
+
+Testbench checking
+------------------
+
+The self-checking testbench is written in SystemVerilog and does not call the model. Its scoreboard
+applies the model's rules at the top's ports, and its directed cases are the scenarios of the model
+tests, with the outcomes that the model gives for them. Credits, link-up and the latency of the
+crossbars are checked by the testbench alone, because the model does not contain them.
+
+Scoreboard rules
+~~~~~~~~~~~~~~~~
+
+#. Every request gets exactly one ``Grant`` or ``Retry`` on the port it came in on, with its die and
+   transaction ID, and with the slice given by the hash masks in force. A ``Retry`` names entry 0.
+#. A ``Grant`` names an entry that no live transaction of that slice holds. An entry is live from its
+   ``Grant`` to its ``Comp``, or after its ``CompData`` to the later of its ``CompAck`` and any
+   ``MemComp`` it awaits.
+#. After a ``Grant`` the flow for that opcode, as the model builds it, gives the set of outbound
+   messages. Every field is compared (opcode, die, transaction ID, line, offset, die mask, slice,
+   entry, attributes, beat), and a missing, extra or unexpected message is an error.
+#. Snoops go to the dies other than the requester: the local die on the mesh port with
+   ``die_mask = 1 << local_die``, and the other remote dies on the die-to-die port in one message.
+#. Data is compared by value. Memory is a reference store updated in grant order per line. A
+   ``CompData`` carries the dirty die's line when a snoop supplied one, otherwise memory. A
+   ``WriteLine`` writes its own ``WrData``, never snooped data. A stale ``WriteBack`` gets ``Comp``
+   with no ``MemWrite``.
+#. Per line, a transaction sends its first snoop or memory request only after the previous owner's
+   last message. ``CompData`` beat 0 comes before beat 1, and the ``Grant`` before any other message of
+   its entry. Order between entries is otherwise free.
+#. ``ALLOC_COUNT`` equals the ``Grant`` count and ``RETRY_COUNT`` the ``Retry`` count while enabled,
+   read after traffic stops. ``CONFLICT_COUNT`` and ``HOLD_COUNT`` equal the totals that the model
+   gives for the directed cases.
+
+Grant and retry outcomes and entry numbers are compared exactly only in the directed cases, where no
+retirement is in doubt. In random traffic the cycle in which a response reaches the slice is not
+fixed by the specification. There a ``Retry`` is accepted when the allocation rules, with every
+retirement not yet certain counted as live, also give a retry, and a ``Grant`` when they give a grant
+with those retirements counted as done.
+
+Each cycle
+~~~~~~~~~~
+
+* ``valid`` only while the sender holds a credit, at most one credit pulse a cycle, never more than 4
+  credits out on a receive channel, and no transfer while ``PORT_link_up`` or ``PORT_peer_up`` is low.
+* No control output unknown after reset, and no transfer accepted during a reset.
+* At most 8 cycles from a request at a pin to its ``Grant`` or ``Retry`` at a pin when uncontended.
+* Each APB transfer: ``apb_pslverr`` and read data as ``RegisterBlock`` gives them.
+
+What the model leaves out
+-------------------------
+
+The model has no credits, link state, resets, scan or APB timing, and its queues are unbounded.
+It takes one flit a cycle from each inbound queue but sends outbound messages without limit, stamped
+with the cycle in which they are built, so transmit arbitration and the latency from the allocation
+stage to the pins are not modelled. The memories are not modelled by the cycle, so a read of a word
+written in the same cycle is checked by the testbench alone. Counter clears are applied before the
+events of the same cycle.
+
+Design-review findings
+----------------------
+
+The tests in ``tests/test_model.py`` replay each finding that names the model.
+
+========  ===================================================  =========================================
+finding   scenario                                             test
+========  ===================================================  =========================================
+DR-2      40 ``ReadLine`` back to back with snoop answers       ``test_dr2_allocation_each_cycle_during_snoops``
+          arriving, one grant each cycle
+DR-3      dirty snoop data for a ``WriteLine``, before and      ``test_dr3_write_line_keeps_its_data``
+          after its ``WrData``
+DR-5      ``ReadLine`` after a retried ``WriteBack`` of one     ``test_dr5_requester_rule``
+          die, and the legal order
+DR-6      request linked in the cycle of the owner's            ``test_dr6_link_at_retire_becomes_owner``
+          ``CompAck``
+DR-7      remote ``ReadLine`` to a line dirty on the local      ``test_dr7_remote_read_snoops_local_die``
+          die, and other local dies
+DR-9      full slice with a starving pair, retirement from a    ``test_dr9_hold_only_from_shared_pool``,
+          reservation and from the shared pool                  ``test_dr9_hold_on_reserved_entry_is_caught``,
+                                                                ``test_dr9_minimum_sum_refused``
+DR-10     enable cleared with a hold active, reconfiguration,   ``test_dr10_reconfigure_in_mid_traffic``,
+          hold time-out                                         ``test_dr10_hold_times_out``
+DR-11     ``WriteBack`` granted before the ``SnpInvalid``,      ``test_dr11_stale_write_back``
+          directly and behind another entry
+========  ===================================================  =========================================
+
+The DR-3, DR-6, DR-9 and DR-11 scenarios are also run on a subclass of the model that behaves as the
+design did before the fix, and the tests check that the failure is seen.
+``test_invariant_checker_rejects_bad_state`` plants a hold on a reserved entry and a minimum sum past
+``ENTRIES`` and expects the invariant checker to refuse both. The ordinary flows, the flit layouts, the
+hash, die arbitration and the register block have their own tests, and
+``test_random_traffic_drains`` runs 1,500 cycles of mixed requests to 12 lines with reservations,
+starvation holds and retries, checking the invariants every cycle and that every transaction ends.
+
+Murphi counterexamples
+----------------------
+
+Each Murphi counterexample in ``tests/cases/model_*.txt`` becomes one test that replays it through the
+model. The file holds the checker's error trace as printed by default (``Startstate``, then one
+``Rule "name", parameter: value fired.`` line a step with the state variables that changed). A line
+that the reader does not recognise, a missing end line or a rule without a replay fails the test.
+
+The allocation pipeline model is replayed onto a slice model with as many entries as the trace's
+start state. Its two arrival queues are die 0 on the mesh port and die 1 on the die-to-die port, its
+request kind 0 is ``ReadLine`` and kind 1 is ``IoRead``, and its line ``LINE_X`` is one fixed line while
+each ``LINE_OTHER`` arrival gets a line of its own. The local die is 2, so every ``ReadLine`` snoops on
+both ports. Starvation thresholds are 1 and the hold time-out is 2, as in the pipeline model.
+
+The pipeline model retires an entry or delivers a snoop answer in any cycle, while the slice model
+needs memory data first. Before such a step the replay runs extra cycles, with the request queues set
+aside, until the entry can take the event, and then feeds the event in the same cycle as the trace's
+next allocation. The same-cycle link and retirement of DR-6 is kept this way. The replay fails when an
+entry of the trace has no counterpart in the model (the model retried a request that the trace
+granted), and it ends by draining the slice. The model's invariants are checked on every cycle.
+
+Running
+-------
+
+The tests run in under a second on one thread::
+
+   PYTHONPYCACHEPREFIX=build/model/pycache python3 -m pytest -q -o cache_dir=build/model/pytest_cache tests/test_model.py

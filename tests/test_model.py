@@ -1,0 +1,607 @@
+import random
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT))
+
+from model import (D2D, HA, MESH, Environment, InvariantError, ProtocolError, RegisterBlock,  # noqa: E402
+                   SliceModel, TopModel, memory_value, pair_of, slice_of)
+from model.trace import TraceError, parse_trace, replay  # noqa: E402
+
+READ, WRITE, WRITE_BACK = HA.REQ_READ_LINE, HA.REQ_WRITE_LINE, HA.REQ_WRITE_BACK
+IO_READ, IO_WRITE = HA.REQ_IO_READ, HA.REQ_IO_WRITE
+LINE_X = 0x5A5A0
+
+
+def enabled_slice(model_class=SliceModel, local_die=0):
+    model = model_class()
+    model.set_control(True, local_die)
+    return model
+
+
+def sent(model, channel=None, opcode=None, port=None, entry=None):
+    return [m for m in model.outbox
+            if (channel is None or m.channel == channel) and (opcode is None or m.opcode == opcode)
+            and (port is None or m.port == port) and (entry is None or m["entry"] == entry)]
+
+
+def fill(env, count, opcode, die, first_txn, first_line):
+    for n in range(count):
+        env.send(MESH if n % 2 else D2D, opcode, die, first_txn + n, first_line + n)
+        env.step()
+    env.run(2)
+    return [env.grants[(die, first_txn + n)] for n in range(count)]
+
+
+# flit layouts and routing
+
+def test_layouts_follow_the_package():
+    assert HA.layouts["req_flit_t"].width == HA.REQ_W
+    assert HA.layouts["rsp_flit_t"].width == HA.RSP_W
+    assert HA.layouts["dat_tag_t"].width == HA.TAG_W
+    assert HA.layouts["req_flit_t"].fields["opcode"] == (0, 4)
+    assert HA.layouts["rsp_flit_t"].fields["snoop_dirty"] == (31, 4)
+
+    model = enabled_slice()
+    model.index = 5
+    model.request_flit(D2D, HA.layouts["slice_req_in_t"].pack(opcode=READ, die=2, txn=0xABC, line=LINE_X))
+    grant = model.step()[0]
+    word = grant.flit()
+    assert HA.layouts["rsp_flit_t"].unpack(word) == dict(opcode=HA.RSP_GRANT, die=2, txn=0xABC, slice=5,
+                                                         entry=0, snoop_valid=0, snoop_dirty=0)
+    with pytest.raises(ValueError):
+        HA.layouts["rsp_flit_t"].pack(die=4)
+
+
+def test_interleave_hash():
+    generator = random.Random(1)
+    for _ in range(200):
+        line = generator.getrandbits(HA.LINE_W)
+        assert slice_of(line) == line & 7
+    masks = (0x3, 1 << 45, 0xF0)
+    assert slice_of(0x1, masks) == 0b001
+    assert slice_of(0x3, masks) == 0b000
+    assert slice_of(1 << 45 | 0x10, masks) == 0b110
+
+    top = TopModel()
+    assert top.request(MESH, READ, 1, 1, 0x2B) == 3
+    assert top.slices[3].request_queue[MESH]
+
+
+# ordinary flows
+
+def test_read_line_from_memory():
+    model = enabled_slice()
+    env = Environment(model)
+    env.send(D2D, READ, 2, 7, LINE_X, offset=9)
+    env.run_until_idle()
+
+    snoops = sent(model, "req", HA.REQ_SNP_SHARED)
+    assert {(m.port, m["die_mask"]) for m in snoops} == {(MESH, 0b0001), (D2D, 0b1010)}
+    assert all(m["die"] == 2 and m["txn"] == 7 and m["line"] == LINE_X and m["offset"] == 9 for m in snoops)
+    reads = sent(model, "req", HA.REQ_MEM_READ)
+    assert len(reads) == 1 and reads[0].port == MESH and reads[0]["die_mask"] == 0
+    data = sent(model, "dat", HA.DAT_COMP_DATA)
+    assert [(m.port, m["beat"]) for m in data] == [(D2D, 0), (D2D, 1)]
+    assert env.completed[(2, 7)] == [memory_value(LINE_X, 0), memory_value(LINE_X, 1)]
+    assert env.memory_writes == []
+    assert model.counts == {"alloc": 1, "retry": 0, "conflict": 0, "hold": 0}
+
+
+def test_read_line_without_snoop_attribute():
+    model = enabled_slice()
+    env = Environment(model)
+    env.send(MESH, READ, 1, 3, LINE_X, attr=0)
+    env.run_until_idle()
+    assert sent(model, "req", HA.REQ_SNP_SHARED) == []
+    assert len(sent(model, "req", HA.REQ_MEM_READ)) == 1
+
+
+def test_write_back_and_io_flows():
+    model = enabled_slice()
+    env = Environment(model)
+    env.send(D2D, WRITE_BACK, 3, 1, LINE_X, data=[11, 12])
+    env.send(MESH, IO_READ, 0, 2, 0x900)
+    env.send(D2D, IO_WRITE, 1, 3, 0x901, data=[33, 0], delay=1)
+    env.io[0x900] = 77
+    env.run_until_idle()
+
+    assert env.memory[LINE_X] == [11, 12]
+    assert env.completed[(3, 1)] == "comp"
+    assert env.completed[(0, 2)] == [77]
+    assert env.io[0x901] == 33
+    assert env.completed[(1, 3)] == "comp"
+    io_write = sent(model, "req", IO_WRITE)
+    assert len(io_write) == 1 and io_write[0].port == MESH and io_write[0]["line"] == 0x901
+    assert [m["beat"] for m in sent(model, "dat", HA.DAT_MEM_WR_DATA, entry=io_write[0]["entry"])] == [0]
+    assert sent(model, "req", HA.REQ_SNP_SHARED) == sent(model, "req", HA.REQ_SNP_INVALID) == []
+
+
+def test_retry_flit_and_unexpected_messages():
+    model = SliceModel(index=2)
+    model.request(D2D, READ, 3, 0x123, LINE_X)
+    retry = model.step()[0]
+    assert retry.port == D2D and retry.fields == dict(opcode=HA.RSP_RETRY, die=3, txn=0x123, slice=2, entry=0)
+    assert model.counts["retry"] == 0
+
+    model.set_control(True)
+    model.request(MESH, WRITE, 1, 4, LINE_X + 1)
+    model.step()
+    model.response(MESH, HA.RSP_COMP_ACK, 0, 1)
+    with pytest.raises(ProtocolError):
+        model.step()
+
+
+def test_die_arbitration():
+    model = enabled_slice()
+    model.request(MESH, READ, 2, 1, 0x10)
+    model.request(D2D, READ, 1, 2, 0x11)
+    model.step()
+    model.step()
+    assert [d.request.die for d in model.decisions] == [1, 2]
+
+    model.request(MESH, READ, 3, 3, 0x12)
+    model.request(D2D, READ, 3, 4, 0x13)
+    model.step()
+    assert model.decisions[-1].port == MESH
+
+    model.step()
+    assert model.pointer == 0
+    model.starve[pair_of(READ, 1)] = 16
+    model.request(MESH, READ, 0, 5, 0x14)
+    model.request(D2D, READ, 1, 6, 0x15)
+    model.step()
+    assert model.decisions[-1].request.die == 1
+
+
+# DR-2: back-to-back allocation while snoops complete
+
+def test_dr2_allocation_each_cycle_during_snoops():
+    model = enabled_slice()
+    env = Environment(model, latency=1)
+    for n in range(40):
+        env.send(MESH if n % 2 else D2D, READ, 1 + n % 3, n, 0x1000 + n)
+    env.run(40)
+    grants = [m.cycle for m in sent(model, "rsp", HA.RSP_GRANT)]
+    assert grants == list(range(40))
+    snoop_answers = [cycle for cycle, _, channel, message in model.consumed
+                     if channel == "rsp" and message["opcode"] == HA.RSP_SNP_RESP]
+    assert len(snoop_answers) > 40 and max(snoop_answers) < 40
+    env.run_until_idle()
+    assert all(env.completed[(1 + n % 3, n)] == env.line(0x1000 + n) for n in range(40))
+
+
+# DR-3: snooped dirty data never overwrites WriteLine data
+
+def write_line_with_dirty_snoop(model_class, data_first):
+    model = enabled_slice(model_class)
+    env = Environment(model)
+    env.dirty[(2, LINE_X)] = [0xD0, 0xD1]
+    env.auto_write = False
+    env.send(D2D, WRITE, 1, 9, LINE_X, data=[0xA0, 0xA1])
+    env.run(2)
+    if data_first:
+        env.write_data(1, 9)
+        env.run_until_idle()
+    else:
+        env.run(6)
+        env.write_data(1, 9)
+        env.run_until_idle()
+    return model, env
+
+
+class SnoopDataIntoBuffer(SliceModel):
+    def _data(self, port, message):
+        super()._data(port, message)
+        if message["opcode"] == HA.DAT_SNP_RESP_DATA:
+            self.entries[message["entry"]].buffer[message["beat"]] = message["value"]
+
+
+@pytest.mark.parametrize("data_first", [True, False])
+def test_dr3_write_line_keeps_its_data(data_first):
+    model, env = write_line_with_dirty_snoop(SliceModel, data_first)
+    assert sent(model, "req", HA.REQ_SNP_INVALID, port=D2D)[0]["die_mask"] == 0b1100
+    assert [m.data for m in sent(model, "dat", HA.DAT_MEM_WR_DATA)] == [0xA0, 0xA1]
+    assert env.memory[LINE_X] == [0xA0, 0xA1]
+    assert env.completed[(1, 9)] == "comp"
+
+    if data_first:
+        _, mutant = write_line_with_dirty_snoop(SnoopDataIntoBuffer, data_first)
+        assert mutant.memory[LINE_X] != [0xA0, 0xA1]
+
+
+# DR-5: requester rule and grant order
+
+def test_dr5_requester_rule():
+    model = enabled_slice()
+    model.set_minimum(pair_of(READ, 1), 1)
+    env = Environment(model)
+    env.auto_write = False
+    env.resend = False
+    fill(env, 47, IO_WRITE, 3, 100, 0x800)
+    env.send(D2D, WRITE_BACK, 1, 1, LINE_X, data=[0xB0, 0xB1])
+    env.step()
+    assert env.retries[(1, 1)] == 1
+
+    with pytest.raises(ProtocolError):
+        model.request(D2D, READ, 1, 2, LINE_X)
+
+    for txn in range(100, 147):
+        env.write_data(3, txn)
+    env.run(10)
+    env.send(D2D, WRITE_BACK, 1, 1, LINE_X, data=[0xB0, 0xB1])
+    env.step()
+    env.send(D2D, READ, 1, 2, LINE_X)
+    env.step()
+    env.write_data(1, 1)
+    env.run_until_idle()
+    assert env.completed[(1, 2)] == [0xB0, 0xB1]
+    assert model.counts["conflict"] == 1
+
+
+# DR-6: link in the cycle of the predecessor's retirement
+
+class LinkLostAtRetire(SliceModel):
+    def _install(self, decision):
+        super()._install(decision)
+        predecessor = decision.predecessor
+        if predecessor is not None and self.entries[predecessor].retiring:
+            self.entries[predecessor].successor = None
+
+
+def link_at_retire(model_class):
+    model = enabled_slice(model_class)
+    env = Environment(model)
+    env.auto_ack = False
+    env.send(MESH, READ, 1, 1, LINE_X)
+    env.run(12)
+    owner = env.grants[(1, 1)]
+    assert env.completed[(1, 1)]
+    model.response(MESH, HA.RSP_COMP_ACK, owner, 1)
+    env.send(D2D, READ, 2, 2, LINE_X)
+    env.step()
+    return model, env, owner
+
+
+def test_dr6_link_at_retire_becomes_owner():
+    model, env, owner = link_at_retire(SliceModel)
+    decision = model.decisions[-1]
+    assert decision.granted and decision.predecessor == owner
+    assert model.counts["conflict"] == 1
+    assert model.entries[owner] is None and model.entries[decision.entry].owner
+    env.auto_ack = True
+    env.run_until_idle()
+    assert env.completed[(2, 2)] == env.line(LINE_X)
+
+    with pytest.raises(InvariantError, match="has owners"):
+        link_at_retire(LinkLostAtRetire)
+
+
+# DR-7: the local die is snooped on the mesh port
+
+def test_dr7_remote_read_snoops_local_die():
+    model = enabled_slice(local_die=0)
+    env = Environment(model)
+    env.dirty[(0, LINE_X)] = [0xC0, 0xC1]
+    env.send(D2D, READ, 2, 4, LINE_X)
+    env.run_until_idle()
+    snoops = {m.port: m["die_mask"] for m in sent(model, "req", HA.REQ_SNP_SHARED)}
+    assert snoops == {MESH: 0b0001, D2D: 0b1010}
+    assert env.completed[(2, 4)] == [0xC0, 0xC1]
+    assert env.memory[LINE_X] == [0xC0, 0xC1]
+    assert sent(model, "req", HA.REQ_MEM_READ) == []
+
+    model = enabled_slice(local_die=3)
+    env = Environment(model)
+    env.send(MESH, READ, 3, 5, LINE_X)
+    env.send(D2D, WRITE, 1, 6, LINE_X + 1)
+    env.run_until_idle()
+    assert [(m.port, m["die_mask"]) for m in sent(model, "req", HA.REQ_SNP_SHARED)] == [(D2D, 0b0111)]
+    assert {(m.port, m["die_mask"]) for m in sent(model, "req", HA.REQ_SNP_INVALID)} == \
+        {(MESH, 0b1000), (D2D, 0b0101)}
+
+
+# DR-9: a hold takes only an entry that frees into the shared pool
+
+RESERVED = pair_of(IO_WRITE, 0)
+SHARED = pair_of(IO_WRITE, 3)
+STARVING = pair_of(WRITE, 1)
+
+
+def full_with_starving_pair(model_class=SliceModel):
+    model = enabled_slice(model_class)
+    model.set_minimum(RESERVED, 4)
+    model.set_threshold(STARVING, 2)
+    env = Environment(model)
+    env.auto_write = False
+    env.resend = False
+    reserved = fill(env, 2, IO_WRITE, 0, 200, 0x600)
+    shared = fill(env, 44, IO_WRITE, 3, 300, 0x700)
+    assert model.shared_free() == 0
+    for _ in range(3):
+        env.send(D2D, WRITE, 1, 50, LINE_X)
+        env.step()
+    assert model.starving(STARVING) and model.hold is None
+    return model, env, reserved, shared
+
+
+def test_dr9_hold_only_from_shared_pool():
+    model, env, reserved, shared = full_with_starving_pair()
+    env.write_data(0, 200)
+    env.run(8)
+    assert model.entries[reserved[0]] is None
+    assert model.hold is None and model.shared_free() == 0
+
+    env.write_data(3, 300)
+    env.run(8)
+    assert model.hold is not None
+    assert (model.hold.entry, model.hold.pair) == (shared[0], STARVING)
+    assert model.counts["hold"] == 1
+
+    env.send(MESH, IO_WRITE, 3, 400, 0x7F0)
+    env.step()
+    assert env.retries[(3, 400)] == 1
+    env.send(MESH, IO_WRITE, 0, 401, 0x7F1)
+    env.step()
+    assert env.grants[(0, 401)] == reserved[0]
+    env.send(D2D, WRITE, 1, 50, LINE_X)
+    env.step()
+    assert env.grants[(1, 50)] == shared[0] and model.hold is None
+
+
+def test_dr9_hold_on_reserved_entry_is_caught():
+    class HoldAnyFreedEntry(SliceModel):
+        def _frees_into_shared(self, entry, occupancy):
+            return True
+
+    model, env, _, _ = full_with_starving_pair(HoldAnyFreedEntry)
+    env.write_data(0, 200)
+    with pytest.raises(InvariantError, match="held"):
+        env.run(8)
+
+
+def test_invariant_checker_rejects_bad_state():
+    model = enabled_slice()
+    model.set_minimum(0, 48)
+    model.check()
+    model.hold = type("Hold", (), {"entry": 0, "pair": 5, "age": 0})()
+    with pytest.raises(InvariantError):
+        model.check()
+
+    model = enabled_slice()
+    model.set_minimum(0, 40)
+    model.set_minimum(1, 9)
+    with pytest.raises(InvariantError, match="past 48"):
+        model.check()
+
+
+def test_dr9_minimum_sum_refused():
+    registers = RegisterBlock()
+    for pair in range(HA.PAIRS):
+        assert registers.write(0x040 + 4 * pair, 3) is False
+    assert registers.write(0x040, 4) is True
+    assert registers.read(0x040) == (3, False)
+    assert registers.write(0x040 + 4, 0) is False
+    assert registers.write(0x040, 4) is False
+    assert sum(registers.minimum) == 46
+
+
+# DR-10: reconfiguration in mid-traffic and the hold time-out
+
+def test_dr10_hold_times_out():
+    model, env, reserved, shared = full_with_starving_pair()
+    model.hold_timeout = 8
+    env.write_data(3, 300)
+    env.run(5)
+    assert model.hold is not None
+    started = model.cycle
+    while model.hold is not None:
+        env.step()
+    assert model.cycle - started <= 8 and model.starve[STARVING] == 0
+    env.send(MESH, IO_WRITE, 3, 400, 0x7F0)
+    env.step()
+    assert env.grants[(3, 400)] == shared[0]
+
+
+def test_dr10_reconfigure_in_mid_traffic():
+    model, env, _, _ = full_with_starving_pair()
+    registers = RegisterBlock(model.idle, model.configure)
+    registers.enable = True
+    env.write_data(3, 300)
+    env.run(8)
+    assert model.hold is not None
+
+    assert registers.write(0x010, 0x10) is True
+    assert registers.write(0x004, 0) is False
+    assert model.hold is None and not any(model.starve)
+    assert registers.write(0x010, 0x10) is True
+    assert registers.write(0x004, 0b110) is True
+
+    retries = model.counts["retry"]
+    env.resend = True
+    env.send(D2D, WRITE, 1, 51, LINE_X + 1)
+    for txn in list(range(200, 202)) + list(range(301, 344)):
+        env.write_data(0 if txn < 300 else 3, txn)
+    env.run(20)
+    assert env.retries[(1, 51)] > 3 and model.counts["retry"] == retries
+    assert not any(model.starve) and model.hold is None
+    env.resend = False
+    env.run_until_idle()
+
+    assert registers.read(0x008)[0] & 1
+    assert registers.write(0x010, 0x10) is False
+    assert registers.write(0x004, 0b110) is False
+    assert registers.hash_masks[0] == 0x10 and model.local_die == 3
+    assert registers.write(0x004, 0b111) is False
+    assert registers.write(0x080, 1) is True
+    env.auto_write = True
+    env.send(D2D, WRITE, 1, 52, LINE_X + 2)
+    env.run_until_idle()
+    assert env.completed[(1, 52)] == "comp"
+    assert {(m.port, m["die_mask"]) for m in sent(model, "req", HA.REQ_SNP_INVALID) if m["txn"] == 52} == \
+        {(MESH, 0b1000), (D2D, 0b0101)}
+
+
+# DR-11: write-backs behind a snoop answered by their die are stale
+
+class NoInheritance(SliceModel):
+    def _promote(self, retired, successor):
+        super()._promote(retired, successor)
+        successor.inherited_dies = 0
+
+
+def write_back_behind_snoop(model_class, middle):
+    model = enabled_slice(model_class)
+    env = Environment(model, latency=4)
+    env.send(MESH, WRITE, 0, 1, LINE_X, data=[0xE0, 0xE1])
+    env.step()
+    if middle:
+        env.send(D2D, READ, 3, 3, LINE_X)
+        env.step()
+    env.send(D2D, WRITE_BACK, 2, 2, LINE_X, data=[0x20, 0x21])
+    env.run_until_idle()
+    return model, env
+
+
+@pytest.mark.parametrize("middle", [False, True])
+def test_dr11_stale_write_back(middle):
+    model, env = write_back_behind_snoop(SliceModel, middle)
+    write_back = env.grants[(2, 2)]
+    assert env.completed[(2, 2)] == "comp"
+    assert write_back == (2 if middle else 1)
+    assert not [m for m in sent(model, "req", HA.REQ_MEM_WRITE) if (m["die"], m["txn"]) == (2, 2)]
+    assert env.memory[LINE_X] == [0xE0, 0xE1]
+    if middle:
+        assert env.completed[(3, 3)] == [0xE0, 0xE1]
+
+    _, mutant = write_back_behind_snoop(NoInheritance, middle)
+    assert mutant.memory[LINE_X] == [0x20, 0x21]
+
+
+# register block and counters
+
+def test_registers_and_counters():
+    top = TopModel()
+    registers = top.registers
+    assert registers.read(0x000) == (0x48410830, False)
+    assert registers.read(0x200) == (0, True)
+    assert registers.write(0x0FC, 1) is True
+    assert registers.read(0x00C) == (256, False)
+    assert registers.read(0x080) == (15, False)
+    assert registers.read(0x014) == (0, False)
+
+    assert registers.write(0x004, 1) is False
+    for line in range(16):
+        top.request(MESH if line % 2 else D2D, READ, 1, line, line)
+    top.request(MESH, READ, 2, 99, 0)
+    for _ in range(4):
+        top.step()
+    assert registers.read(0x100) == (17, False)
+    assert registers.read(0x108) == (1, False)
+    assert registers.write(0x00C, 5) is True
+    assert registers.write(0x100, 0x1234) is False
+    assert registers.read(0x100) == (0, False)
+
+    registers.counters["retry"] = 0xFFFFFFFF
+    registers.count({"retry": 1})
+    assert registers.read(0x104) == (0, False)
+    registers.peer_down_error["mesh"] = True
+    assert registers.read(0x008)[0] >> 9 & 1
+    registers.write(0x008, 1 << 9)
+    assert not registers.read(0x008)[0] >> 9 & 1
+    registers.core_in_reset = True
+    assert registers.write(0x100, 0) is True and registers.read(0x000) == (0, True)
+
+
+# Murphi counterexamples
+
+LINK_AT_RETIRE_TRACE = """
+The following is the error trace for the error:
+
+    invariant "waiting entry has a live predecessor" failed
+
+Startstate 1 fired.
+entry[0].live:false
+entry[1].live:false
+entry[2].live:false
+head[0].valid:false
+head[1].valid:false
+enable:false
+----------
+Rule "cycle", mesh_in: 0, d2d_in: 3, retire: 3, response: 0 fired.
+head[1].valid:true
+----------
+Rule "set enable" fired.
+enable:true
+----------
+Rule "cycle", mesh_in: 0, d2d_in: 1, retire: 3, response: 0 fired.
+entry[0].live:true
+entry[0].pair:3
+----------
+Rule "cycle", mesh_in: 0, d2d_in: 0, retire: 0, response: 0 fired.
+entry[0].live:false
+entry[1].live:true
+entry[1].pred:0
+entry[1].pair:1
+----------
+End of the error trace.
+"""
+
+
+def test_trace_reader_and_replay():
+    trace = parse_trace(LINK_AT_RETIRE_TRACE)
+    assert trace.error.startswith("invariant")
+    assert [step.rule for step in trace.steps] == ["startstate", "cycle", "set enable", "cycle", "cycle"]
+    assert trace.steps[3].parameters == {"mesh_in": 0, "d2d_in": 1, "retire": 3, "response": 0}
+
+    result = replay(trace)
+    assert result.diverged == 0 and result.model.idle()
+    linked = result.model.decisions[-1]
+    assert linked.granted and linked.predecessor == 0 and result.model.counts["conflict"] == 1
+
+    with pytest.raises(TraceError):
+        parse_trace(LINK_AT_RETIRE_TRACE.replace("----------", "-- bad line --", 1))
+    with pytest.raises(TraceError):
+        replay(parse_trace(LINK_AT_RETIRE_TRACE.replace('"set enable"', '"reset"')))
+
+
+TRACES = sorted((ROOT / "tests" / "cases").glob("model_*.txt"))
+
+
+@pytest.mark.parametrize("path", TRACES, ids=[path.name for path in TRACES])
+def test_counterexample_replay(path):
+    result = replay(parse_trace(path.read_text()))
+    assert result.diverged == 0, f"{path.name}: {result.diverged} trace events had no counterpart in the model"
+    assert result.model.idle()
+
+
+# random traffic
+
+def test_random_traffic_drains():
+    generator = random.Random(7)
+    model = enabled_slice()
+    for pair in range(HA.PAIRS):
+        model.set_minimum(pair, generator.choice([0, 0, 1, 2]))
+        model.set_threshold(pair, generator.choice([0, 1, 3]))
+    model.hold_timeout = 12
+    env = Environment(model, latency=3)
+    opcodes = [READ, READ, WRITE, WRITE_BACK, IO_READ, IO_WRITE]
+    waiting = {}
+    txn = 0
+    for _ in range(1500):
+        waiting = {key: value for key, value in waiting.items() if key not in env.grants and key not in env.dropped}
+        for port in (MESH, D2D):
+            die = generator.randrange(HA.DIES)
+            line = generator.randrange(12)
+            if generator.random() < 0.7 and (die, line) not in waiting.values():
+                waiting[(die, txn)] = (die, line)
+                env.send(port, generator.choice(opcodes), die, txn, line)
+                txn += 1
+        env.step()
+    env.run_until_idle(5000)
+    assert model.counts["alloc"] > 500 and model.counts["retry"] > 50
+    assert model.counts["hold"] > 0 and model.counts["conflict"] > 100
+    assert len(set(env.completed) | env.dropped) == txn
