@@ -20,9 +20,9 @@ package ha_pkg;
   localparam int TAG_W = 32;
 
   // slice receive queue depths, as credits held by the top
-  localparam int SLICE_REQ_DEPTH = 3;
+  localparam int SLICE_REQ_DEPTH = 4;
   localparam int SLICE_RSP_DEPTH = 3;
-  localparam int SLICE_DAT_DEPTH = 3;
+  localparam int SLICE_DAT_DEPTH = 5;
 
   // ports
   localparam int PORT_MESH = 0;
