@@ -40,6 +40,7 @@ module ha_allocator
   output logic [ENTRIES-1:0]      grant_entry,
   output logic                    hold_started,
   output logic                    hold_active,
+  output logic [ENTRIES-1:0]      free_entry,
   output logic                    all_free
 );
 
@@ -59,7 +60,6 @@ module ha_allocator
   endfunction
 
   // registered loop state
-  logic [ENTRIES-1:0]          free_entry;
   logic [ENTRIES-1:0]          free_unheld;
   logic [ENTRIES-1:0]          hold_entry;
   logic [PAIR_W-1:0]           hold_pair;

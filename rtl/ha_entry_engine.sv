@@ -44,6 +44,9 @@ module ha_entry_engine
   output logic                    issue_comp_data,
   output logic                    issue_beat,
   output logic                    issue_supplied,
+  output logic [1:0]              issue_class,
+  output logic                    issue_io_write,
+  output logic [DIE_W-1:0]        issue_die,
 
   // retirement
   output logic                    retire_valid,
@@ -86,6 +89,9 @@ module ha_entry_engine
   logic [ENTRIES-1:0]             entry_dirty;
   logic [ENTRIES-1:0][3:0]        entry_phase;
   logic [ENTRIES-1:0][PAIR_W-1:0] entry_pair;
+  logic [ENTRIES-1:0]             entry_io_write;
+  logic [ENTRIES-1:0]             entry_beat;
+  logic [ENTRIES-1:0]             entry_data;
   logic [ENTRIES-1:0][DIES-1:0]   entry_dies;
 
   logic [ENTRIES-1:0]             mesh_entry;
@@ -101,6 +107,7 @@ module ha_entry_engine
   logic [3:0]                     picked_phase;
   logic                           picked_dirty;
   logic [ENTRY_W-1:0]             picked_index;
+  logic [PAIR_W-1:0]              picked_pair;
   logic                           picked_data;
   logic                           picked_beat;
   logic [PAIR_W-1:0]              retiring_pair;
@@ -134,8 +141,6 @@ module ha_entry_engine
     logic              need_mesh;
     logic              need_d2d;
     logic [1:0]        data_beats;
-    logic              mesh_answered;
-    logic              d2d_answered;
     logic              dirty;
     logic [1:0]        snoop_beats;
     logic [DIES-1:0]   dies;
@@ -187,7 +192,7 @@ module ha_entry_engine
           target = QUEUE_D2D_REQUEST;
         end
         PHASE_COLLECT: begin
-          ready = (!need_mesh || mesh_answered) && (!need_d2d || d2d_answered) && (!dirty || &snoop_beats)
+          ready = !need_mesh && !need_d2d && (!dirty || &snoop_beats)
                   && (!is_write || &data_beats);
         end
         PHASE_MEMORY_REQUEST: begin
@@ -234,6 +239,9 @@ module ha_entry_engine
     assign entry_dirty[e] = dirty;
     assign entry_phase[e] = phase;
     assign entry_pair[e] = {entry_class, die};
+    assign entry_io_write[e] = io_write;
+    assign entry_beat[e] = phase == PHASE_MEMORY_DATA_1 || phase == PHASE_COMP_DATA_1;
+    assign entry_data[e] = entry_beat[e] || phase == PHASE_MEMORY_DATA_0 || phase == PHASE_COMP_DATA_0;
     assign entry_dies[e] = dies;
 
     always_ff @(posedge clk_core) begin
@@ -258,19 +266,18 @@ module ha_entry_engine
         need_mesh <= write_snoop_mask[local_die];
         need_d2d <= |(write_snoop_mask & ~(DIES'(1) << local_die));
         data_beats <= '0;
-        mesh_answered <= 1'b0;
-        d2d_answered <= 1'b0;
         dirty <= 1'b0;
         snoop_beats <= '0;
         dies <= new_dies;
         memory_complete <= 1'b0;
         comp_ack <= 1'b0;
       end else begin
+        // an answer clears its port's snoop need, it never comes before the snoop is sent
         if (mesh_snoop && mesh_entry[e]) begin
-          mesh_answered <= 1'b1;
+          need_mesh <= 1'b0;
         end
         if (d2d_snoop && d2d_entry[e]) begin
-          d2d_answered <= 1'b1;
+          need_d2d <= 1'b0;
         end
         if (mesh_snoop && mesh_entry[e] && |mesh_response.snoop_dirty
             || d2d_snoop && d2d_entry[e] && |d2d_response.snoop_dirty) begin
@@ -313,15 +320,19 @@ module ha_entry_engine
   always_comb begin
     picked_phase = '0;
     picked_index = '0;
+    picked_pair = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       picked_phase = picked_phase | (issue_grant[e] ? entry_phase[e] : '0);
       picked_index = picked_index | (issue_grant[e] ? ENTRY_W'(e) : '0);
+      picked_pair = picked_pair | (issue_grant[e] ? entry_pair[e] : '0);
     end
   end
 
   assign picked_dirty = |(issue_grant & entry_dirty);
-  assign picked_beat = picked_phase == PHASE_MEMORY_DATA_1 || picked_phase == PHASE_COMP_DATA_1;
-  assign picked_data = picked_beat || picked_phase == PHASE_MEMORY_DATA_0 || picked_phase == PHASE_COMP_DATA_0;
+  // buffer read address and enable go straight to the memory pins, so they are
+  // decoded in each entry ahead of the arbiter
+  assign picked_beat = |(issue_grant & entry_beat);
+  assign picked_data = |(issue_grant & entry_data);
 
   // queue of the picked message, straight from the grant for the transmit counts
   always_comb begin
@@ -350,6 +361,9 @@ module ha_entry_engine
     issue_comp_data <= picked_phase == PHASE_COMP_DATA_0 || picked_phase == PHASE_COMP_DATA_1;
     issue_beat <= picked_beat;
     issue_supplied <= picked_dirty;
+    issue_class <= picked_pair[PAIR_W-1:DIE_W];
+    issue_io_write <= |(issue_grant & entry_io_write);
+    issue_die <= picked_pair[DIE_W-1:0];
   end
 
   // one retirement a cycle, registered for the allocator and the tracker

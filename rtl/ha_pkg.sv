@@ -1,7 +1,7 @@
 package ha_pkg;
 
   // sizes
-  localparam int ENTRIES = 48;
+  localparam int ENTRIES = 32;
   localparam int ENTRY_W = 6;
   localparam int SLICES = 8;
   localparam int SLICE_W = 3;
@@ -20,9 +20,12 @@ package ha_pkg;
   localparam int TAG_W = 32;
 
   // slice receive queue depths, as credits held by the top
-  localparam int SLICE_REQ_DEPTH = 4;
+  localparam int SLICE_REQ_DEPTH = 3;
   localparam int SLICE_RSP_DEPTH = 3;
-  localparam int SLICE_DAT_DEPTH = 5;
+  localparam int SLICE_DAT_DEPTH = 4;
+
+  // low line bits kept in the payload word beside the transaction fields
+  localparam int PAYLOAD_LINE_W = 64 - TXN_W - ATTR_W - OFFSET_W;
 
   // ports
   localparam int PORT_MESH = 0;

@@ -18,23 +18,26 @@ module ha_rr_arbiter #(
     return result;
   endfunction
 
-  function automatic logic [WIDTH-1:0] first_set(input logic [WIDTH-1:0] value);
-    return value & ~(prefix_or(value) << 1);
-  endfunction
-
   logic [WIDTH-1:0] above_last;
   logic [WIDTH-1:0] masked;
+  logic [WIDTH-1:0] masked_prefix;
+  logic [WIDTH-1:0] request_prefix;
+  logic [WIDTH-1:0] grant_prefix;
 
   assign masked = request & above_last;
-  assign grant = |masked ? first_set(masked) : first_set(request);
-  assign any = |request;
+  assign masked_prefix = prefix_or(masked);
+  assign request_prefix = prefix_or(request);
+  assign grant_prefix = masked_prefix[WIDTH-1] ? masked_prefix : request_prefix;
+  assign grant = (masked_prefix[WIDTH-1] ? masked : request) & ~(grant_prefix << 1);
+  assign any = request_prefix[WIDTH-1];
 
-  // pointer moves past every grant
+  // pointer moves past every grant. The prefix of a first set bit equals the
+  // prefix of its whole vector, so the pointer does not wait for the grant.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       above_last <= '1;
     end else if (any) begin
-      above_last <= prefix_or(grant) << 1;
+      above_last <= grant_prefix << 1;
     end
   end
 

@@ -27,12 +27,12 @@ module ha_rsp_sched
   input  logic                       issue_comp_data,
   input  logic                       issue_beat,
   input  logic                       issue_supplied,
-  input  logic [TXN_W-1:0]           issue_txn,
-  input  logic [3:0]                 issue_opcode,
+  input  logic [1:0]                 issue_class,
+  input  logic                       issue_io_write,
   input  logic [DIE_W-1:0]           issue_die,
+  input  logic [TXN_W-1:0]           issue_txn,
   input  logic [ATTR_W-1:0]          issue_attr,
   input  logic [OFFSET_W-1:0]        issue_offset,
-  input  logic [DIES-1:0]            issue_snoop_mask,
   input  logic [LINE_W-1:0]          issue_line,
   input  logic [DATA_W-1:0]          issue_data,
   output logic [5:0]                 queue_room,
@@ -63,11 +63,14 @@ module ha_rsp_sched
   output logic [SLICE_TAG_OUT_W-1:0] d2d_tx_dat_tag
 );
 
-  // a flit at the head, one landing and one decided keep a grant every cycle;
-  // a response queue has one more slot for a completion decided with an answer
-  localparam int REQUEST_DEPTH = 3;
+  // an answer is counted from its decision, so a flit at the head, one landing
+  // and one decided keep a grant every cycle; a response queue has one more
+  // slot for a completion decided in the same cycle. An engine message is
+  // counted one cycle later, which keeps the issue arbiter off the count path.
+  // The engine sends one message a cycle, so both ports' request queues share
+  // three flits, and so do both data queues.
   localparam int RESPONSE_DEPTH = 4;
-  localparam int DATA_DEPTH = 3;
+  localparam int POOL_FLITS = 3;
   localparam int BEAT_W = DATA_W + SLICE_TAG_OUT_W;
 
   localparam int MESH_REQUEST = PORT_MESH;
@@ -84,36 +87,41 @@ module ha_rsp_sched
   logic [3:0]              memory_opcode;
   logic [DIES-1:0]         local_mask;
 
-  logic [5:0][1:0]         next_landing;
+  logic [5:0]              answer_landing;
   logic [5:0]              pop;
-  logic [5:0][2:0]         reserved;
+  logic [5:0][2:0]         placed;
+  logic [5:0][2:0]         placed_next;
+  logic [2:0]              request_placed;
+  logic [2:0]              data_placed;
+  logic                    mesh_response_room;
+  logic                    d2d_response_room;
+  logic                    request_room;
+  logic                    data_room;
   logic [5:0][1:0]         count;
 
-  logic [SLICE_REQ_OUT_W-1:0] mesh_request_head;
-  logic [SLICE_REQ_OUT_W-1:0] d2d_request_head;
+  logic [PORTS-1:0][SLICE_REQ_OUT_W-1:0] request_head;
   logic [SLICE_RSP_OUT_W-1:0] mesh_response_head;
   logic [SLICE_RSP_OUT_W-1:0] d2d_response_head;
-  logic [BEAT_W-1:0]          mesh_data_head;
-  logic [BEAT_W-1:0]          d2d_data_head;
+  logic [PORTS-1:0][BEAT_W-1:0] data_head;
 
   // outbound request
   assign local_mask = DIES'(1) << local_die;
 
   always_comb begin
-    case (issue_opcode)
-      REQ_READ_LINE: memory_opcode = issue_supplied ? REQ_MEM_WRITE : REQ_MEM_READ;
-      REQ_IO_READ: memory_opcode = REQ_IO_READ;
-      REQ_IO_WRITE: memory_opcode = REQ_IO_WRITE;
+    case (issue_class)
+      CLASS_READ: memory_opcode = issue_supplied ? REQ_MEM_WRITE : REQ_MEM_READ;
+      CLASS_IO: memory_opcode = issue_io_write ? REQ_IO_WRITE : REQ_IO_READ;
       default: memory_opcode = REQ_MEM_WRITE;
     endcase
   end
 
+  // snoops go to every die but the requester, the local one on mesh and the others on die-to-die
   always_comb begin
     request.opcode = memory_opcode;
     request.die_mask = '0;
     if (issue_snoop) begin
-      request.opcode = issue_opcode == REQ_READ_LINE ? REQ_SNP_SHARED : REQ_SNP_INVALID;
-      request.die_mask = issue_queue[MESH_REQUEST] ? issue_snoop_mask & local_mask : issue_snoop_mask & ~local_mask;
+      request.opcode = issue_class == CLASS_READ ? REQ_SNP_SHARED : REQ_SNP_INVALID;
+      request.die_mask = issue_queue[MESH_REQUEST] ? local_mask : ~local_mask & ~(DIES'(1) << issue_die);
     end
     request.attr = issue_attr;
     request.entry = issue_index;
@@ -145,39 +153,34 @@ module ha_rsp_sched
   assign tag.beat = issue_beat;
   assign tag.opcode = issue_comp_data ? DAT_COMP_DATA : DAT_MEM_WR_DATA;
 
-  // queues
-  ha_fifo #(
+  // request and data queues, each pair in one pool of slots
+  ha_tx_pool #(
     .WIDTH (SLICE_REQ_OUT_W),
-    .DEPTH (REQUEST_DEPTH)
-  ) u_mesh_request (
-    .clk_core         (clk_core),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .push             (issue_queue[MESH_REQUEST]),
-    .push_data        (request),
-    .push_second      (1'b0),
-    .push_second_data ('0),
-    .pop              (mesh_tx_req_grant),
-    .head             (mesh_request_head),
-    .count            ()
+    .SLOTS (POOL_FLITS - 1)
+  ) u_request_pool (
+    .clk_core  (clk_core),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      ({issue_queue[D2D_REQUEST], issue_queue[MESH_REQUEST]}),
+    .push_data (request),
+    .pop       ({d2d_tx_req_grant, mesh_tx_req_grant}),
+    .head      (request_head)
   );
 
-  ha_fifo #(
-    .WIDTH (SLICE_REQ_OUT_W),
-    .DEPTH (REQUEST_DEPTH)
-  ) u_d2d_request (
-    .clk_core         (clk_core),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .push             (issue_queue[D2D_REQUEST]),
-    .push_data        (request),
-    .push_second      (1'b0),
-    .push_second_data ('0),
-    .pop              (d2d_tx_req_grant),
-    .head             (d2d_request_head),
-    .count            ()
+  ha_tx_pool #(
+    .WIDTH (BEAT_W),
+    .SLOTS (POOL_FLITS - 1)
+  ) u_data_pool (
+    .clk_core  (clk_core),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      ({issue_queue[D2D_DATA], issue_queue[MESH_DATA]}),
+    .push_data ({tag, issue_data}),
+    .pop       ({d2d_tx_dat_grant, mesh_tx_dat_grant}),
+    .head      (data_head)
   );
 
+  // response queues
   ha_fifo #(
     .WIDTH (SLICE_RSP_OUT_W),
     .DEPTH (RESPONSE_DEPTH)
@@ -210,55 +213,23 @@ module ha_rsp_sched
     .count            ()
   );
 
-  ha_fifo #(
-    .WIDTH (BEAT_W),
-    .DEPTH (DATA_DEPTH)
-  ) u_mesh_data (
-    .clk_core         (clk_core),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .push             (issue_queue[MESH_DATA]),
-    .push_data        ({tag, issue_data}),
-    .push_second      (1'b0),
-    .push_second_data ('0),
-    .pop              (mesh_tx_dat_grant),
-    .head             (mesh_data_head),
-    .count            ()
-  );
-
-  ha_fifo #(
-    .WIDTH (BEAT_W),
-    .DEPTH (DATA_DEPTH)
-  ) u_d2d_data (
-    .clk_core         (clk_core),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .push             (issue_queue[D2D_DATA]),
-    .push_data        ({tag, issue_data}),
-    .push_second      (1'b0),
-    .push_second_data ('0),
-    .pop              (d2d_tx_dat_grant),
-    .head             (d2d_data_head),
-    .count            ()
-  );
-
   // flit outputs, the head gated by the registered grant
-  assign mesh_tx_req_flit = mesh_request_head & {SLICE_REQ_OUT_W{mesh_tx_req_grant}};
-  assign d2d_tx_req_flit = d2d_request_head & {SLICE_REQ_OUT_W{d2d_tx_req_grant}};
+  assign mesh_tx_req_flit = request_head[PORT_MESH] & {SLICE_REQ_OUT_W{mesh_tx_req_grant}};
+  assign d2d_tx_req_flit = request_head[PORT_D2D] & {SLICE_REQ_OUT_W{d2d_tx_req_grant}};
   assign mesh_tx_rsp_flit = mesh_response_head & {SLICE_RSP_OUT_W{mesh_tx_rsp_grant}};
   assign d2d_tx_rsp_flit = d2d_response_head & {SLICE_RSP_OUT_W{d2d_tx_rsp_grant}};
-  assign mesh_tx_dat_data = mesh_data_head[DATA_W-1:0] & {DATA_W{mesh_tx_dat_grant}};
-  assign mesh_tx_dat_tag = mesh_data_head[DATA_W+:SLICE_TAG_OUT_W] & {SLICE_TAG_OUT_W{mesh_tx_dat_grant}};
-  assign d2d_tx_dat_data = d2d_data_head[DATA_W-1:0] & {DATA_W{d2d_tx_dat_grant}};
-  assign d2d_tx_dat_tag = d2d_data_head[DATA_W+:SLICE_TAG_OUT_W] & {SLICE_TAG_OUT_W{d2d_tx_dat_grant}};
+  assign mesh_tx_dat_data = data_head[PORT_MESH][DATA_W-1:0] & {DATA_W{mesh_tx_dat_grant}};
+  assign mesh_tx_dat_tag = data_head[PORT_MESH][DATA_W+:SLICE_TAG_OUT_W] & {SLICE_TAG_OUT_W{mesh_tx_dat_grant}};
+  assign d2d_tx_dat_data = data_head[PORT_D2D][DATA_W-1:0] & {DATA_W{d2d_tx_dat_grant}};
+  assign d2d_tx_dat_tag = data_head[PORT_D2D][DATA_W+:SLICE_TAG_OUT_W] & {SLICE_TAG_OUT_W{d2d_tx_dat_grant}};
 
   // flits decided this cycle, landing at the end of the next
-  assign next_landing[MESH_REQUEST] = 2'(issue_decide[MESH_REQUEST]);
-  assign next_landing[D2D_REQUEST] = 2'(issue_decide[D2D_REQUEST]);
-  assign next_landing[MESH_RESPONSE] = 2'(decide && !decide_d2d) + 2'(issue_decide[MESH_RESPONSE]);
-  assign next_landing[D2D_RESPONSE] = 2'(decide && decide_d2d) + 2'(issue_decide[D2D_RESPONSE]);
-  assign next_landing[MESH_DATA] = 2'(issue_decide[MESH_DATA]);
-  assign next_landing[D2D_DATA] = 2'(issue_decide[D2D_DATA]);
+  assign answer_landing[MESH_REQUEST] = 1'b0;
+  assign answer_landing[D2D_REQUEST] = 1'b0;
+  assign answer_landing[MESH_RESPONSE] = decide && !decide_d2d;
+  assign answer_landing[D2D_RESPONSE] = decide && decide_d2d;
+  assign answer_landing[MESH_DATA] = 1'b0;
+  assign answer_landing[D2D_DATA] = 1'b0;
 
   assign pop[MESH_REQUEST] = mesh_tx_req_grant;
   assign pop[D2D_REQUEST] = d2d_tx_req_grant;
@@ -267,33 +238,51 @@ module ha_rsp_sched
   assign pop[MESH_DATA] = mesh_tx_dat_grant;
   assign pop[D2D_DATA] = d2d_tx_dat_grant;
 
-  // reserved slots, flits held plus flits decided and not yet landed. The count
-  // output includes a flit that lands at the end of the cycle, which is safe
-  // because a grant given on it pops one cycle later.
+  // placed flits: held, landing, and answers decided. Messages decided by the
+  // engine in this cycle are in issue_decide, those of the previous one in
+  // issue_queue, so the reserved count is placed + issue_queue.
   for (genvar q = 0; q < 6; q++) begin : g_queue
-    logic [2:0] kept;
-    logic [2:0] reserved_next;
-
-    assign kept = reserved[q] - 3'(pop[q]);
-    assign reserved_next = kept + 3'(next_landing[q]);
+    assign placed_next[q] = placed[q] + 3'(issue_queue[q]) + 3'(answer_landing[q]) - 3'(pop[q]);
 
     always_ff @(posedge clk_core) begin
       if (!rst_n) begin
-        reserved[q] <= '0;
+        placed[q] <= '0;
         count[q] <= '0;
       end else begin
-        reserved[q] <= reserved_next;
-        count[q] <= reserved_next > 3'd2 ? 2'd2 : reserved_next[1:0];
+        placed[q] <= placed_next[q];
+        count[q] <= placed_next[q] > 3'd2 ? 2'd2 : placed_next[q][1:0];
       end
     end
   end
 
-  assign queue_room[MESH_REQUEST] = reserved[MESH_REQUEST] < 3'(REQUEST_DEPTH);
-  assign queue_room[D2D_REQUEST] = reserved[D2D_REQUEST] < 3'(REQUEST_DEPTH);
-  assign queue_room[MESH_RESPONSE] = reserved[MESH_RESPONSE] < 3'(RESPONSE_DEPTH - 1);
-  assign queue_room[D2D_RESPONSE] = reserved[D2D_RESPONSE] < 3'(RESPONSE_DEPTH - 1);
-  assign queue_room[MESH_DATA] = reserved[MESH_DATA] < 3'(DATA_DEPTH);
-  assign queue_room[D2D_DATA] = reserved[D2D_DATA] < 3'(DATA_DEPTH);
+  // room registered for the next decision, the late issue decision only selects
+  assign request_placed = placed_next[MESH_REQUEST] + placed_next[D2D_REQUEST];
+  assign data_placed = placed_next[MESH_DATA] + placed_next[D2D_DATA];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      mesh_response_room <= 1'b1;
+      d2d_response_room <= 1'b1;
+      request_room <= 1'b1;
+      data_room <= 1'b1;
+    end else begin
+      mesh_response_room <= issue_decide[MESH_RESPONSE] ? placed_next[MESH_RESPONSE] < 3'(RESPONSE_DEPTH - 2)
+                                                        : placed_next[MESH_RESPONSE] < 3'(RESPONSE_DEPTH - 1);
+      d2d_response_room <= issue_decide[D2D_RESPONSE] ? placed_next[D2D_RESPONSE] < 3'(RESPONSE_DEPTH - 2)
+                                                      : placed_next[D2D_RESPONSE] < 3'(RESPONSE_DEPTH - 1);
+      request_room <= issue_decide[MESH_REQUEST] || issue_decide[D2D_REQUEST] ? request_placed < 3'(POOL_FLITS - 1)
+                                                                              : request_placed < 3'(POOL_FLITS);
+      data_room <= issue_decide[MESH_DATA] || issue_decide[D2D_DATA] ? data_placed < 3'(POOL_FLITS - 1)
+                                                                     : data_placed < 3'(POOL_FLITS);
+    end
+  end
+
+  assign queue_room[MESH_REQUEST] = request_room;
+  assign queue_room[D2D_REQUEST] = request_room;
+  assign queue_room[MESH_RESPONSE] = mesh_response_room;
+  assign queue_room[D2D_RESPONSE] = d2d_response_room;
+  assign queue_room[MESH_DATA] = data_room;
+  assign queue_room[D2D_DATA] = data_room;
   assign mesh_answer_room = queue_room[MESH_RESPONSE];
   assign d2d_answer_room = queue_room[D2D_RESPONSE];
 
@@ -304,6 +293,6 @@ module ha_rsp_sched
   assign mesh_tx_dat_count = count[MESH_DATA];
   assign d2d_tx_dat_count = count[D2D_DATA];
 
-  assign empty = reserved == '0;
+  assign empty = placed == '0 && issue_queue == '0;
 
 endmodule

@@ -114,6 +114,7 @@ module ha_slice
   logic [ENTRIES-1:0]          grant_entry;
   logic                        hold_started;
   logic                        hold_active;
+  logic [ENTRIES-1:0]          free_entry;
   logic                        all_free;
   slice_req_in_t               picked_request;
   logic [1:0]                  picked_class;
@@ -153,14 +154,15 @@ module ha_slice
   logic                        retire_valid;
   logic [ENTRIES-1:0]          retire_entry;
   logic [PAIR_W-1:0]           retire_pair;
-  logic [LINE_W-1:0]           issue_line;
+  logic [1:0]                  issue_class;
+  logic                        issue_io_write;
+  logic [DIE_W-1:0]            issue_die;
+  logic [LINE_W-1:PAYLOAD_LINE_W] issue_line_high;
+  logic [PAYLOAD_LINE_W-1:0]   issue_line_low;
   logic [DATA_W-1:0]           issue_data;
   logic [TXN_W-1:0]            issue_txn;
-  logic [3:0]                  issue_opcode;
-  logic [DIE_W-1:0]            issue_die;
   logic [ATTR_W-1:0]           issue_attr;
   logic [OFFSET_W-1:0]         issue_offset;
-  logic [DIES-1:0]             issue_snoop_mask;
   logic                        output_empty;
 
   always_ff @(posedge clk_core) begin
@@ -259,6 +261,7 @@ module ha_slice
     .grant_entry      (grant_entry),
     .hold_started     (hold_started),
     .hold_active      (hold_active),
+    .free_entry       (free_entry),
     .all_free         (all_free)
   );
 
@@ -311,13 +314,14 @@ module ha_slice
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .compare_line    (picked_request.line),
+    .free_entry      (free_entry),
     .write_valid     (stage_grant),
     .write_entry     (stage_entry),
     .write_index     (stage_index),
     .write_line      (stage_request.line),
     .retire_entry    (retire_entry),
     .read_index      (issue_index),
-    .read_line       (issue_line),
+    .read_line       (issue_line_high),
     .owner           (owner),
     .handoff_entry   (handoff_entry),
     .inherit_current (inherit_current),
@@ -326,24 +330,19 @@ module ha_slice
   );
 
   ha_payload u_payload (
-    .clk_core         (clk_core),
-    .write_enable     (stage_grant),
-    .write_address    (stage_index),
-    .write_txn        (stage_request.txn),
-    .write_opcode     (stage_request.opcode),
-    .write_die        (stage_request.die),
-    .write_port       (stage_d2d),
-    .write_attr       (stage_request.attr),
-    .write_offset     (stage_request.offset),
-    .write_snoop_mask (stage_snoop_mask),
-    .read_enable      (payload_read),
-    .read_address     (payload_read_address),
-    .read_txn         (issue_txn),
-    .read_opcode      (issue_opcode),
-    .read_die         (issue_die),
-    .read_attr        (issue_attr),
-    .read_offset      (issue_offset),
-    .read_snoop_mask  (issue_snoop_mask)
+    .clk_core      (clk_core),
+    .write_enable  (stage_grant),
+    .write_address (stage_index),
+    .write_txn     (stage_request.txn),
+    .write_attr    (stage_request.attr),
+    .write_offset  (stage_request.offset),
+    .write_line    (stage_request.line[PAYLOAD_LINE_W-1:0]),
+    .read_enable   (payload_read),
+    .read_address  (payload_read_address),
+    .read_txn      (issue_txn),
+    .read_attr     (issue_attr),
+    .read_offset   (issue_offset),
+    .read_line     (issue_line_low)
   );
 
   ha_entry_engine #(
@@ -382,6 +381,9 @@ module ha_slice
     .issue_comp_data      (issue_comp_data),
     .issue_beat           (issue_beat),
     .issue_supplied       (issue_supplied),
+    .issue_class          (issue_class),
+    .issue_io_write       (issue_io_write),
+    .issue_die            (issue_die),
     .retire_valid         (retire_valid),
     .retire_entry         (retire_entry),
     .retire_pair          (retire_pair)
@@ -420,13 +422,13 @@ module ha_slice
     .issue_comp_data      (issue_comp_data),
     .issue_beat           (issue_beat),
     .issue_supplied       (issue_supplied),
-    .issue_txn            (issue_txn),
-    .issue_opcode         (issue_opcode),
+    .issue_class          (issue_class),
+    .issue_io_write       (issue_io_write),
     .issue_die            (issue_die),
+    .issue_txn            (issue_txn),
     .issue_attr           (issue_attr),
     .issue_offset         (issue_offset),
-    .issue_snoop_mask     (issue_snoop_mask),
-    .issue_line           (issue_line),
+    .issue_line           ({issue_line_high, issue_line_low}),
     .issue_data           (issue_data),
     .queue_room           (queue_room),
     .empty                (output_empty),

@@ -58,7 +58,6 @@ module ha_slice_in
   localparam int REQUEST_ENTRY_W = SLICE_REQ_IN_W + 3;
   localparam int BEAT_W = DATA_W + SLICE_TAG_IN_W;
   localparam int REQUEST_COUNT_W = $clog2(SLICE_REQ_DEPTH + 1);
-  localparam int RESPONSE_COUNT_W = $clog2(SLICE_RSP_DEPTH + 1);
   localparam int DATA_COUNT_W = $clog2(SLICE_DAT_DEPTH + 1);
 
   // allocate flag and class from the request opcode
@@ -77,20 +76,21 @@ module ha_slice_in
   logic [REQUEST_ENTRY_W-1:0]    d2d_request_head;
   logic [REQUEST_COUNT_W-1:0]    mesh_request_count;
   logic [REQUEST_COUNT_W-1:0]    d2d_request_count;
-  logic [SLICE_RSP_IN_W-1:0]     mesh_response_head;
-  logic [SLICE_RSP_IN_W-1:0]     d2d_response_head;
-  logic [RESPONSE_COUNT_W-1:0]   mesh_response_count;
-  logic [RESPONSE_COUNT_W-1:0]   d2d_response_count;
-  logic [BEAT_W-1:0]             mesh_beat_head;
-  logic [BEAT_W-1:0]             d2d_beat_head;
-  logic [DATA_COUNT_W-1:0]       mesh_beat_count;
-  logic [DATA_COUNT_W-1:0]       d2d_beat_count;
+  logic                          mesh_response_clock;
+  logic                          d2d_response_clock;
+  logic [PORTS-1:0]              beat_push;
+  logic [PORTS-1:0][BEAT_W-1:0]  beat_input;
+  logic [PORTS-1:0]              beat_pop;
+  logic [PORTS-1:0][DATA_COUNT_W-1:0] beat_count;
+  logic [PORTS-1:0][SLICE_DAT_DEPTH-1:0] beat_write_slot;
+  logic [PORTS-1:0][SLICE_DAT_DEPTH-1:0] beat_read_slot;
+  logic [PORTS*SLICE_DAT_DEPTH-1:0] beat_select;
+  logic [BEAT_W-1:0]             beat_value [PORTS*SLICE_DAT_DEPTH];
+  logic [BEAT_W-1:0]             beat_head;
   logic                          mesh_beat_valid;
   logic                          d2d_beat_valid;
   logic                          take_d2d_beat;
   logic                          prefer_d2d;
-  logic                          mesh_beat_pop;
-  logic                          d2d_beat_pop;
 
   // request queues
   ha_fifo #(
@@ -134,97 +134,111 @@ module ha_slice_in
   assign d2d_request_class = d2d_request_head[SLICE_REQ_IN_W+:2];
   assign d2d_request_allocate = d2d_request_head[SLICE_REQ_IN_W+2];
 
-  // response queues
-  ha_fifo #(
-    .WIDTH (SLICE_RSP_IN_W),
-    .DEPTH (SLICE_RSP_DEPTH)
-  ) u_mesh_response (
-    .clk_core         (clk_core),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .push             (mesh_rx_rsp_valid),
-    .push_data        (mesh_rx_rsp_flit),
-    .push_second      (1'b0),
-    .push_second_data ('0),
-    .pop              (mesh_response_valid),
-    .head             (mesh_response_head),
-    .count            (mesh_response_count)
+  // response registers. The engine takes every response in the cycle after it
+  // arrives, and the three credits only cover the return loop.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      mesh_response_valid <= 1'b0;
+      d2d_response_valid <= 1'b0;
+    end else begin
+      mesh_response_valid <= mesh_rx_rsp_valid;
+      d2d_response_valid <= d2d_rx_rsp_valid;
+    end
+  end
+
+  ha_clock_gate u_mesh_response_gate (
+    .clk_in      (clk_core),
+    .enable      (mesh_rx_rsp_valid),
+    .test_enable (scan_en),
+    .clk_out     (mesh_response_clock)
   );
 
-  ha_fifo #(
-    .WIDTH (SLICE_RSP_IN_W),
-    .DEPTH (SLICE_RSP_DEPTH)
-  ) u_d2d_response (
-    .clk_core         (clk_core),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .push             (d2d_rx_rsp_valid),
-    .push_data        (d2d_rx_rsp_flit),
-    .push_second      (1'b0),
-    .push_second_data ('0),
-    .pop              (d2d_response_valid),
-    .head             (d2d_response_head),
-    .count            (d2d_response_count)
+  ha_clock_gate u_d2d_response_gate (
+    .clk_in      (clk_core),
+    .enable      (d2d_rx_rsp_valid),
+    .test_enable (scan_en),
+    .clk_out     (d2d_response_clock)
   );
 
-  assign mesh_response_valid = mesh_response_count != '0;
-  assign mesh_response = slice_rsp_in_t'(mesh_response_head);
-  assign d2d_response_valid = d2d_response_count != '0;
-  assign d2d_response = slice_rsp_in_t'(d2d_response_head);
+  always_ff @(posedge mesh_response_clock) begin
+    mesh_response <= slice_rsp_in_t'(mesh_rx_rsp_flit);
+  end
 
-  // data queues
-  ha_fifo #(
-    .WIDTH (BEAT_W),
-    .DEPTH (SLICE_DAT_DEPTH)
-  ) u_mesh_data (
-    .clk_core         (clk_core),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .push             (mesh_rx_dat_valid),
-    .push_data        ({mesh_rx_dat_tag, mesh_rx_dat_data}),
-    .push_second      (1'b0),
-    .push_second_data ('0),
-    .pop              (mesh_beat_pop),
-    .head             (mesh_beat_head),
-    .count            (mesh_beat_count)
-  );
+  always_ff @(posedge d2d_response_clock) begin
+    d2d_response <= slice_rsp_in_t'(d2d_rx_rsp_flit);
+  end
 
-  ha_fifo #(
-    .WIDTH (BEAT_W),
-    .DEPTH (SLICE_DAT_DEPTH)
-  ) u_d2d_data (
-    .clk_core         (clk_core),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .push             (d2d_rx_dat_valid),
-    .push_data        ({d2d_rx_dat_tag, d2d_rx_dat_data}),
-    .push_second      (1'b0),
-    .push_second_data ('0),
-    .pop              (d2d_beat_pop),
-    .head             (d2d_beat_head),
-    .count            (d2d_beat_count)
-  );
+  // data rings, one for each port
+  assign beat_push[PORT_MESH] = mesh_rx_dat_valid;
+  assign beat_push[PORT_D2D] = d2d_rx_dat_valid;
+  assign beat_input[PORT_MESH] = {mesh_rx_dat_tag, mesh_rx_dat_data};
+  assign beat_input[PORT_D2D] = {d2d_rx_dat_tag, d2d_rx_dat_data};
 
-  // fuller queue first, ties alternate
-  assign mesh_beat_valid = mesh_beat_count != '0;
-  assign d2d_beat_valid = d2d_beat_count != '0;
-  assign take_d2d_beat = d2d_beat_valid && (!mesh_beat_valid || d2d_beat_count > mesh_beat_count
-                         || (d2d_beat_count == mesh_beat_count && prefer_d2d));
-  assign mesh_beat_pop = mesh_beat_valid && !take_d2d_beat;
-  assign d2d_beat_pop = take_d2d_beat;
+  for (genvar p = 0; p < PORTS; p++) begin : g_ring
+    for (genvar s = 0; s < SLICE_DAT_DEPTH; s++) begin : g_slot
+      logic              slot_clock;
+      logic [BEAT_W-1:0] value;
+
+      ha_clock_gate u_gate (
+        .clk_in      (clk_core),
+        .enable      (beat_push[p] && beat_write_slot[p][s]),
+        .test_enable (scan_en),
+        .clk_out     (slot_clock)
+      );
+
+      always_ff @(posedge slot_clock) begin
+        value <= beat_input[p];
+      end
+
+      assign beat_value[p * SLICE_DAT_DEPTH + s] = value;
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        beat_count[p] <= '0;
+        beat_write_slot[p] <= SLICE_DAT_DEPTH'(1);
+        beat_read_slot[p] <= SLICE_DAT_DEPTH'(1);
+      end else begin
+        beat_count[p] <= beat_count[p] + DATA_COUNT_W'(beat_push[p]) - DATA_COUNT_W'(beat_pop[p]);
+        if (beat_push[p]) begin
+          beat_write_slot[p] <= {beat_write_slot[p][SLICE_DAT_DEPTH-2:0], beat_write_slot[p][SLICE_DAT_DEPTH-1]};
+        end
+        if (beat_pop[p]) begin
+          beat_read_slot[p] <= {beat_read_slot[p][SLICE_DAT_DEPTH-2:0], beat_read_slot[p][SLICE_DAT_DEPTH-1]};
+        end
+      end
+    end
+
+    assign beat_select[p*SLICE_DAT_DEPTH+:SLICE_DAT_DEPTH] = beat_pop[p] ? beat_read_slot[p] : '0;
+  end
+
+  // fuller ring first, ties alternate
+  assign mesh_beat_valid = beat_count[PORT_MESH] != '0;
+  assign d2d_beat_valid = beat_count[PORT_D2D] != '0;
+  assign take_d2d_beat = d2d_beat_valid && (!mesh_beat_valid || beat_count[PORT_D2D] > beat_count[PORT_MESH]
+                         || (beat_count[PORT_D2D] == beat_count[PORT_MESH] && prefer_d2d));
+  assign beat_pop[PORT_MESH] = mesh_beat_valid && !take_d2d_beat;
+  assign beat_pop[PORT_D2D] = take_d2d_beat;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       prefer_d2d <= 1'b0;
-    end else if (mesh_beat_valid && d2d_beat_valid && mesh_beat_count == d2d_beat_count) begin
+    end else if (mesh_beat_valid && d2d_beat_valid && beat_count[PORT_MESH] == beat_count[PORT_D2D]) begin
       prefer_d2d <= !take_d2d_beat;
     end
   end
 
+  // one select over both rings
+  always_comb begin
+    beat_head = '0;
+    for (int i = 0; i < PORTS * SLICE_DAT_DEPTH; i++) begin
+      beat_head = beat_head | (beat_select[i] ? beat_value[i] : '0);
+    end
+  end
+
   assign beat_valid = mesh_beat_valid || d2d_beat_valid;
-  assign beat_tag = slice_tag_in_t'(take_d2d_beat ? d2d_beat_head[DATA_W+:SLICE_TAG_IN_W]
-                                                  : mesh_beat_head[DATA_W+:SLICE_TAG_IN_W]);
-  assign beat_data = take_d2d_beat ? d2d_beat_head[DATA_W-1:0] : mesh_beat_head[DATA_W-1:0];
+  assign beat_tag = slice_tag_in_t'(beat_head[DATA_W+:SLICE_TAG_IN_W]);
+  assign beat_data = beat_head[DATA_W-1:0];
 
   // one credit for every flit taken
   always_ff @(posedge clk_core) begin
@@ -240,8 +254,8 @@ module ha_slice_in
       d2d_rx_req_credit <= d2d_request_pop;
       mesh_rx_rsp_credit <= mesh_response_valid;
       d2d_rx_rsp_credit <= d2d_response_valid;
-      mesh_rx_dat_credit <= mesh_beat_pop;
-      d2d_rx_dat_credit <= d2d_beat_pop;
+      mesh_rx_dat_credit <= beat_pop[PORT_MESH];
+      d2d_rx_dat_credit <= beat_pop[PORT_D2D];
     end
   end
 

@@ -10,6 +10,9 @@ module ha_tracker
   // allocation-grant stage
   input  logic [LINE_W-1:0]    compare_line,
 
+  // live entries are those neither free nor granted in the previous cycle
+  input  logic [ENTRIES-1:0]   free_entry,
+
   // entry granted in the previous cycle
   input  logic                 write_valid,
   input  logic [ENTRIES-1:0]   write_entry,
@@ -19,9 +22,9 @@ module ha_tracker
   // retirement, one-hot, zero when none
   input  logic [ENTRIES-1:0]   retire_entry,
 
-  // line of an outbound request
+  // high line bits of an outbound request, the payload word holds the rest
   input  logic [ENTRY_W-1:0]   read_index,
-  output logic [LINE_W-1:0]    read_line,
+  output logic [LINE_W-1:PAYLOAD_LINE_W] read_line,
 
   // ownership
   output logic [ENTRIES-1:0]   owner,
@@ -33,9 +36,8 @@ module ha_tracker
 
   logic [LINE_W-1:0]   line [ENTRIES];
   logic [ENTRY_W-1:0]  successor [ENTRIES];
-  logic [ENTRIES-1:0]  line_valid;
+  logic [ENTRIES-1:0]  live;
   logic [ENTRIES-1:0]  tail;
-  logic [ENTRIES-1:0]  has_successor;
   logic [ENTRIES-1:0]  match;
   logic                match_previous;
   logic [ENTRIES-1:0]  previous_entry;
@@ -48,10 +50,12 @@ module ha_tracker
   logic                retiring_has_successor;
   logic [ENTRY_W-1:0]  retiring_successor;
 
+  assign live = ~free_entry & ~write_entry;
+
   // line compare, registered for the next stage
   always_ff @(posedge clk_core) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      match[e] <= line_valid[e] && line[e] == compare_line;
+      match[e] <= live[e] && line[e] == compare_line;
     end
     match_previous <= write_valid && write_line == compare_line;
     previous_entry <= write_entry;
@@ -81,7 +85,7 @@ module ha_tracker
 
   // owner handoff on retirement
   always_comb begin
-    retiring_has_successor = |(retire_entry & has_successor);
+    retiring_has_successor = |(retire_entry & ~tail);
     retiring_successor = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       retiring_successor = retiring_successor | (retire_entry[e] ? successor[e] : '0);
@@ -110,24 +114,17 @@ module ha_tracker
 
     always_ff @(posedge clk_core) begin
       if (!rst_n) begin
-        line_valid[e] <= 1'b0;
         tail[e] <= 1'b0;
         owner[e] <= 1'b0;
-        has_successor[e] <= 1'b0;
       end else if (write_entry[e]) begin
-        line_valid[e] <= 1'b1;
         tail[e] <= 1'b1;
         owner[e] <= !linked;
-        has_successor[e] <= 1'b0;
       end else if (retire_entry[e]) begin
-        line_valid[e] <= 1'b0;
         tail[e] <= 1'b0;
         owner[e] <= 1'b0;
-        has_successor[e] <= 1'b0;
       end else begin
         if (linked && predecessor[e]) begin
           tail[e] <= 1'b0;
-          has_successor[e] <= 1'b1;
         end
         if (handoff_entry[e]) begin
           owner[e] <= 1'b1;
@@ -145,7 +142,7 @@ module ha_tracker
   always_comb begin
     read_line = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      read_line = read_line | (read_index == ENTRY_W'(e) ? line[e] : '0);
+      read_line = read_line | (read_index == ENTRY_W'(e) ? line[e][LINE_W-1:PAYLOAD_LINE_W] : '0);
     end
   end
 
