@@ -1,0 +1,603 @@
+DJEMBE-HA ports and registers
+=============================
+
+The block has two link ports, an APB slave, two clocks with their resets, and scan. All link port
+signals belong to ``clk_core`` and are registered at the pins on both sides. The transaction flows,
+the allocation rules and the cycle table are given in DJEMBE-HA specification, sections Protocol and
+Allocation. This document gives what is seen at the pins.
+
+Ports
+-----
+
+``PORT`` stands for ``d2d`` (the die-to-die adapter, carrying the three remote dies) and for ``mesh`` (the
+local mesh, memory and I/O). Both ports have the same signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - bits
+     - description
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock, 800 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous to both clocks
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk_core``
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asynchronous
+   * - ``PORT_link_up``
+     - out
+     - 1
+     - the port is up on the block's side
+   * - ``PORT_peer_up``
+     - in
+     - 1
+     - the peer is up, synchronous to ``clk_core``
+   * - ``PORT_rx_req_valid``, ``PORT_rx_req_flit``
+     - in
+     - 1, 128
+     - request flit to the block
+   * - ``PORT_rx_req_credit``
+     - out
+     - 1
+     - credit pulse for the request channel
+   * - ``PORT_rx_rsp_valid``, ``PORT_rx_rsp_flit``
+     - in
+     - 1, 64
+     - response flit to the block
+   * - ``PORT_rx_rsp_credit``
+     - out
+     - 1
+     - credit pulse for the response channel
+   * - ``PORT_rx_dat_valid``, ``PORT_rx_dat_data``, ``PORT_rx_dat_tag``
+     - in
+     - 1, 256, 32
+     - data beat to the block with its tag
+   * - ``PORT_rx_dat_credit``
+     - out
+     - 1
+     - credit pulse for the data channel
+   * - ``PORT_tx_req_valid``, ``PORT_tx_req_flit``
+     - out
+     - 1, 128
+     - request flit from the block (snoops, memory and I/O requests)
+   * - ``PORT_tx_req_credit``
+     - in
+     - 1
+     - credit pulse from the peer
+   * - ``PORT_tx_rsp_valid``, ``PORT_tx_rsp_flit``
+     - out
+     - 1, 64
+     - response flit from the block
+   * - ``PORT_tx_rsp_credit``
+     - in
+     - 1
+     - credit pulse from the peer
+   * - ``PORT_tx_dat_valid``, ``PORT_tx_dat_data``, ``PORT_tx_dat_tag``
+     - out
+     - 1, 256, 32
+     - data beat from the block with its tag
+   * - ``PORT_tx_dat_credit``
+     - in
+     - 1
+     - credit pulse from the peer
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB control, on ``pclk``
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address, bits 1:0 not decoded
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32 each
+     - write and read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - end of transfer and its error
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in operation
+   * - ``scan_mode``
+     - in
+     - 1
+     - scan mode (reset bypass), 0 in operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 37 each
+     - scan chains, without meaning in operation
+
+The block has 2,109 signal pins: 974 for each link port, 81 for APB, 4 for clocks and resets, and 76 for
+scan.
+
+Links
+-----
+
+Every channel is a credit-based valid link in ``clk_core``. A sender asserts ``valid`` only while it holds
+a credit, and each cycle with ``valid`` moves one flit (or one beat with its tag) and uses one credit. A
+receiver returns credits as one-cycle pulses on ``credit``, at most one a cycle. Each receive channel of
+the block advertises 4 credits. The block's transmit credit counters are 4 bits wide, so a peer may
+advertise up to 15 credits on each channel. In a cycle without ``valid`` the block drives its transmit
+flit, data and tag to zero, and reserved bits of its flits are always zero.
+
+Each port has its own link state. A port transfers only while ``PORT_link_up`` and ``PORT_peer_up``
+are both 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - entered
+     - ``PORT_link_up``
+     - receive side
+     - transmit side
+   * - reset
+     - within 2 cycles of ``core_rst_n`` falling
+     - 0
+     - valids ignored, no credits
+     - valid 0, credit counter 0
+   * - waiting
+     - when the core leaves reset
+     - 0
+     - valids ignored, no credits
+     - valid 0, credit counter 0, peer credits ignored
+   * - up
+     - the cycle after the port samples ``PORT_peer_up`` = 1, having sampled it 0 at least once since
+       the reset ended (the first cycle counts)
+     - 1
+     - flits accepted. 4 credit pulses on each receive channel in the 4 cycles after ``PORT_link_up``
+       rises, then one for each flit that leaves the block's receive queue
+     - counts the peer's credit pulses, sends while it holds a credit
+   * - down
+     - the cycle after ``PORT_peer_up`` falls in state up
+     - 0
+     - valids ignored, no credits
+     - valid 0, credit counter cleared. The port's peer-down error bit in ``STATUS`` is set
+
+A port stays down until the next core reset. Entries that wait for a message on a down port stay live,
+so the slices do not report idle until the core reset.
+
+Flit formats
+------------
+
+The line address is bits 51:6 of the 52-bit physical address.
+
+.. list-table:: request flit (``PORT_*_req_flit``, 128 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - contents
+   * - 3:0
+     - ``opcode``
+     - see Opcodes
+   * - 5:4
+     - ``die``
+     - requester's die
+   * - 17:6
+     - ``txn``
+     - requester's transaction ID
+   * - 63:18
+     - ``line``
+     - line address
+   * - 69:64
+     - ``offset``
+     - byte offset in the line, used by the I/O classes
+   * - 73:70
+     - ``die_mask``
+     - snooped dies, bit ``70 + d`` for die ``d``. Zero in other requests
+   * - 76:74
+     - ``slice``
+     - slice of the entry
+   * - 82:77
+     - ``entry``
+     - entry in the slice
+   * - 90:83
+     - ``attr``
+     - attributes. Bit 83 (``ATTR_SNOOP``) asks for snoops
+   * - 127:91
+     -
+     - reserved, zero
+
+.. list-table:: response flit (``PORT_*_rsp_flit``, 64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - contents
+   * - 3:0
+     - ``opcode``
+     - see Opcodes
+   * - 5:4
+     - ``die``
+     - requester's die
+   * - 17:6
+     - ``txn``
+     - requester's transaction ID
+   * - 20:18
+     - ``slice``
+     - slice of the entry
+   * - 26:21
+     - ``entry``
+     - entry in the slice
+   * - 30:27
+     - ``snoop_valid``
+     - dies that answer in this ``SnpResp``
+   * - 34:31
+     - ``snoop_dirty``
+     - answering dies that send the line as ``SnpRespData``
+   * - 63:35
+     -
+     - reserved, zero
+
+.. list-table:: data tag (``PORT_*_dat_tag``, 32 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - contents
+   * - 3:0
+     - ``opcode``
+     - see Opcodes
+   * - 4
+     - ``beat``
+     - beat of the line (0 or 1)
+   * - 6:5
+     - ``die``
+     - requester's die
+   * - 18:7
+     - ``txn``
+     - requester's transaction ID
+   * - 21:19
+     - ``slice``
+     - slice of the entry
+   * - 27:22
+     - ``entry``
+     - entry in the slice
+   * - 31:28
+     -
+     - reserved, zero
+
+The block reads only these fields of its inbound flits: of a request ``opcode``, ``die``, ``txn``, ``line``,
+``offset`` and ``attr``. Of a response ``opcode``, ``die``, ``slice``, ``entry``, ``snoop_valid`` and
+``snoop_dirty``. Of a data tag ``opcode``, ``beat``, ``slice`` and ``entry``.
+
+Opcodes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - code
+     - name
+     - direction and port
+   * - request
+     - 1
+     - ``ReadLine``
+     - in, both ports
+   * -
+     - 2
+     - ``WriteLine``
+     - in, both ports
+   * -
+     - 3
+     - ``WriteBack``
+     - in, both ports
+   * -
+     - 4
+     - ``IoRead``
+     - in, both ports. Out, mesh
+   * -
+     - 5
+     - ``IoWrite``
+     - in, both ports. Out, mesh
+   * -
+     - 8
+     - ``MemRead``
+     - out, mesh
+   * -
+     - 9
+     - ``MemWrite``
+     - out, mesh
+   * -
+     - 10
+     - ``SnpShared``
+     - out, both ports
+   * -
+     - 11
+     - ``SnpInvalid``
+     - out, both ports
+   * - response
+     - 1
+     - ``CompAck``
+     - in, requester's port
+   * -
+     - 2
+     - ``Retry``
+     - out, requester's port
+   * -
+     - 3
+     - ``Grant``
+     - out, requester's port
+   * -
+     - 4
+     - ``Comp``
+     - out, requester's port
+   * -
+     - 5
+     - ``MemComp``
+     - in, mesh
+   * -
+     - 6
+     - ``SnpResp``
+     - in, snooped port
+   * - data
+     - 1
+     - ``WrData``
+     - in, requester's port
+   * -
+     - 2
+     - ``MemData``
+     - in, mesh
+   * -
+     - 3
+     - ``SnpRespData``
+     - in, snooped port
+   * -
+     - 4
+     - ``CompData``
+     - out, requester's port
+   * -
+     - 5
+     - ``MemWrData``
+     - out, mesh
+
+A request flit with any other opcode is dropped and its credit returned, without taking a slice's
+allocation cycle. The requester's port is the port on which the request came in. A ``SnpResp`` names in
+``snoop_valid`` only dies that were snooped, and in ``snoop_dirty`` only answering dies.
+
+Routing
+-------
+
+An inbound request goes to slice ``{^(line & HASH_MASK2), ^(line & HASH_MASK1), ^(line & HASH_MASK0)}``,
+where ``^`` is the parity of the 46-bit result. After a core reset the masks select line bits 0, 1 and 2,
+so the slice is ``line[2:0]``. An inbound response or beat goes to the slice in its ``slice`` field, which
+the block set in its ``Grant``, snoop or memory request.
+
+Messages
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - message
+     - fields set by the block
+   * - ``Grant``
+     - ``opcode`` 3, ``die`` and ``txn`` of the request, ``slice``, ``entry``
+   * - ``Retry``
+     - ``opcode`` 2, ``die`` and ``txn`` of the request, ``slice``, ``entry`` 0
+   * - ``Comp``
+     - ``opcode`` 4, ``die``, ``txn``, ``slice``, ``entry``
+   * - ``CompData`` tag
+     - ``opcode`` 4, ``beat``, ``die``, ``txn``, ``slice``, ``entry``
+   * - ``MemWrData`` tag
+     - ``opcode`` 5, ``beat``, ``die``, ``txn``, ``slice``, ``entry``
+   * - outbound requests
+     - ``opcode``, the requester's ``die``, ``txn``, ``line``, ``offset`` and ``attr``, ``die_mask`` for snoops,
+       ``slice``, ``entry``
+
+``die`` and ``txn`` are always the requester's. The snoop of the local die goes on the mesh port with
+``die_mask = 1 << local_die``, and the snoop of the other remote dies on the die-to-die port with their
+bits in ``die_mask``.
+
+Every request gets exactly one ``Grant`` or ``Retry``, on the port it came in on. When nothing contends,
+the ``Grant`` or ``Retry`` is valid at the pins no later than the eighth cycle, counting as the first the
+cycle in which the request is valid at the pins. Nothing contends when the slice's other request queue
+is empty, its response transmit queue toward that port is empty, no other slice is granted that port's
+response channel, and the port holds a transmit credit. A ``Grant`` names an entry that no live
+transaction of that slice holds. An entry is live from its ``Grant`` to its ``Comp``, or to the ``CompAck``
+that follows its ``CompData``. The ``Grant`` is at the pins in an earlier cycle than any other message of
+its entry.
+
+The environment sends ``CompAck`` and ``WrData`` on the requester's port, ``MemData`` and ``MemComp`` on the
+mesh port, and each snoop's answers on the snooped port. A message that its entry does not expect has
+no specified outcome, and the environment never sends one.
+
+Registers
+---------
+
+Registers are 32 bits at byte addresses. Bits outside the fields read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields, reset value
+   * - 0x000
+     - ``ID``
+     - RO
+     - [7:0] ``ENTRIES``, [15:8] 8 (slices), [31:16] 0x4841
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - [0] enable, 0. [2:1] local die, 0
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - [0] all slices idle (RO). [1] die-to-die link up (RO). [2] mesh link up (RO). [8] die-to-die
+       peer-down error (W1C), 0. [9] mesh peer-down error (W1C), 0
+   * - 0x00C
+     - ``HOLD_TIMEOUT``
+     - RW
+     - [15:0] hold time-out in ``clk_core`` cycles, 256
+   * - 0x010, 0x014
+     - ``HASH_MASK0``
+     - RW
+     - line bits 31:0 in [31:0] at 0x010, 0x0000_0001. Line bits 45:32 in [13:0] at 0x014, 0
+   * - 0x018, 0x01C
+     - ``HASH_MASK1``
+     - RW
+     - as ``HASH_MASK0``, 0x0000_0002 and 0
+   * - 0x020, 0x024
+     - ``HASH_MASK2``
+     - RW
+     - as ``HASH_MASK0``, 0x0000_0004 and 0
+   * - 0x040 + 4p
+     - ``RESERVE_MIN[p]``
+     - RW
+     - [5:0] reserved minimum of pair ``p = class * 4 + die``, 0
+   * - 0x080 + 4p
+     - ``STARVE_THRESHOLD[p]``
+     - RW
+     - [7:0] starvation threshold of pair ``p``, 15
+   * - 0x100
+     - ``ALLOC_COUNT``
+     - RW
+     - grants
+   * - 0x104
+     - ``RETRY_COUNT``
+     - RW
+     - retries while the enable is set
+   * - 0x108
+     - ``CONFLICT_COUNT``
+     - RW
+     - granted requests linked behind a live entry
+   * - 0x10C
+     - ``HOLD_COUNT``
+     - RW
+     - holds started
+
+``p`` runs from 0 to 15. The minimums lie at 0x040 to 0x07C and the thresholds at 0x080 to 0x0BC. A pair
+is starving when its counter exceeds its threshold, and a threshold of 255 keeps a pair from starving.
+
+Write rules
+~~~~~~~~~~~
+
+* The allocation registers (``RESERVE_MIN``, ``STARVE_THRESHOLD``, ``HOLD_TIMEOUT``, the local die in
+  ``CONTROL``) and the hash masks accept a write only while ``CONTROL`` enable is 0 and ``STATUS[0]`` is
+  1. Otherwise the write gets ``apb_pslverr`` and changes nothing.
+* A ``CONTROL`` write that leaves the local die unchanged is always accepted. One that changes the local
+  die is checked against the enable as it was before the write, so the enable is cleared by one write
+  and the die changed by another.
+* A ``RESERVE_MIN`` write that would bring the sum of the minimums past ``ENTRIES`` gets ``apb_pslverr``
+  and changes nothing.
+* A write to ``STATUS`` clears the error bits written with 1. A write to ``ID`` is ignored without an error.
+* A write to a counter clears it, whatever the data.
+* An access to any other address gets ``apb_pslverr`` and reads 0.
+* Accepted writes of allocation registers reach the slices over the configuration bus before
+  ``apb_pready`` of the write.
+
+The counters add the events of all eight slices, several in one cycle, and wrap at 2\ :sup:`32`. They lag
+the events by a few cycles, and a count read after traffic has stopped for 16 ``clk_core`` cycles is
+exact. ``RETRY_COUNT`` leaves out the retries given while the enable is clear.
+
+APB transfers
+~~~~~~~~~~~~~
+
+The slave follows APB3 without ``pprot`` and ``pstrb``. Every access crosses into ``clk_core`` and back, so
+``apb_pready`` is held low for wait states, and a transfer completes within 12 ``pclk`` cycles of its
+access phase while ``clk_core`` runs. ``apb_pslverr`` and ``apb_prdata`` are valid in the cycle of
+``apb_pready``, and ``apb_prdata`` is 0 with an error or on a write.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - seen at the ports
+   * - ``core_rst_n`` falls
+     - Within 2 ``clk_core`` cycles both ports enter the reset state of their links. Every register of
+       the core, counter, entry, queue and credit returns to its reset value, including the ``STATUS``
+       error bits. ``clk_core`` must run and ``core_rst_n`` must stay low for at least 2 ``clk_core`` cycles.
+   * - APB during a core reset
+     - Every transfer completes with ``apb_pslverr`` = 1, reads 0 and writes nothing. A transfer in flight
+       when ``core_rst_n`` falls completes the same way.
+   * - ``core_rst_n`` rises
+     - The ports wait for ``PORT_peer_up`` as stated under Links. An APB transfer that starts within 2
+       ``pclk`` cycles completes with ``apb_pslverr`` = 1. From the fifth ``pclk`` cycle on, transfers are
+       served. In between either outcome is correct.
+   * - ``presetn`` falls
+     - The APB slave and its ``pclk`` side reset. The core keeps its registers and traffic continues. A
+       transfer cut by the reset is abandoned, and its write has happened only if it had reached the
+       register store. Either outcome is correct.
+   * - ``presetn`` low, and 2 ``pclk`` cycles after it rises
+     - ``apb_pready`` and ``apb_pslverr`` are 0. A transfer that starts in this time waits, then completes
+       normally.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - requests to one line from both ports in one cycle
+     - Both reach one slice. The allocation stage takes one: a starving pair first, otherwise round-robin
+       over dies, and the mesh request when both are of one die. The other stays queued, is decided in a
+       later cycle, and is linked behind the first if that is still live. Its latency grows by the wait.
+   * - requests to different lines from both ports in one slice
+     - One decision a cycle, picked as above. The round-robin pointer moves past the picked die on every
+       decision, grant or retry. When both requests are of starving pairs, round-robin decides.
+   * - beats or responses from both ports to one slice in one cycle
+     - Both are queued and taken, one buffer write a cycle. Their order is free.
+   * - request to a line whose owner retires in the same cycle
+     - The request is linked, counts as a conflict, and becomes owner at once. It acts from the next
+       cycle.
+   * - several slices with flits for one port channel
+     - Round-robin over the slices. The order between slices is free.
+   * - entry freeing while a pair is starving
+     - It is held only if its pair's occupancy, less earlier retirements of the same cycle, exceeds the
+       pair's minimum. If several qualify in one cycle, the lowest-numbered is held. A hold starts from
+       the state registered at the start of the cycle, so none starts in the cycle in which another
+       ends.
+   * - held entry and other requests
+     - Only a request of the held pair takes it. Others need a free entry that is not held. The entry is
+       held for ``HOLD_TIMEOUT`` cycles after the cycle in which it freed (one cycle when the value is 0),
+       then returns to the pool and the pair's counter is cleared.
+   * - enable cleared with a hold active or pairs starving
+     - The hold and the starvation counters are cleared. One request a cycle is still decided and gets
+       ``Retry``, which is not counted.
+   * - ``CONTROL`` enable written while requests arrive
+     - Requests decided before the write's ``apb_pready`` may follow either value, later ones the new
+       value.
+   * - allocation or hash write against traffic
+     - Refused with ``apb_pslverr`` unless the enable is clear and every slice is idle. A ``Retry`` on its
+       way out makes its slice briefly not idle, so a refused write is repeated.
+   * - ``WriteBack`` from a die that answered a snoop of an earlier owner of the line
+     - Stale. It gets ``Comp`` without a ``MemWrite``.
+   * - ``SnpRespData`` from both ports for one ``ReadLine``
+     - The beat that arrives later is kept.
+   * - two requests of one die to one line, the first ungranted
+     - Not allowed. The environment never sends them.
+   * - counter cleared during traffic
+     - Events within a few cycles of the clear may be counted or lost. A count read after 16 quiet cycles is
+       exact.
+   * - ``STATUS`` error bit cleared in the cycle its port goes down
+     - Either outcome is correct.
+   * - APB during a core reset, ``presetn`` during a transfer
+     - As under Resets.
+   * - ``PORT_peer_up`` high through the block's reset
+     - The port stays in the waiting state until the peer lowers ``PORT_peer_up`` and raises it again.
+   * - ``PORT_peer_up`` falls before the port is up
+     - No error. The port keeps waiting for the next rise.
+   * - flits or credits from the peer while the link is down
+     - Flits are discarded without a credit. Credits are ignored.
