@@ -1,0 +1,36 @@
+include = "signoff/djembe_ha.limits.toml"
+design = "designs/djembe_ha.json"
+patience = 4
+
+[files]
+synth = "build/djembe_ha/synth.v"
+odb = "build/djembe_ha/final.odb"
+gds = "build/djembe_ha/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/djembe_ha.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/djembe_ha.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "ha_slice"
+lef = "build/ha_slice/views/ha_slice.lef"
+gds = "build/ha_slice/final.gds"
+lib = { slow = "build/ha_slice/views/ha_slice_ss.lib", typical = "build/ha_slice/views/ha_slice_tt.lib", fast = "build/ha_slice/views/ha_slice_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after placement"
