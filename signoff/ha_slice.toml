@@ -19,7 +19,7 @@ sdc = ["constraints/ha_slice.shift.sdc"]
 [[timing.port]]
 name = "*_tx_*_grant"
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -1,0 +1,6 @@
+export CORE_UTILIZATION = 70
+export MACRO_HALO_X = 2.16
+export MACRO_HALO_Y = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SCAN_CHAINS = 2
