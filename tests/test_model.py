@@ -9,7 +9,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import (D2D, HA, MESH, Environment, InvariantError, ProtocolError, RegisterBlock,  # noqa: E402
                    SliceModel, TopModel, memory_value, pair_of, slice_of)
-from model.trace import TraceError, parse_trace, replay  # noqa: E402
+from model.trace import CaseError, parse_case, replay_case, replay_file  # noqa: E402
 
 READ, WRITE, WRITE_BACK = HA.REQ_READ_LINE, HA.REQ_WRITE_LINE, HA.REQ_WRITE_BACK
 IO_READ, IO_WRITE = HA.REQ_IO_READ, HA.REQ_IO_WRITE
@@ -518,63 +518,40 @@ def test_registers_and_counters():
 
 # Murphi counterexamples
 
-LINK_AT_RETIRE_TRACE = """
-The following is the error trace for the error:
-
-    invariant "waiting entry has a live predecessor" failed
-
-Startstate 1 fired.
-entry[0].live:false
-entry[1].live:false
-entry[2].live:false
-head[0].valid:false
-head[1].valid:false
-enable:false
-----------
-Rule "cycle", mesh_in: 0, d2d_in: 3, retire: 3, response: 0 fired.
-head[1].valid:true
-----------
-Rule "set enable" fired.
-enable:true
-----------
-Rule "cycle", mesh_in: 0, d2d_in: 1, retire: 3, response: 0 fired.
-entry[0].live:true
-entry[0].pair:3
-----------
-Rule "cycle", mesh_in: 0, d2d_in: 0, retire: 0, response: 0 fired.
-entry[0].live:false
-entry[1].live:true
-entry[1].pred:0
-entry[1].pair:1
-----------
-End of the error trace.
-"""
+CASES = sorted((ROOT / "tests" / "cases").glob("model_*.txt"))
 
 
-def test_trace_reader_and_replay():
-    trace = parse_trace(LINK_AT_RETIRE_TRACE)
-    assert trace.error.startswith("invariant")
-    assert [step.rule for step in trace.steps] == ["startstate", "cycle", "set enable", "cycle", "cycle"]
-    assert trace.steps[3].parameters == {"mesh_in": 0, "d2d_in": 1, "retire": 3, "response": 0}
-
-    result = replay(trace)
-    assert result.diverged == 0 and result.model.idle()
-    linked = result.model.decisions[-1]
-    assert linked.granted and linked.predecessor == 0 and result.model.counts["conflict"] == 1
-
-    with pytest.raises(TraceError):
-        parse_trace(LINK_AT_RETIRE_TRACE.replace("----------", "-- bad line --", 1))
-    with pytest.raises(TraceError):
-        replay(parse_trace(LINK_AT_RETIRE_TRACE.replace('"set enable"', '"reset"')))
+def test_case_reader_refuses_bad_lines():
+    text = (ROOT / "tests" / "cases" / "model_link_at_retire.txt").read_text()
+    assert parse_case(text).kind == "pipeline"
+    for bad in (text.replace("cycle  2 snoop-response", "cycle  2 snoop-answer"),
+                text.replace("result idle", "result"),
+                text.replace("expect 4 owner", "expect owner"),
+                text.replace("entry=E0\n", "entry=E0 late\n", 1),
+                "\n".join(line for line in text.splitlines() if not line.startswith("#"))):
+        with pytest.raises(CaseError):
+            replay_case(parse_case(bad))
 
 
-TRACES = sorted((ROOT / "tests" / "cases").glob("model_*.txt"))
+def test_case_replay_catches_a_wrong_outcome():
+    text = (ROOT / "tests" / "cases" / "model_stale_writeback.txt").read_text()
+    with pytest.raises(CaseError, match="does not expect"):
+        replay_case(parse_case(text.replace("expect d2d  rsp Comp die=1 entry=E1\n", "")))
+    with pytest.raises(CaseError, match="holds D2"):
+        replay_case(parse_case(text.replace("result memory line=X data=D2", "result memory line=X data=D1")))
+
+    text = (ROOT / "tests" / "cases" / "model_link_at_retire.txt").read_text()
+    with pytest.raises(CaseError, match="ownership"):
+        replay_case(parse_case(text.replace("expect 3 grant owner", "expect 3 grant waiting")))
 
 
-@pytest.mark.parametrize("path", TRACES, ids=[path.name for path in TRACES])
+def test_cases_exist():
+    assert len(CASES) >= 12
+
+
+@pytest.mark.parametrize("path", CASES, ids=[path.name for path in CASES])
 def test_counterexample_replay(path):
-    result = replay(parse_trace(path.read_text()))
-    assert result.diverged == 0, f"{path.name}: {result.diverged} trace events had no counterpart in the model"
+    result = replay_file(path)
     assert result.model.idle()
 
 
