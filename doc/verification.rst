@@ -21,7 +21,7 @@ module                 contents
 ``model/slice.py``     ``SliceModel``: allocation, line compare, owner links, entry flows
 ``model/top.py``       ``slice_of`` (interleave hash), ``RegisterBlock``, ``TopModel``
 ``model/system.py``    ``Environment``: memory, I/O target, die caches and requesters
-``model/trace.py``     reader and replay of Murphi counterexample traces
+``model/trace.py``     reader and replay of the protocol-model case files
 =====================  ==================================================================
 
 ``SliceModel.step()`` is one ``clk_core`` cycle of the allocation-grant stage. A test feeds the
@@ -47,10 +47,24 @@ call or attribute                         use
 ``check()``                               invariants below, run after every step by default
 ========================================  ============================================================
 
-A flit that the entry's state does not expect raises ``ProtocolError``. So does a request that breaks
-the requester rule (a second request of one die to one line while an earlier one is ungranted, or a
-retried ``WriteBack`` sent again after its die answered a snoop with the line's data). A broken
-allocation or ownership rule raises ``InvariantError``.
+A flit that the entry's state does not expect raises ``ProtocolError``. So does a message that breaks
+one of the requester rules below, checked as the message is handed to the model. A broken allocation
+or ownership rule raises ``InvariantError``.
+
+* A die sends no request to a line while an earlier request of its own to that line waits in a
+  receive queue or has been retried, except the retried request itself.
+* A die sends no ``WriteLine`` to a line while its own granted ``WriteBack`` of that line has not had
+  its ``Comp``.
+* A die answers a snoop of a line only after its ``WriteBack`` of that line has had its ``Grant`` or
+  ``Retry``.
+* A retried ``WriteBack`` is never sent again once its die has answered a snoop of the line.
+* A die whose granted ``WriteBack`` has answered a ``SnpInvalid`` of the line answers no later snoop
+  of that line with data until the ``Comp``.
+
+``Environment`` keeps these rules on the dies' side. A die holds a snoop answer back while its
+``WriteBack`` of the line is in flight, answers from its write-back buffer with data until the buffer
+has answered a ``SnpInvalid``, drops a retried ``WriteBack`` once it has answered, and frees the buffer
+at the ``Comp``.
 
 Cycle order
 ~~~~~~~~~~~
@@ -176,8 +190,10 @@ DR-2      40 ``ReadLine`` back to back with snoop answers       ``test_dr2_alloc
           arriving, one grant each cycle
 DR-3      dirty snoop data for a ``WriteLine``, before and      ``test_dr3_write_line_keeps_its_data``
           after its ``WrData``
-DR-5      ``ReadLine`` after a retried ``WriteBack`` of one     ``test_dr5_requester_rule``
-          die, and the legal order
+DR-5      ``ReadLine`` after a retried ``WriteBack`` of one     ``test_dr5_requester_rule``,
+          die, and the legal order, snoop answer ahead of a     ``test_dr5_write_back_requester_rules``,
+          ``WriteBack``'s ``Grant``, ``WriteLine`` behind own   ``test_write_back_buffer_stops_after_snp_invalid``
+          ``WriteBack``, buffer data after ``SnpInvalid``
 DR-6      request linked in the cycle of the owner's            ``test_dr6_link_at_retire_becomes_owner``
           ``CompAck``
 DR-7      remote ``ReadLine`` to a line dirty on the local      ``test_dr7_remote_read_snoops_local_die``
@@ -192,33 +208,61 @@ DR-11     ``WriteBack`` granted before the ``SnpInvalid``,      ``test_dr11_stal
 ========  ===================================================  =========================================
 
 The DR-3, DR-6, DR-9 and DR-11 scenarios are also run on a subclass of the model that behaves as the
-design did before the fix, and the tests check that the failure is seen.
+design did before the fix, and a die whose write-back buffer keeps answering with data after a
+``SnpInvalid`` is run on a subclass of ``Environment``. The tests check that each failure is seen.
+Sizes in the tests are taken from ``ENTRIES`` as the package gives it, so a change of the tracker size
+needs no edit of the tests.
 ``test_invariant_checker_rejects_bad_state`` plants a hold on a reserved entry and a minimum sum past
 ``ENTRIES`` and expects the invariant checker to refuse both. The ordinary flows, the flit layouts, the
 hash, die arbitration and the register block have their own tests, and
 ``test_random_traffic_drains`` runs 1,500 cycles of mixed requests to 12 lines with reservations,
-starvation holds and retries, checking the invariants every cycle and that every transaction ends.
+starvation holds and retries, checking the invariants and the requester rules every cycle and that
+every transaction ends with its completion or, for a retried ``WriteBack`` whose die answered a snoop,
+is dropped. The generator keeps the requester rules, so a die sends nothing to a line behind its own
+ungranted request, and no ``WriteLine`` or second ``WriteBack`` while its ``WriteBack`` of the line
+awaits ``Comp``.
 
 Murphi counterexamples
 ----------------------
 
-Each Murphi counterexample in ``tests/cases/model_*.txt`` becomes one test that replays it through the
-model. The file holds the checker's error trace as printed by default (``Startstate``, then one
-``Rule "name", parameter: value fired.`` line a step with the state variables that changed). A line
-that the reader does not recognise, a missing end line or a rule without a replay fails the test.
+Each counterexample of the Murphi models is kept as a case file, ``tests/cases/model_*.txt``, in the
+format given in the protocol-model reference (section Case files). ``model/trace.py`` reads a file
+with ``parse_case`` and replays it through the model with ``replay_case``, and
+``test_counterexample_replay`` runs one test per file. Every error raises ``CaseError`` with the file
+name and line number. The reader refuses an unknown keyword, a field given twice, a word after the
+fields, message and pipeline lines in one file, and a file that does not begin with its two comments.
 
-The allocation pipeline model is replayed onto a slice model with as many entries as the trace's
-start state. Its two arrival queues are die 0 on the mesh port and die 1 on the die-to-die port, its
-request kind 0 is ``ReadLine`` and kind 1 is ``IoRead``, and its line ``LINE_X`` is one fixed line while
-each ``LINE_OTHER`` arrival gets a line of its own. The local die is 2, so every ``ReadLine`` snoops on
-both ports. Starvation thresholds are 1 and the hold time-out is 2, as in the pipeline model.
+A message case is replayed on one slice model with the enable set and local die 0. Lines ``X``,
+``Y`` and ``Z`` are fixed line addresses, and data value ``Dn`` is a fixed word for each beat. Each
+request gets the next transaction ID, and a request that the model refuses under the requester rules
+fails the case. A ``send`` line is driven once every ``expect`` line above it has been matched, and the
+model is stepped for at most 64 cycles until a group of consecutive ``expect`` lines is matched in any
+order. An ``expect`` line matches an outbound message of its port, channel and opcode that no earlier
+line has taken, with equal fields and, for ``MemWrite`` and ``CompData``, both beats with their values.
+A ``Grant`` binds its entry name to the entry that the slice picked. At the end the slice must be idle
+within 64 cycles and every outbound message must have been matched. A ``result`` line is compared with
+memory as the matched ``MemWrite`` lines left it, or with the data that the die last read.
 
-The pipeline model retires an entry or delivers a snoop answer in any cycle, while the slice model
-needs memory data first. Before such a step the replay runs extra cycles, with the request queues set
-aside, until the entry can take the event, and then feeds the event in the same cycle as the trace's
-next allocation. The same-cycle link and retirement of DR-6 is kept this way. The replay fails when an
-entry of the trace has no counterpart in the model (the model retried a request that the trace
-granted), and it ends by draining the slice. The model's invariants are checked on every cycle.
+A pipeline case is replayed on a slice model with the case's number of entries. A ``RegisterBlock`` of
+the same size sets local die 3, the case's threshold, hold time-out and minimums, and then the enable,
+and ``apb`` lines are written to it with their ``apb_pslverr`` compared. One case cycle is one model
+cycle for its events. The ``CompAck`` of each retiring entry and the snoop answers are queued, the
+arriving heads are requested, and the model steps once. The cycle's decision is compared with its
+``grant`` or ``retry`` line, with the entry and link, and ``hold``, ``owner`` and ``starvation`` lines
+are compared with the state before the cycle's events.
+
+The slice model needs snoop and memory answers that a pipeline case leaves out. Before a cycle with a
+retirement or a snoop answer the replay therefore runs extra cycles, with the request queues set
+aside, until each named entry can take its event. The case fails when an entry is not a live owner,
+does not retire in its cycle or takes no snoop answer in it, so the same-cycle link and retirement of
+DR-6 is replayed as the case gives it. At the end the replay answers every outstanding snoop, memory
+read and ``CompAck`` and requires the slice to drain.
+
+The model's invariants are checked on every cycle of both replays.
+``test_case_reader_refuses_bad_lines`` edits a case into an unknown event, an incomplete line, a word
+after the fields and a file without its comments, and expects each to be refused.
+``test_case_replay_catches_a_wrong_outcome`` removes an expected ``Comp``, changes a result value and
+changes an ownership, and expects each replay to fail.
 
 Running
 -------

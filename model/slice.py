@@ -153,6 +153,7 @@ class SliceModel:
         self.counts = {"alloc": 0, "retry": 0, "conflict": 0, "hold": 0}
         self.pending_resend = {}
         self.abandoned_writebacks = set()
+        self.invalidated_buffers = set()
 
     # configuration bus
 
@@ -194,6 +195,8 @@ class SliceModel:
         return self.request(port, **HA.layouts["slice_req_in_t"].unpack(word))
 
     def response(self, port, opcode, entry, die=0, snoop_valid=0, snoop_dirty=0):
+        if opcode == HA.RSP_SNP_RESP and entry < self.size and self.entries[entry] is not None:
+            self._snoop_answered(self.entries[entry], snoop_valid, snoop_dirty)
         self.response_queue[port].append(dict(opcode=opcode, entry=entry, die=die,
                                               snoop_valid=snoop_valid, snoop_dirty=snoop_dirty))
 
@@ -407,15 +410,38 @@ class SliceModel:
                                 f"while its retried opcode {retried.opcode} is ungranted")
         if request.opcode == HA.REQ_WRITE_BACK and (request.die, request.line, request.txn) in self.abandoned_writebacks:
             raise ProtocolError(f"die {request.die} re-sent a retried WriteBack to line 0x{request.line:x} "
-                                f"after answering a snoop with its data")
+                                f"after answering a snoop of the line")
+        if request.opcode == HA.REQ_WRITE_LINE and self._open_writeback(request.die, request.line):
+            raise ProtocolError(f"die {request.die} sent WriteLine to line 0x{request.line:x} "
+                                f"while its own WriteBack of the line awaits Comp")
 
-    def _snoop_data_answered(self, entry, dirty):
+    def _open_writeback(self, die, line):
+        return any(e.request.opcode == HA.REQ_WRITE_BACK and (e.request.die, e.request.line) == (die, line)
+                   and not e.retiring for e in self.live())
+
+    def _snoop_answered(self, entry, valid, dirty):
+        line = entry.request.line
+        for port in PORTS:
+            for queued in self.request_queue[port]:
+                if queued.opcode == HA.REQ_WRITE_BACK and queued.line == line and valid >> queued.die & 1:
+                    raise ProtocolError(f"die {queued.die} answered a snoop of line 0x{line:x} before the "
+                                        f"Grant or Retry of its WriteBack")
         for die in range(HA.DIES):
-            key = (die, entry.request.line)
+            if dirty >> die & 1 and (die, line) in self.invalidated_buffers:
+                raise ProtocolError(f"die {die} answered with data from a write-back buffer of line "
+                                    f"0x{line:x} that has answered a SnpInvalid")
+
+        # the die's state changes when it sends the answer, not when the slice takes it
+        for die in range(HA.DIES):
+            if not valid >> die & 1:
+                continue
+            key = (die, line)
             retried = self.pending_resend.get(key)
-            if dirty >> die & 1 and retried is not None and retried.opcode == HA.REQ_WRITE_BACK:
+            if retried is not None and retried.opcode == HA.REQ_WRITE_BACK:
                 del self.pending_resend[key]
                 self.abandoned_writebacks.add((die, retried.line, retried.txn))
+            if entry.request.opcode == HA.REQ_WRITE_LINE and self._open_writeback(die, line):
+                self.invalidated_buffers.add(key)
 
     # inbound responses and data
 
@@ -454,7 +480,6 @@ class SliceModel:
             snoop.answered = True
             snoop.dirty = dirty
             entry.answered_dies |= valid
-            self._snoop_data_answered(entry, dirty)
         else:
             raise ProtocolError(f"response opcode {opcode} is not accepted by a slice")
 
@@ -586,6 +611,8 @@ class SliceModel:
 
     def _send_comp(self, entry):
         request = entry.request
+        if request.opcode == HA.REQ_WRITE_BACK:
+            self.invalidated_buffers.discard((request.die, request.line))
         self._send(entry.port, "rsp", opcode=HA.RSP_COMP, die=request.die, txn=request.txn,
                    slice=self.index, entry=entry.index)
 

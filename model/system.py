@@ -28,6 +28,7 @@ class Environment:
         self.memory = {}
         self.io = {}
         self.dirty = {}
+        self.buffers = {}
         self.requests = {}
         self.grants = {}
         self.retries = defaultdict(int)
@@ -40,6 +41,7 @@ class Environment:
         self._read_beats = defaultdict(dict)
         self._writes = {}
         self._retried = {}
+        self._in_flight = {}
 
     @property
     def cycle(self):
@@ -60,11 +62,19 @@ class Environment:
         self.requests[(die, txn)] = dict(port=port, opcode=opcode, die=die, txn=txn, line=line,
                                          offset=offset, attr=attr, data=data)
         if opcode == HA.REQ_WRITE_BACK:
-            self.dirty[(die, line)] = data
+            self.dirty.pop((die, line), None)
+            self.buffers[(die, line)] = dict(key=(die, txn), data=data, invalidated=False)
 
     def send(self, port, opcode, die, txn, line, offset=0, attr=1 << HA.ATTR_SNOOP, data=None, delay=0):
         self.register(port, opcode, die, txn, line, offset, attr, data)
-        self.at(delay, self.model.request, port, opcode, die, txn, line, offset, attr)
+        self.at(delay, self._issue, (die, txn))
+
+    def _issue(self, key):
+        request = self.requests[key]
+        if request["opcode"] == HA.REQ_WRITE_BACK:
+            self._in_flight[(request["die"], request["line"])] = key
+        self.model.request(request["port"], request["opcode"], request["die"], request["txn"],
+                           request["line"], request["offset"], request["attr"])
 
     def write_data(self, die, txn, beats=None):
         request = self.requests[(die, txn)]
@@ -121,6 +131,7 @@ class Environment:
         self.grants[key] = message["entry"]
         request = self.requests[key]
         self._retried.pop((request["die"], request["line"]), None)
+        self._in_flight.pop((request["die"], request["line"]), None)
         if self.auto_write and request["opcode"] in WRITE_BEATS:
             self.at(self.latency, self.write_data, *key)
 
@@ -129,18 +140,21 @@ class Environment:
         self.retries[key] += 1
         request = self.requests[key]
         self._retried[(request["die"], request["line"])] = key
+        self._in_flight.pop((request["die"], request["line"]), None)
         if self.resend:
             self.at(self.resend_delay, self._resend, key)
 
     def _resend(self, key):
-        request = self.requests[key]
-        if key in self.dropped:
-            return
-        self.model.request(request["port"], request["opcode"], request["die"], request["txn"],
-                           request["line"], request["offset"], request["attr"])
+        if key not in self.dropped:
+            self._issue(key)
 
     def _on_comp(self, message):
-        self.completed[(message["die"], message["txn"])] = "comp"
+        key = (message["die"], message["txn"])
+        self.completed[key] = "comp"
+        request = self.requests[key]
+        buffer = self.buffers.get((request["die"], request["line"]))
+        if buffer is not None and buffer["key"] == key:
+            del self.buffers[(request["die"], request["line"])]
 
     def _on_comp_data(self, message):
         key = (message["die"], message["txn"])
@@ -193,16 +207,34 @@ class Environment:
 
     def _answer_snoop(self, message):
         line = message["line"]
-        mask = message["die_mask"]
-        dirty_dies = [die for die in range(HA.DIES) if mask >> die & 1 and (die, line) in self.dirty]
-        dirty_mask = sum(1 << die for die in dirty_dies)
-        self.model.response(message.port, HA.RSP_SNP_RESP, message["entry"], message["die"], mask, dirty_mask)
-        if dirty_dies:
-            values = self.dirty[(dirty_dies[0], line)]
+        dies = [die for die in range(HA.DIES) if message["die_mask"] >> die & 1]
+
+        # a die whose WriteBack of the line is in flight answers only after its Grant or Retry
+        if any((die, line) in self._in_flight for die in dies):
+            self.at(1, self._answer_snoop, message)
+            return
+
+        values = {}
+        for die in dies:
+            buffer = self.buffers.get((die, line))
+            if buffer is not None and not buffer["invalidated"]:
+                values[die] = buffer["data"]
+                buffer["invalidated"] = message.opcode == HA.REQ_SNP_INVALID
+            elif (die, line) in self.dirty:
+                values[die] = self.dirty.pop((die, line))
+        dirty_mask = sum(1 << die for die in values)
+        self.model.response(message.port, HA.RSP_SNP_RESP, message["entry"], message["die"],
+                            message["die_mask"], dirty_mask)
+        if values:
+            supplied = values[min(values)]
             for beat in range(2):
-                self.model.data(message.port, HA.DAT_SNP_RESP_DATA, message["entry"], beat, values[beat])
-        for die in dirty_dies:
-            del self.dirty[(die, line)]
-            retried = self._retried.pop((die, line), None)
+                self.model.data(message.port, HA.DAT_SNP_RESP_DATA, message["entry"], beat, supplied[beat])
+
+        # a retried WriteBack whose die has answered is never sent again
+        for die in dies:
+            retried = self._retried.get((die, line))
             if retried is not None and self.requests[retried]["opcode"] == HA.REQ_WRITE_BACK:
+                del self._retried[(die, line)]
                 self.dropped.add(retried)
+                if self.buffers.get((die, line), {}).get("key") == retried:
+                    del self.buffers[(die, line)]

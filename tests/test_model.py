@@ -221,7 +221,7 @@ def test_dr5_requester_rule():
     env = Environment(model)
     env.auto_write = False
     env.resend = False
-    fill(env, 47, IO_WRITE, 3, 100, 0x800)
+    fill(env, HA.ENTRIES - 1, IO_WRITE, 3, 100, 0x800)
     env.send(D2D, WRITE_BACK, 1, 1, LINE_X, data=[0xB0, 0xB1])
     env.step()
     assert env.retries[(1, 1)] == 1
@@ -229,7 +229,7 @@ def test_dr5_requester_rule():
     with pytest.raises(ProtocolError):
         model.request(D2D, READ, 1, 2, LINE_X)
 
-    for txn in range(100, 147):
+    for txn in range(100, 100 + HA.ENTRIES - 1):
         env.write_data(3, txn)
     env.run(10)
     env.send(D2D, WRITE_BACK, 1, 1, LINE_X, data=[0xB0, 0xB1])
@@ -240,6 +240,47 @@ def test_dr5_requester_rule():
     env.run_until_idle()
     assert env.completed[(1, 2)] == [0xB0, 0xB1]
     assert model.counts["conflict"] == 1
+
+
+def test_dr5_write_back_requester_rules():
+    model = enabled_slice()
+    model.request(MESH, WRITE, 0, 1, LINE_X)
+    model.step()
+    model.request(D2D, WRITE_BACK, 1, 2, LINE_X)
+    with pytest.raises(ProtocolError, match="before the Grant or Retry"):
+        model.response(D2D, HA.RSP_SNP_RESP, 0, 0, 0b1110, 0b0010)
+    model.step()
+    with pytest.raises(ProtocolError, match="awaits Comp"):
+        model.request(D2D, WRITE, 1, 3, LINE_X)
+
+
+class BufferAnswersAfterSnpInvalid(Environment):
+    def _answer_snoop(self, message):
+        for buffer in self.buffers.values():
+            buffer["invalidated"] = False
+        super()._answer_snoop(message)
+
+
+def read_behind_invalidated_buffer(environment_class):
+    model = enabled_slice()
+    env = environment_class(model)
+    env.send(MESH, WRITE, 0, 1, LINE_X, data=[0xA0, 0xA1])
+    env.step()
+    env.send(D2D, READ, 2, 2, LINE_X)
+    env.step()
+    env.send(D2D, WRITE_BACK, 1, 3, LINE_X, data=[0xB0, 0xB1])
+    env.run_until_idle()
+    return env
+
+
+def test_write_back_buffer_stops_after_snp_invalid():
+    env = read_behind_invalidated_buffer(Environment)
+    assert env.completed[(2, 2)] == [0xA0, 0xA1]
+    assert env.completed[(1, 3)] == "comp" and env.memory[LINE_X] == [0xA0, 0xA1]
+    assert not env.buffers
+
+    with pytest.raises(ProtocolError, match="answered a SnpInvalid"):
+        read_behind_invalidated_buffer(BufferAnswersAfterSnpInvalid)
 
 
 # DR-6: link in the cycle of the predecessor's retirement
@@ -309,17 +350,19 @@ def test_dr7_remote_read_snoops_local_die():
 RESERVED = pair_of(IO_WRITE, 0)
 SHARED = pair_of(IO_WRITE, 3)
 STARVING = pair_of(WRITE, 1)
+RESERVED_MINIMUM = 4
+SHARED_ENTRIES = HA.ENTRIES - RESERVED_MINIMUM
 
 
 def full_with_starving_pair(model_class=SliceModel):
     model = enabled_slice(model_class)
-    model.set_minimum(RESERVED, 4)
+    model.set_minimum(RESERVED, RESERVED_MINIMUM)
     model.set_threshold(STARVING, 2)
     env = Environment(model)
     env.auto_write = False
     env.resend = False
     reserved = fill(env, 2, IO_WRITE, 0, 200, 0x600)
-    shared = fill(env, 44, IO_WRITE, 3, 300, 0x700)
+    shared = fill(env, SHARED_ENTRIES, IO_WRITE, 3, 300, 0x700)
     assert model.shared_free() == 0
     for _ in range(3):
         env.send(D2D, WRITE, 1, 50, LINE_X)
@@ -365,28 +408,30 @@ def test_dr9_hold_on_reserved_entry_is_caught():
 
 def test_invariant_checker_rejects_bad_state():
     model = enabled_slice()
-    model.set_minimum(0, 48)
+    model.set_minimum(0, HA.ENTRIES)
     model.check()
     model.hold = type("Hold", (), {"entry": 0, "pair": 5, "age": 0})()
     with pytest.raises(InvariantError):
         model.check()
 
     model = enabled_slice()
-    model.set_minimum(0, 40)
+    model.set_minimum(0, HA.ENTRIES - 8)
     model.set_minimum(1, 9)
-    with pytest.raises(InvariantError, match="past 48"):
+    with pytest.raises(InvariantError, match=f"past {HA.ENTRIES} entries"):
         model.check()
 
 
 def test_dr9_minimum_sum_refused():
+    share, rest = divmod(HA.ENTRIES, HA.PAIRS)
     registers = RegisterBlock()
     for pair in range(HA.PAIRS):
-        assert registers.write(0x040 + 4 * pair, 3) is False
-    assert registers.write(0x040, 4) is True
-    assert registers.read(0x040) == (3, False)
+        assert registers.write(0x040 + 4 * pair, share + (rest if pair == 0 else 0)) is False
+    assert sum(registers.minimum) == HA.ENTRIES
+    assert registers.write(0x040, share + rest + 1) is True
+    assert registers.read(0x040) == (share + rest, False)
     assert registers.write(0x040 + 4, 0) is False
-    assert registers.write(0x040, 4) is False
-    assert sum(registers.minimum) == 46
+    assert registers.write(0x040, share + rest + 1) is False
+    assert sum(registers.minimum) == HA.ENTRIES - share + 1
 
 
 # DR-10: reconfiguration in mid-traffic and the hold time-out
@@ -423,7 +468,7 @@ def test_dr10_reconfigure_in_mid_traffic():
     retries = model.counts["retry"]
     env.resend = True
     env.send(D2D, WRITE, 1, 51, LINE_X + 1)
-    for txn in list(range(200, 202)) + list(range(301, 344)):
+    for txn in list(range(200, 202)) + list(range(301, 300 + SHARED_ENTRIES)):
         env.write_data(0 if txn < 300 else 3, txn)
     env.run(20)
     assert env.retries[(1, 51)] > 3 and model.counts["retry"] == retries
@@ -486,7 +531,7 @@ def test_dr11_stale_write_back(middle):
 def test_registers_and_counters():
     top = TopModel()
     registers = top.registers
-    assert registers.read(0x000) == (0x48410830, False)
+    assert registers.read(0x000) == (0x4841 << 16 | HA.SLICES << 8 | HA.ENTRIES, False)
     assert registers.read(0x200) == (0, True)
     assert registers.write(0x0FC, 1) is True
     assert registers.read(0x00C) == (256, False)
@@ -557,6 +602,13 @@ def test_counterexample_replay(path):
 
 # random traffic
 
+def open_requests(env, keys):
+    ungranted = {key for key in keys if key not in env.grants and key not in env.dropped}
+    write_backs = {key for key in keys if env.requests[key]["opcode"] == WRITE_BACK
+                   and key not in env.completed and key not in env.dropped}
+    return ungranted, write_backs
+
+
 def test_random_traffic_drains():
     generator = random.Random(7)
     model = enabled_slice()
@@ -566,19 +618,33 @@ def test_random_traffic_drains():
     model.hold_timeout = 12
     env = Environment(model, latency=3)
     opcodes = [READ, READ, WRITE, WRITE_BACK, IO_READ, IO_WRITE]
-    waiting = {}
+    keys = set()
     txn = 0
     for _ in range(1500):
-        waiting = {key: value for key, value in waiting.items() if key not in env.grants and key not in env.dropped}
+        ungranted, write_backs = open_requests(env, keys)
+        keys = ungranted | write_backs
         for port in (MESH, D2D):
             die = generator.randrange(HA.DIES)
             line = generator.randrange(12)
-            if generator.random() < 0.7 and (die, line) not in waiting.values():
-                waiting[(die, txn)] = (die, line)
-                env.send(port, generator.choice(opcodes), die, txn, line)
-                txn += 1
+            opcode = generator.choice(opcodes)
+            if generator.random() >= 0.7:
+                continue
+
+            # requester rules of the die
+            if any(env.requests[key]["line"] == line for key in ungranted if key[0] == die):
+                continue
+            if opcode in (WRITE, WRITE_BACK) and \
+                    any(env.requests[key]["line"] == line for key in write_backs if key[0] == die):
+                continue
+            env.send(port, opcode, die, txn, line)
+            keys.add((die, txn))
+            if opcode == WRITE_BACK:
+                write_backs.add((die, txn))
+            ungranted.add((die, txn))
+            txn += 1
         env.step()
     env.run_until_idle(5000)
     assert model.counts["alloc"] > 500 and model.counts["retry"] > 50
     assert model.counts["hold"] > 0 and model.counts["conflict"] > 100
+    assert env.dropped and all(env.requests[key]["opcode"] == WRITE_BACK for key in env.dropped)
     assert len(set(env.completed) | env.dropped) == txn
