@@ -1,0 +1,254 @@
+source $::env(PLATFORM_TCL)
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_lef build/ha_slice/views/ha_slice.lef
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog build/djembe_ha/synth.v
+link_design djembe_ha
+read_sdc constraints/djembe_ha.func.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# slices
+# instances of ha_slice in name order: 0 and 1 face each other in the north arm's west pair, 2 and 3 below them in
+# the west arm, 4 to 7 in the north arm's middle and east pairs. Each pair is one first-level node of the transmit OR
+# trees, and slices 0 to 3 one second-level node, so the merge happens in the channel.
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ha_slice"} {
+    lappend slices [$inst getName]
+  }
+}
+set slices [lsort -dictionary $slices]
+if {[llength $slices] != 8} {
+  utl::error FLW 110 "expected 8 ha_slice instances, found [llength $slices]"
+}
+set master [[$block findInst [lindex $slices 0]] getMaster]
+set slice_width [expr {double([$master getWidth]) / $dbu}]
+set slice_height [expr {double([$master getHeight]) / $dbu}]
+
+# band sizes
+# horizontal tracks (platform tracks): M2 7 per 0.27 um row (25.9/um), M4 0.048 um (20.8/um), M6 0.064 um (15.6/um).
+# M2 holds the rails and the cells' own wiring, so through traffic gets M4 and M6, 36.5 tracks/um. The router keeps
+# 75% of them, and a band is planned to 70% of that, 19.1 wires/um.
+# vertical tracks: M3 0.036 um (27.8/um), M5 0.048 um (20.8/um), M7 0.064 um (15.6/um, 14.6 between power straps),
+# 63.2 tracks/um, 33.2 wires/um at the same two factors.
+# one port to one channel: broadcast 78 + 20 + 256 + 11 = 365, merged return 91 + 27 + 256 + 28 = 402, and per slice
+# 6 valids and credits and 9 counts and grants, so 827 wires for the four slices of the west channel or of the two
+# east channels together.
+# north band (mesh port), cut west of the middle channel: 827, and 101 for configuration, events and scan of the six
+# north-arm slices, 928 wires, 48.6 um.
+# notch north band (die-to-die port to the two east channels), cut east of the hub: 827 wires, 43.3 um.
+# south band (die-to-die port to the west channel), 827 and 49 for the west-arm slices, 876 wires, 45.9 um.
+# notch west band, north-south between the hub and the south band: 827 wires, 24.9 um.
+# the ports hold about 2,200 um2 of cells and the register block about 300 um2, under 10% of any band, so the cut
+# sets every band. The west band takes the register block, clocks, resets and scan (160 pins).
+set channel 11.88
+set west_band 10.8
+set east_margin 5.4
+set notch_west_band 24.84
+set south_band 45.9
+set notch_north_band 43.47
+set north_band 48.6
+
+# outline
+# an L: three slice pairs in the north arm, one pair in the west arm below the west pair. The notch at the south-east
+# holds the neighbor's die-to-die adapter. Slice origins are on a 0.192 um grid (M4 and M6 pitches), so their pins
+# stay on the top's tracks, which leaves a seam of under 0.192 um between the two arms.
+set pin_grid 0.192
+set pair_width [expr {2 * $slice_width + $channel}]
+set width [expr {$west_band + 3 * $pair_width + $east_margin}]
+set notch_x [expr {$west_band + $pair_width + $notch_west_band}]
+set west_arm_y [expr {ceil($south_band / $pin_grid) * $pin_grid}]
+set north_arm_y [expr {ceil(($west_arm_y + $slice_height) / $pin_grid) * $pin_grid}]
+set notch_y [expr {round(($north_arm_y - $notch_north_band) / 0.27) * 0.27}]
+set height [expr {round(($north_arm_y + $slice_height + $north_band) / 0.27) * 0.27}]
+set margin 1.08
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $notch_x 0 $notch_x $notch_y $width $notch_y $width $height 0 $height] \
+  -core_area [list $margin $margin [expr {$notch_x - $margin}] $margin [expr {$notch_x - $margin}] \
+    [expr {$notch_y + $margin}] [expr {$width - $margin}] [expr {$notch_y + $margin}] [expr {$width - $margin}] \
+    [expr {$height - $margin}] $margin [expr {$height - $margin}]]
+source $::env(MAKE_TRACKS)
+utl::info FLW 111 [format "die %.2f x %.2f um, notch %.2f x %.2f um, west arm %.2f um wide, north arm %.2f um high" \
+  $width $height [expr {$width - $notch_x}] $notch_y $notch_x [expr {$height - $notch_y}]]
+
+# slice placement
+# the west slice of a pair keeps its pins on the east edge, the east slice is mirrored (MY), so both pin edges face
+# the channel
+set places [list \
+  [list 0 $north_arm_y] [list 0 $west_arm_y] [list 1 $north_arm_y] [list 2 $north_arm_y]]
+set channels {}
+set index 0
+foreach place $places {
+  lassign $place pair y
+  set x [expr {$west_band + $pair * $pair_width}]
+  place_macro -macro_name [lindex $slices $index] -location [list $x $y] -orientation R0
+  place_macro -macro_name [lindex $slices [expr {$index + 1}]] \
+    -location [list [expr {$x + $slice_width + $channel}] $y] -orientation MY
+  lappend channels [expr {$x + $slice_width + $channel / 2}]
+  incr index 2
+}
+set channels [lsort -real -unique $channels]
+foreach name $slices {
+  set box [[$block findInst $name] getBBox]
+  utl::info FLW 112 [format "%s at %.3f %.3f %s" $name [expr {double([$box xMin]) / $dbu}] \
+    [expr {double([$box yMin]) / $dbu}] [[$block findInst $name] getOrient]]
+}
+
+# rows, keep-outs and taps
+# rows stop 1.08 um from a slice's pin edge and 0.54 um from its ends, so 9.72 um of rows remain in each channel
+tapcell -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x 1.08 \
+  -halo_width_y 0.54
+
+foreach name $slices {
+  set box [[$block findInst $name] getBBox]
+  create_blockage -region [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+# port pins
+# each port's request pins sit at the middle of its span, its response and data pins on both sides, receive and
+# transmit bits alternating, so every register lies beside its pin and each band's cut carries one broadcast and
+# one merged return per channel
+proc port_order {port before} {
+  set lists {}
+  foreach channel {req rsp dat} {
+    set receive {}
+    set transmit {}
+    foreach pin [get_ports "${port}_rx_${channel}_*"] {
+      lappend receive [get_full_name $pin]
+    }
+    foreach pin [get_ports "${port}_tx_${channel}_*"] {
+      lappend transmit [get_full_name $pin]
+    }
+    set receive [lsort -dictionary $receive]
+    set transmit [lsort -dictionary $transmit]
+    set merged {}
+    for {set i 0} {$i < max([llength $receive], [llength $transmit])} {incr i} {
+      foreach list [list $receive $transmit] {
+        if {$i < [llength $list]} {
+          lappend merged [lindex $list $i]
+        }
+      }
+    }
+    dict set lists $channel $merged
+  }
+  set request [concat [dict get $lists req] ${port}_link_up ${port}_peer_up]
+  set response [dict get $lists rsp]
+  set data [dict get $lists dat]
+  set total [expr {[llength $request] + [llength $response] + [llength $data]}]
+  set before [expr {max(0, min($before - [llength $request] / 2, $total - [llength $request]))}]
+  set share [expr {double($before) / ($total - [llength $request])}]
+  set response_before [expr {round($share * [llength $response])}]
+  set data_before [expr {$before - $response_before}]
+  return [concat [lrange $data 0 [expr {$data_before - 1}]] [lrange $response 0 [expr {$response_before - 1}]] \
+    $request [lrange $response $response_before end] [lrange $data $data_before end]]
+}
+
+# pins on a horizontal edge use M5 and M7, on a vertical edge M4 and M6, alternating, and reach half their length into
+# the die from the edge that faces the given way
+proc edge_pin {name facing x y index} {
+  if {$facing in {north south}} {
+    set layer [lindex {M5 M7} [expr {$index % 2}]]
+  } else {
+    set layer [lindex {M4 M6} [expr {$index % 2}]]
+  }
+  set side [expr {$layer in {M4 M5} ? 0.024 : 0.032}]
+  set length [expr {$layer in {M4 M5} ? 0.192 : 0.256}]
+  switch $facing {
+    north {
+      set location [list $x [expr {$y - $length / 2}]]
+      set size [list $side $length]
+    }
+    south {
+      set location [list $x [expr {$y + $length / 2}]]
+      set size [list $side $length]
+    }
+    east {
+      set location [list [expr {$x - $length / 2}] $y]
+      set size [list $length $side]
+    }
+    west {
+      set location [list [expr {$x + $length / 2}] $y]
+      set size [list $length $side]
+    }
+  }
+  place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+}
+
+suppress_message PPL 70
+
+# mesh port on the north edge, spread from the west channel to the east channel
+set mesh [port_order mesh [expr {[llength [get_ports mesh_*]] / 2}]]
+set start [lindex $channels 0]
+set step [expr {([lindex $channels end] - $start) / ([llength $mesh] - 1)}]
+set index 0
+foreach name $mesh {
+  edge_pin $name north [expr {$start + $index * $step}] $height $index
+  incr index
+}
+
+# die-to-die port along the notch, up its west edge and east along its north edge, request pins at the inner corner
+set west_length [expr {$notch_y - 2 * $margin}]
+set north_length [expr {$width - $notch_x - 2 * $margin}]
+set d2d_count [llength [get_ports d2d_*]]
+set corner [expr {round($d2d_count * $west_length / ($west_length + $north_length))}]
+set d2d [port_order d2d $corner]
+set step [expr {($west_length + $north_length) / $d2d_count}]
+set index 0
+foreach name $d2d {
+  set along [expr {$margin + ($index + 0.5) * $step}]
+  if {$index < $corner} {
+    edge_pin $name east $notch_x $along $index
+  } else {
+    edge_pin $name south [expr {$notch_x + $along - $west_length}] $notch_y $index
+  }
+  incr index
+}
+
+# west edge: clocks and resets at the seam between the arms where the clock trunk starts, APB above, scan below
+set west {}
+foreach pattern {apb_p* clk_core core_rst_n pclk presetn scan_en scan_mode scan_in* scan_out*} {
+  set names {}
+  foreach pin [get_ports $pattern] {
+    lappend names [get_full_name $pin]
+  }
+  lappend west {*}[lsort -dictionary $names]
+}
+set step 0.576
+set y [expr {$north_arm_y + ([lsearch $west clk_core] + 0.5) * $step}]
+set index 0
+foreach name $west {
+  edge_pin $name west 0 $y $index
+  set y [expr {$y - $step}]
+  incr index
+}
+
+set unplaced 0
+foreach term [$block getBTerms] {
+  if {[$term getSigType] ni {POWER GROUND} && [$term getFirstPinPlacementStatus] eq "NONE"} {
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  utl::error FLW 113 "$unplaced ports have no place on an edge"
+}
+
+# constant drivers
+set tie_low [lindex $::env(TIELO_CELL_AND_PORT) 0]
+set tie_high [lindex $::env(TIEHI_CELL_AND_PORT) 0]
+repair_tie_fanout [get_lib_pins */$tie_low/[lindex $::env(TIELO_CELL_AND_PORT) 1]]
+repair_tie_fanout [get_lib_pins */$tie_high/[lindex $::env(TIEHI_CELL_AND_PORT) 1]]
+
+report_design_area
+write_db build/djembe_ha/2_floorplan.odb

@@ -1,0 +1,118 @@
+source $::env(PLATFORM_TCL)
+read_db build/djembe_ha/2_floorplan.odb
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# channel positions
+# a pair's west slice is unmirrored and its east slice mirrored (MY), with the channel between them
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set west_slices {}
+set east_slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ha_slice"} {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      lappend west_slices [expr {double([$box xMin]) / $dbu}]
+      set slice_width [expr {double([$box getDX]) / $dbu}]
+    } else {
+      lappend east_slices [expr {double([$box xMin]) / $dbu}]
+    }
+  }
+}
+set west_slices [lsort -real -unique $west_slices]
+set pair_width [expr {[lindex $west_slices 1] - [lindex $west_slices 0]}]
+set first_channel [expr {([lindex $west_slices 0] + $slice_width + [tcl::mathfunc::min {*}$east_slices]) / 2}]
+
+# core grid
+# rails on M1 and M2 in the bands and channels, joined by stacked vias to M7 straps. A VDD and VSS pair of M7 straps
+# stands in the middle of each channel, and a pitch on the M7 tracks near a whole fraction (about 21 um) of the
+# pair width repeats it at every channel and puts the rest over the slices. M8 and M9 carry power only and form a mesh at 10.8 um for each net.
+set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set m7_pitch [expr {round($pair_width / round($pair_width / 21.0) / 0.064) * 0.064}]
+set m7_offset [expr {fmod($first_channel - 0.592 - $core_x, $m7_pitch)}]
+utl::info FLW 121 [format "M7 straps every %.3f um from %.3f um" $m7_pitch [expr {$core_x + $m7_offset}]]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+
+# pdngen's default cut spacing breaks the deck's V6 and V8 rules, so those connections get a cut pitch
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# slices
+# their supply pins are M6 straps across the whole slice, reached by vias from every M7 strap above them
+define_pdn_grid -name slices -macro -voltage_domains CORE -cells ha_slice -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# bump feed points
+# 16 um pads, each net's bumps 50 um apart in both directions and the two nets offset by half that, with only pads
+# wholly inside the L. The sign-off IR analysis feeds each net at points on the M9 straps under its own pads, three
+# along each strap, which this stage writes as the power sources of the sign-off configuration.
+set bump_pitch 50.0
+set pad 16.0
+set notch_x 0
+set notch_y 0
+set die_box [$block getDieArea]
+set corners [[$block getDieAreaPolygon] getPoints]
+for {set i 0} {$i < [$corners size]} {incr i} {
+  set point [$corners get $i]
+  if {[$point x] > 0 && [$point x] < [$die_box xMax] && [$point y] > 0 && [$point y] < [$die_box yMax]} {
+    set notch_x [expr {double([$point x]) / $dbu}]
+    set notch_y [expr {double([$point y]) / $dbu}]
+  }
+}
+set die_width [expr {double([$die_box xMax]) / $dbu}]
+set die_height [expr {double([$die_box yMax]) / $dbu}]
+
+set sources [open build/djembe_ha/power_sources.toml w]
+foreach net {VDD VSS} start {25.0 50.0} {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+      }
+    }
+  }
+  set points {}
+  set bumps 0
+  for {set x $start} {$x + $pad / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $start} {$y + $pad / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+      if {$x + $pad / 2 > $notch_x && $y - $pad / 2 < $notch_y} {
+        continue
+      }
+      incr bumps
+      foreach strap $straps {
+        lassign $strap strap_x bottom top
+        if {abs($strap_x - $x) > $pad / 2 - 0.8} {
+          continue
+        }
+        foreach along {-5.4 0 5.4} {
+          set strap_y [expr {$y + $along}]
+          if {$strap_y > $bottom && $strap_y < $top} {
+            lappend points [format {["M9", %.3f, %.3f]} $strap_x $strap_y]
+          }
+        }
+      }
+    }
+  }
+  utl::info FLW 120 "$net: $bumps bumps, [llength $points] feed points on M9"
+  puts $sources "sources.$net = \[\n  [join $points ",\n  "],\n\]"
+}
+close $sources
+
+write_db build/djembe_ha/3_pdn.odb

@@ -1,0 +1,249 @@
+source $::env(PLATFORM_TCL)
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_liberty build/ha_slice/views/ha_slice_ss.lib
+read_db build/djembe_ha/3_pdn.odb
+source $::env(SET_RC_TCL)
+
+# constraints
+# every warning while the SDC is read is an error, so that a name which matches nothing stops the flow
+utl::teeStringBegin
+read_sdc constraints/djembe_ha.func.sdc
+set sdc_messages [utl::teeStringEnd]
+if {[regexp {WARNING STA} $sdc_messages]} {
+  utl::error FLW 130 "constraints/djembe_ha.func.sdc names objects that do not exist"
+}
+
+# scan_en is left free while the flow repairs, so that its net is buffered like any other
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock clk_core 0 [get_ports scan_en]
+set_dont_use [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) SDF*]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# scan flops
+# DFFHQNxN becomes SDFHxN of the same threshold voltage, in odb, because swapMaster refuses a master with more pins.
+# The register block's pclk flops are kept apart for their own chain.
+set pclk_flops {}
+foreach cell [all_registers -clock pclk -cells] {
+  dict set pclk_flops [[sta::sta_to_db_inst $cell] getName] 1
+}
+set synthesized_cells [llength [$block getInsts]]
+set core_flops {}
+set apb_flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx([0-9])_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> drive suffix]} {
+    continue
+  }
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_$suffix] $name]
+  foreach {pin net} $connections {
+    [$scan_flop findITerm $pin] connect $net
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  if {[dict exists $pclk_flops $name]} {
+    lappend apb_flops $scan_flop
+  } else {
+    lappend core_flops $scan_flop
+  }
+}
+utl::info FLW 131 "[llength $core_flops] clk_core and [llength $apb_flops] pclk flops replaced by scan flops"
+
+# global placement
+# timing-driven at a density of 0.6, so that a port's registers stay near their pins inside the sparse bands
+global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# scan chains
+# scan_in and scan_out 32 to 35 carry the clk_core flops, split by height into four chains of equal length, and 36
+# the pclk flops. Each chain snakes east and west through bands of 20 rows, twice the slice's, because the top's
+# cells are sparse. A synchronizer's first stage never ends a chain.
+proc stitch {block chain flops} {
+  set band [expr {20 * 270}]
+  set snake {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set row [expr {$y / $band}]
+    lappend snake [list $flop [expr {$row % 2 ? -$x : $x}] $row]
+  }
+  set snake [lsort -integer -index 1 $snake]
+  set snake [lsort -integer -index 2 $snake]
+  set flops {}
+  foreach member $snake {
+    lappend flops [lindex $member 0]
+  }
+  if {[string match *stage1* [[lindex $flops end] getName]]} {
+    set flops [linsert [lrange $flops 0 end-1] end-1 [lindex $flops end]]
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    set output [$flop findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+      $output connect $previous
+    }
+  }
+
+  # the RTL ties scan_out low, so its tie cell goes
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  if {$tied ne "NULL"} {
+    foreach iterm [$tied getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    if {[llength [$tied getITerms]] == 0} {
+      odb::dbNet_destroy $tied
+    }
+  }
+  $scan_out connect $previous
+  utl::info FLW 132 "scan chain $chain: [llength $flops] flops"
+}
+
+set ordered {}
+foreach flop $core_flops {
+  lappend ordered [list $flop {*}[$flop getLocation]]
+}
+set ordered [lsort -integer -index 2 $ordered]
+set per_chain [expr {int(ceil([llength $ordered] / 4.0))}]
+for {set chain 0} {$chain < 4} {incr chain} {
+  set flops {}
+  foreach member [lrange $ordered [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] {
+    lappend flops [lindex $member 0]
+  }
+  stitch $block [expr {32 + $chain}] $flops
+}
+stitch $block 36 $apb_flops
+
+# port buffers
+# buffer_ports passes over the clocks, which the tree will drive
+buffer_ports -inputs -outputs
+
+# repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+
+# legalization
+detailed_placement
+optimize_mirroring
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  utl::error FLW 133 "$violations placement violations"
+}
+
+# supply connections
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 134 "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# unconstrained endpoints
+# checked in the functional mode, with scan_en held low again. Transmit register bits whose slice outputs are
+# constant (opcode bits, the entry's top bit) have no arc in the slice's view and are unconstrained, so they are
+# listed and counted here and the sign-off check judges them.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+utl::teeStringBegin
+check_setup -verbose
+set setup_messages [utl::teeStringEnd]
+if {[string trim $setup_messages] ne ""} {
+  utl::warn FLW 135 "check_setup found unconstrained or unclocked timing"
+}
+
+# timing at the slow corner, with on-chip variation and uncertainty from the constraints
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_wns -digits 1
+report_checks -path_delay max -group_path_count 5 -format full -digits 1
+
+# crossbar hops
+# cycle 2 ends at a slice's receive pins (queue head, hash and broadcast). Cycle 7 runs from the registered grant
+# through the slice to its flit pins and along the OR tree to the transmit register, so the grant pin's slack is
+# that hop's.
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ha_slice"} {
+    lappend slices [$inst getName]
+  }
+}
+set slices [lsort -dictionary $slices]
+
+proc worst_slack_ps {pins} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return [format %.1f $worst]
+}
+
+foreach slice $slices {
+  utl::info FLW 136 [format "%s cycle 2 mesh %s d2d %s, cycle 7 mesh %s d2d %s ps" $slice \
+    [worst_slack_ps [get_pins $slice/mesh_rx_*]] [worst_slack_ps [get_pins $slice/d2d_rx_*]] \
+    [worst_slack_ps [get_pins $slice/mesh_tx_*_grant]] [worst_slack_ps [get_pins $slice/d2d_tx_*_grant]]]
+}
+foreach port {mesh d2d} {
+  set receive {}
+  set grants {}
+  foreach slice $slices {
+    lappend receive {*}[get_pins $slice/${port}_rx_*]
+    lappend grants {*}[get_pins $slice/${port}_tx_*_grant]
+  }
+  report_checks -path_delay max -to $receive -format full_clock_expanded -fields {fanout cap slew} -digits 1
+  report_checks -path_delay max -through $grants -format full_clock_expanded -fields {fanout cap slew} -digits 1
+}
+
+# cells
+report_design_area
+report_cell_usage
+set vt_count [dict create L 0 R 0 SL 0]
+set cells 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_([A-Z]+)$} $master_name -> vt] && ![string match TAPCELL* $master_name]} {
+    dict incr vt_count $vt
+    incr cells
+  }
+}
+utl::info FLW 137 "synthesized instances $synthesized_cells, placed cells $cells"
+dict for {vt count} $vt_count {
+  utl::info FLW 138 [format "%s cells %d (%.1f%%)" ${vt}VT $count [expr {100.0 * $count / $cells}]]
+}
+
+write_db build/djembe_ha/4_place.odb
+
+# layout picture
+# supply nets and taps hidden, so that the cells in the bands and channels show
+set options [gui::DisplayControlMap]
+$options set "Nets/Power" false
+$options set "Nets/Ground" false
+$options set "Instances/Physical/*" false
+gui::save_image build/djembe_ha/placed.png 0 0 0 0 0 200 $options
