@@ -21,6 +21,10 @@ module ha_entry_engine
   input  logic [ENTRIES-1:0]      owner,
   input  logic [ENTRIES-1:0]      handoff_entry,
 
+  // grants that left the response queues
+  input  logic [PORTS-1:0]        grant_left,
+  input  logic [PORTS-1:0][ENTRY_W-1:0] grant_left_entry,
+
   // inbound responses and data
   input  logic                    mesh_response_valid,
   input  slice_rsp_in_t           mesh_response,
@@ -146,6 +150,7 @@ module ha_entry_engine
     logic [DIES-1:0]   dies;
     logic              memory_complete;
     logic              comp_ack;
+    logic              announced;
 
     logic              is_read;
     logic              is_write;
@@ -211,8 +216,9 @@ module ha_entry_engine
           ready = !memory_read || data_beats[0] && (data_beats[1] || !is_read);
         end
         PHASE_COMP_DATA_0: begin
-          message = reads_back;
+          message = reads_back && announced;
           target = port ? QUEUE_D2D_DATA : QUEUE_MESH_DATA;
+          ready = !reads_back;
         end
         PHASE_COMP_DATA_1: begin
           message = is_read;
@@ -271,6 +277,7 @@ module ha_entry_engine
         dies <= new_dies;
         memory_complete <= 1'b0;
         comp_ack <= 1'b0;
+        announced <= 1'b0;
       end else begin
         // an answer clears its port's snoop need, it never comes before the snoop is sent
         if (mesh_snoop && mesh_entry[e]) begin
@@ -288,6 +295,11 @@ module ha_entry_engine
                 | (handoff_entry[e] ? retire_dies : '0);
         if (ack_hit[e]) begin
           comp_ack <= 1'b1;
+        end
+        // CompData waits until the Grant has left the response queue, because the data channel can overtake it
+        if (grant_left[PORT_MESH] && grant_left_entry[PORT_MESH] == ENTRY_W'(e)
+            || grant_left[PORT_D2D] && grant_left_entry[PORT_D2D] == ENTRY_W'(e)) begin
+          announced <= 1'b1;
         end
         if (complete_hit[e]) begin
           memory_complete <= 1'b1;

@@ -224,17 +224,25 @@ module ha_port
       tx_rsp_valid_q <= 1'b0;
       tx_dat_valid_q <= 1'b0;
     end else begin
-      tx_req_valid_q <= req_merged_valid && link_up;
-      tx_rsp_valid_q <= rsp_merged_valid && link_up;
-      tx_dat_valid_q <= dat_merged_valid && link_up;
+      tx_req_valid_q <= req_merged_valid && accept;
+      tx_rsp_valid_q <= rsp_merged_valid && accept;
+      tx_dat_valid_q <= dat_merged_valid && accept;
     end
   end
 
+  // a flit granted just before the peer went down is dropped, and the bus stays zero with its valid
   always_ff @(posedge clk_core) begin
-    tx_req_q <= req_merged_flit;
-    tx_rsp_q <= rsp_merged_flit;
-    tx_dat_data_q <= dat_merged_data;
-    tx_dat_tag_q <= dat_merged_tag;
+    if (!rst_n || !accept) begin
+      tx_req_q <= '0;
+      tx_rsp_q <= '0;
+      tx_dat_data_q <= '0;
+      tx_dat_tag_q <= '0;
+    end else begin
+      tx_req_q <= req_merged_flit;
+      tx_rsp_q <= rsp_merged_flit;
+      tx_dat_data_q <= dat_merged_data;
+      tx_dat_tag_q <= dat_merged_tag;
+    end
   end
 
   assign tx_req_valid = tx_req_valid_q;

@@ -38,6 +38,10 @@ module ha_rsp_sched
   output logic [5:0]                 queue_room,
   output logic                       empty,
 
+  // grants leaving the response queues
+  output logic [PORTS-1:0]           grant_left,
+  output logic [PORTS-1:0][ENTRY_W-1:0] grant_left_entry,
+
   // mesh transmit queues
   output logic [1:0]                 mesh_tx_req_count,
   input  logic                       mesh_tx_req_grant,
@@ -102,6 +106,11 @@ module ha_rsp_sched
   logic [PORTS-1:0][SLICE_REQ_OUT_W-1:0] request_head;
   logic [SLICE_RSP_OUT_W-1:0] mesh_response_head;
   logic [SLICE_RSP_OUT_W-1:0] d2d_response_head;
+  // only the opcode and entry of a leaving flit are looked at
+  /* verilator lint_off UNUSEDSIGNAL */
+  slice_rsp_out_t          mesh_leaving;
+  slice_rsp_out_t          d2d_leaving;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [PORTS-1:0][BEAT_W-1:0] data_head;
 
   // outbound request
@@ -222,6 +231,14 @@ module ha_rsp_sched
   assign mesh_tx_dat_tag = data_head[PORT_MESH][DATA_W+:SLICE_TAG_OUT_W] & {SLICE_TAG_OUT_W{mesh_tx_dat_grant}};
   assign d2d_tx_dat_data = data_head[PORT_D2D][DATA_W-1:0] & {DATA_W{d2d_tx_dat_grant}};
   assign d2d_tx_dat_tag = data_head[PORT_D2D][DATA_W+:SLICE_TAG_OUT_W] & {SLICE_TAG_OUT_W{d2d_tx_dat_grant}};
+
+  // a grant leaves when its queue head is popped
+  assign mesh_leaving = slice_rsp_out_t'(mesh_response_head);
+  assign d2d_leaving = slice_rsp_out_t'(d2d_response_head);
+  assign grant_left[PORT_MESH] = mesh_tx_rsp_grant && mesh_leaving.opcode == RSP_GRANT;
+  assign grant_left[PORT_D2D] = d2d_tx_rsp_grant && d2d_leaving.opcode == RSP_GRANT;
+  assign grant_left_entry[PORT_MESH] = mesh_leaving.entry;
+  assign grant_left_entry[PORT_D2D] = d2d_leaving.entry;
 
   // flits decided this cycle, landing at the end of the next
   assign answer_landing[MESH_REQUEST] = 1'b0;

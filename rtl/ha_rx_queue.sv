@@ -116,7 +116,8 @@ module ha_rx_queue #(
   end
 
   // credit return
-  assign credit_due = link_up && credits_owed != '0;
+  // no credit leaves in the cycle the peer is seen down, since the peer has already dropped the link
+  assign credit_due = accept && credits_owed != '0;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

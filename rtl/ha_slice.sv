@@ -164,6 +164,8 @@ module ha_slice
   logic [ATTR_W-1:0]           issue_attr;
   logic [OFFSET_W-1:0]         issue_offset;
   logic                        output_empty;
+  logic [PORTS-1:0]            grant_left;
+  logic [PORTS-1:0][ENTRY_W-1:0] grant_left_entry;
 
   always_ff @(posedge clk_core) begin
     slice_number <= slice_id;
@@ -361,6 +363,8 @@ module ha_slice
     .inherit_last         (inherit_last),
     .owner                (owner),
     .handoff_entry        (handoff_entry),
+    .grant_left           (grant_left),
+    .grant_left_entry     (grant_left_entry),
     .mesh_response_valid  (mesh_response_valid),
     .mesh_response        (mesh_response),
     .d2d_response_valid   (d2d_response_valid),
@@ -432,6 +436,8 @@ module ha_slice
     .issue_data           (issue_data),
     .queue_room           (queue_room),
     .empty                (output_empty),
+    .grant_left           (grant_left),
+    .grant_left_entry     (grant_left_entry),
     .mesh_tx_req_count    (mesh_tx_req_count),
     .mesh_tx_req_grant    (mesh_tx_req_grant),
     .mesh_tx_req_flit     (mesh_tx_req_flit),
