@@ -3,9 +3,13 @@ DJEMBE-HA design review
 
 The plan was reviewed against the requirements before any design work, by working concrete cases
 through it: ordinary operation, limits and mode changes, and the budgets. Each finding is a fault shown
-by its failing case, and each was fixed in the plan without easing a requirement. Bench runs are
-``+test=NAME`` runs of the top testbench. The Murphi models ``ha_messages`` and ``ha_alloc_pipeline`` run
-with ``make model``. Flow runs are the run records under ``runs/``.
+by its failing case, and each was fixed in the plan without easing a requirement. The last four rows
+are faults in the requesters' rules that the message model found after the review (Protocol models,
+section Decisions). Bench runs are ``+test=NAME`` runs of the top testbench. The Murphi models
+``ha_messages`` and ``ha_alloc_pipeline`` run with ``make model``, and each counterexample named below is
+a case under ``tests/cases/`` that the reference model's tests replay. Flow runs are the run records
+under ``runs/``. DR-13 and DR-14 are not met so far, and the runs that cover DR-12 and DR-15 have not
+been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +19,7 @@ with ``make model``. Flow runs are the run records under ``runs/``.
      - failing case
      - severity
      - fix
-     - covered by
+     - test or run
    * - DR-1
      - A mesh ``MemData`` and a die-to-die ``WrData`` reach one slice in the same cycle, and its buffer
        has one write port. With the top arbitrating between the ports, each port loses half of the one
@@ -30,8 +34,8 @@ with ``make model``. Flow runs are the run records under ``runs/``.
        one word in consecutive cycles lose the first.
      - high
      - Payload written once, at allocation. Snoop answers collected in the entry engine's flops.
-     - ``ha_alloc_pipeline``, ``+test=workload`` (``alloc_per_cycle`` of 1.0 while snoops complete),
-       ``+test=snoops``
+     - ``ha_alloc_pipeline`` (``model_payload_port.txt``), ``+test=workload`` (``alloc_per_cycle`` of 1.0
+       while snoops complete), ``+test=snoops``
    * - DR-3
      - A ``WriteLine``'s data lands in its buffer words, then a die with the line in its write-back
        buffer answers the ``SnpInvalid`` with ``SnpRespData`` into the same words, and memory gets the
@@ -39,7 +43,7 @@ with ``make model``. Flow runs are the run records under ``runs/``.
      - high
      - ``WriteLine`` always carries a whole line. Snooped data for a write-class owner sets its dirty
        status only.
-     - ``ha_messages``, ``+test=snoops``
+     - ``ha_messages`` (``model_write_line_snoop_data.txt``), ``+test=snoops``
    * - DR-4
      - A remote ``ReadLine`` drew two remote ``SnpResp`` flits and a ``CompAck`` on the die-to-die
        response channel, three flits a line against two beats, so line reads stopped at one in three
@@ -54,20 +58,20 @@ with ``make model``. Flow runs are the run records under ``runs/``.
      - high
      - A die sends no request to a line while an earlier one of its own to that line is ungranted.
        Order is grant order.
-     - ``ha_messages``, ``+test=conflicts``
+     - ``ha_messages`` (``model_retry_between_requests.txt``), ``+test=conflicts``, ``+test=snoops``
    * - DR-6
      - A request compared in the cycle of its line owner's ``CompAck`` sees the owner live and links
        behind it, and the owner retires without a successor. The request waits forever.
      - high
      - A request linked in the cycle in which its predecessor retires becomes owner at once.
-     - ``ha_alloc_pipeline``, ``+test=conflicts`` (request arriving in the cycle of the owner's
-       ``CompAck``)
+     - ``ha_alloc_pipeline`` (``model_link_at_retire.txt``), ``+test=conflicts`` (request arriving in the
+       cycle of the owner's ``CompAck``)
    * - DR-7
      - The die mask on the die-to-die port reaches only remote dies, so a remote ``ReadLine`` to a line
        dirty in a local cache returned memory's stale copy.
      - high
      - The local die is snooped on the mesh port and answers there.
-     - ``ha_messages``, ``+test=snoops``
+     - ``ha_messages`` (``model_local_die_snoop.txt``), ``+test=snoops``
    * - DR-8
      - The block resets while the adapter returns four credits, which are dropped, and the channel never
        sends again. A ``MemData`` sent before the reset arrives after it and lands in entry 0, reused in
@@ -83,7 +87,8 @@ with ``make model``. Flow runs are the run records under ``runs/``.
      - high
      - Only an entry that frees into the shared pool is held, every grant needs a free entry that is
        not held, minimums past ``ENTRIES`` are refused, and the sums are reloaded on each write.
-     - ``ha_alloc_pipeline``, ``+test=allocation``
+     - ``ha_alloc_pipeline`` (``model_hold_reserved_entry.txt``, ``model_minimum_overflow.txt``),
+       ``+test=allocation``
    * - DR-10
      - With the enable clear every request is retried, a pair passes its threshold, and an entry is held
        that no request can take. The slice never reports idle and the reconfiguration cannot finish, or
@@ -91,14 +96,16 @@ with ``make model``. Flow runs are the run records under ``runs/``.
      - high
      - While the enable is clear, starvation counters and holds are cleared and retries are not
        counted. An unused hold is released after ``HOLD_TIMEOUT`` cycles.
-     - ``+test=apb`` (reconfiguration in mid-traffic), ``+test=allocation`` (hold time-out)
+     - ``ha_alloc_pipeline`` (``model_hold_while_disabled.txt``), ``+test=apb`` (reconfiguration in
+       mid-traffic), ``+test=allocation`` (hold time-out)
    * - DR-11
      - Die 2's ``WriteBack X`` is granted before the ``SnpInvalid`` of a ``WriteLine X`` reaches it. Die 2
        sends its data, answers the snoop from its buffer, and the old data is written after the new.
      - high
      - When an owner gets a snoop answer from a die, that die's ``WriteBack`` waiting behind it is
-       stale and completes with ``Comp`` without writing memory.
-     - ``ha_messages``, ``+test=snoops``
+       stale and completes with ``Comp`` without writing memory. The answering dies pass down the
+       line's chain.
+     - ``ha_messages`` (``model_stale_writeback.txt``), ``+test=snoops``
    * - DR-12
      - With the memories clocked 50 ps after the registers, data must reach a memory input 105 to 110 ps
        after its launching edge, five or six hold buffers an input. On a slice's 398 timed memory
@@ -106,23 +113,59 @@ with ``make model``. Flow runs are the run records under ``runs/``.
        rev B.
      - high
      - The memories' clock pins hang on the register tree's leaves, on time or early.
-     - slice clock tree run record (hold buffers per level, memory-pin hold at FF), sign-off timing at FF
+     - Not yet run. Needs the slice clock tree (hold buffers, memory-pin hold at FF) and sign-off
+       timing at FF.
    * - DR-13
      - 3,920 wires had to cross 874 channel tracks west of the hub, and five memories in a row need 162 um
        of edge in a slice 57 um wide.
      - high
-     - Tall slices with the memories in a column, facing pairs around channels that run from the north
-       band to the south bands, return buses merged in the channels, bands sized from their cut.
-     - top global route run record (no overflow), crossbar hop slack at placement
+     - Tall slices with the memories in a column and every pin on the long edge, facing pairs around
+       channels that run from the north band to the south and notch-north bands, return buses merged
+       in the channels, traffic beyond a channel's tracks on M7 over the slices, bands sized from their
+       cut.
+     - Top placement run 1. Not met so far. The global route overflows by 1,383,826 in total, and the
+       cycle-2 crossbar hops reach -92.5 ps.
    * - DR-14
      - Repeaters bring the top from 17,000 synthesized to about 23,000 placed cells and hold buffers add
        to each slice, so ``ENTRIES`` chosen from synthesized counts overshoots 209,000 once placed.
      - medium
-     - ``ENTRIES`` is set from placed counts, projected with the growth measured at the first placement.
-     - placed cell counts of both levels in the run table, sizing run record
+     - ``ENTRIES`` is set from placed counts, and the queues are cut to the shallowest depths that hold
+       the rates.
+     - Slice placement runs 1 and 2, top placement run 1. Not met so far. At ``ENTRIES`` = 32, the
+       lowest accepted value, the placed total is about 314,000 cells (8 x 33,664 + 44,858) against
+       209,000.
    * - DR-15
      - At about 1.9 W/mm2, a top whose M9 mesh is fed at one point a bump drops about 3.2% by itself,
        more than the 3% of both levels together.
      - medium
      - 0.75% for the slice and 2.25% for the top, with sources on the M9 straps under each bump pad.
-     - sign-off ``ir`` at both levels and the project's check of their sum
+     - Not yet run. Needs sign-off ``ir`` at both levels, fed at the points on the M9 straps that the
+       top's grid stage writes.
+   * - decision 9
+     - Die 1's ``WriteBack X`` is in flight when a ``SnpInvalid`` of a ``WriteLine X`` reaches die 1,
+       which answers from its write-back buffer. The ``WriteLine`` retires, and the ``WriteBack``,
+       granted on an idle line, writes the old data over the new.
+     - high
+     - A die answers a snoop of a line whose ``WriteBack`` awaits its ``Grant`` or ``Retry`` only after
+       that answer has arrived, so the ``WriteBack`` waits behind the snooping owner and is stale.
+     - ``ha_messages`` (``model_writeback_after_snoop.txt``), ``+test=snoops``
+   * - decision 9
+     - Die 1's ``WriteBack X`` is retried, die 1 answers a ``WriteLine X`` snoop from its write-back
+       buffer, and after the ``WriteLine`` retires it sends the ``WriteBack`` again, which writes the old
+       data over the new.
+     - high
+     - A die never sends again a retried ``WriteBack`` that it has answered a snoop from.
+     - ``ha_messages`` (``model_retried_writeback_dropped.txt``), ``+test=snoops``
+   * - decision 10
+     - A write-back buffer that has answered a ``SnpInvalid`` answers a later snoop with its data, which a
+       ``WriteLine`` has since overwritten.
+     - high
+     - After answering a ``SnpInvalid`` of its line, a write-back buffer answers as a miss.
+     - Reference model test ``test_write_back_buffer_stops_after_snp_invalid``. No case file under
+       ``tests/cases/``, because the message model has no hazard switch for this rule.
+   * - decision 11
+     - Die 1 sends ``WriteLine X`` behind its own ``WriteBack X``. Until that ``Comp`` arrives its
+       write-back buffer still answers a snoop with the older data.
+     - high
+     - A die sends no ``WriteLine`` to a line while its own ``WriteBack`` of that line awaits ``Comp``.
+     - ``ha_messages`` (``model_write_line_behind_writeback.txt``)

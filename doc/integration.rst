@@ -14,7 +14,7 @@ Clocks and resets
    * - pin
      - requirement
    * - ``clk_core``
-     - 800 MHz in operation, 100 MHz in scan shift. Enters on the west edge at y = 230.58 um.
+     - 800 MHz in operation, 100 MHz in scan shift. Enters on the west edge at y = 218.78 um.
    * - ``pclk``
      - 100 MHz, asynchronous to ``clk_core``. No phase relation is needed.
    * - ``core_rst_n``
@@ -39,8 +39,9 @@ again when ready. ``PORT_peer_up`` is an ordinary synchronous input with its por
 Pins and edges
 --------------
 
-The top is an L of 396.36 x 463.32 um with the notch, 220.32 x 208.98 um, at the southeast. The
-neighbour's die-to-die adapter is placed in the notch.
+The top is an L of 450.04 x 439.29 um with the notch, 269.78 x 174.96 um, at the south-east. The
+neighbour's die-to-die adapter is placed in the notch. The inner corner of the notch is at x = 180.25,
+y = 174.96 um from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -48,28 +49,34 @@ neighbour's die-to-die adapter is placed in the notch.
    * - edge
      - signals
      - layers
-   * - north, centred at x = 138.2 um
+   * - north, from x = 83.11 to 372.33 um
      - ``mesh_*`` (974)
      - M5, M7
-   * - notch, north edge, next to the inner corner
-     - ``d2d_rx_*``, ``d2d_link_up``, ``d2d_peer_up`` (488)
-     - M5, M7
-   * - notch, west edge, next to the inner corner
-     - ``d2d_tx_*`` (486)
+   * - notch, west edge, from its south end to the inner corner
+     - 382 of the ``d2d_*`` pins
      - M4, M6
-   * - west
+   * - notch, north edge, from the inner corner east
+     - the other 592 ``d2d_*`` pins
+     - M5, M7
+   * - west, ``clk_core`` at y = 218.78 um
      - ``apb_*``, ``clk_core``, ``core_rst_n``, ``pclk``, ``presetn``, ``scan_*`` (161)
      - M4, M6
 
-Signals route on M1 to M7. The supplies ``VDD`` and ``VSS`` are an M8 and M9 mesh, joined at the package
-bumps on the M9 straps. The top's static drop allowance is 2.25% of the supply, and each slice's 0.75%.
-The derivation of the outline, pins and grid is in DJEMBE-HA specification, section Floorplan.
+Each link port's request channel and link pins lie in the middle of its span, which for the die-to-die
+port straddles the notch's inner corner, and its response and data channels lie on both sides, with
+receive and transmit bits alternating. Signals route on M2 to M7. The supplies ``VDD`` and ``VSS`` are an
+M8 and M9 mesh, joined at the package bumps on the M9 straps. The bumps are assumed at a 50 um pitch for
+each net, 57 for ``VDD`` and 49 for ``VSS``. The top's static drop allowance is 2.25% of the supply, and
+each slice's 0.75%. The outline and pins are derived in DJEMBE-HA specification, section Floorplan,
+and the grid in section Power grid.
 
 Slice interface
 ---------------
 
-A slice has one clock, ``clk_core``, and one synchronous reset, ``rst_n``. Its 1,606 pins are listed
-below. ``PORT`` stands for ``mesh`` and ``d2d``.
+A slice has one clock, ``clk_core``, and one synchronous reset, ``rst_n``. Its 1,606 signal pins are
+listed below. They all lie on the east edge on M4 and M6, the mesh port's at the north end and the
+die-to-die port's at the south end, and the supply pins are the slice's M6 straps. ``PORT`` stands for
+``mesh`` and ``d2d``.
 
 .. list-table::
    :header-rows: 1
@@ -130,12 +137,12 @@ below. ``PORT`` stands for ``mesh`` and ``d2d``.
 Receive side
 ~~~~~~~~~~~~
 
-The top keeps a credit counter for each slice, port and channel. It starts at the queue depth of 3
-(``SLICE_REQ_DEPTH``, ``SLICE_RSP_DEPTH``, ``SLICE_DAT_DEPTH``) when the core leaves reset, falls when the
-top sends a flit to that queue, and rises on the slice's credit pulse. The top asserts a slice's
-receive valid only with a credit. The slice returns one registered credit pulse for each flit that
-leaves the queue, dropped flits included. The flit fields are broadcast to every slice, and only the
-valid is per slice.
+The top keeps a credit counter for each slice, port and channel. It starts at the slice's depth when
+the core leaves reset (3 for requests and responses, 4 for data, from ``SLICE_REQ_DEPTH``,
+``SLICE_RSP_DEPTH`` and ``SLICE_DAT_DEPTH``), falls when the top sends a flit to that queue, and rises
+on the slice's credit pulse. The top asserts a slice's receive valid only with a credit. The slice
+returns one registered credit pulse for each flit that leaves the queue, dropped flits included. The
+flit fields are broadcast to every slice, and only the valid is per slice.
 
 The receive subsets take these bits of the full flits:
 
@@ -171,7 +178,7 @@ zero-extended.
 
 The flit outputs are a combinational path from the grant input, so the top's grant wire and the
 return path through its OR tree share one cycle with the slice's AND. The budgets are given in
-DJEMBE-HA specification, section Timing.
+DJEMBE-HA specification, section Timing budgets.
 
 Configuration bus
 ~~~~~~~~~~~~~~~~~
@@ -264,8 +271,8 @@ Constraints by mode
      - 5% early and late on cells and nets, 10% on the register files
      - the same
    * - case analysis
-     - ``scan_en`` = 0, ``scan_mode`` = 0
-     - ``scan_en`` = 1, ``scan_mode`` = 1
+     - ``scan_en`` = 0, and ``scan_mode`` = 0 at the top
+     - ``scan_en`` = 1, and ``scan_mode`` = 1 at the top
    * - top ``d2d_*``
      - 500 ps input and output, minimum 0
      - 2,000 ps
@@ -276,7 +283,7 @@ Constraints by mode
      - 5,000 ps on ``pclk``, minimum 0
      - 2,000 ps
    * - top ``scan_in``, ``scan_out``
-     - 2,000 ps, so that no endpoint is left unconstrained
+     - 625 ps for chains 0 to 35, 5,000 ps on ``pclk`` for chain 36, minimum 0
      - 2,000 ps
    * - slice ports
      - as in DJEMBE-HA specification, section Slice ports
@@ -288,17 +295,18 @@ Constraints by mode
 Port delays are given from the mean clock arrival at the port registers. Paths between ``pclk`` and
 ``clk_core`` registers in the APB crossing are bounded by ``set_max_delay 1250 -ignore_clock_latency``
 with their hold check removed. The crossing's address, data and read data are held stable while its
-request or acknowledge is up, which makes a bound of one ``clk_core`` period is safe. ``core_rst_n`` and ``presetn``
-reach only their synchronizers' first stages in ``func`` and take the same kind of bound, one period of
-their own clock. In ``shift`` the reset bypass makes ``core_rst_n`` an ordinary input. Each exception in
-the SDC carries its reason beside it.
+request or acknowledge is up, so a bound of one ``clk_core`` period is safe. ``core_rst_n`` and
+``presetn`` reach only their synchronizers' first stages in ``func`` and take the same kind of bound,
+one period of their own clock. In ``shift`` the reset bypass makes ``core_rst_n`` an ordinary input.
+Each exception in the SDC carries its reason beside it.
 
 Hand-off views
 --------------
 
 Both revisions are handed off at both levels. ``make handoff`` writes the views under ``build/handoff``,
 arranged by revision and level. The top's views are those for chip integration. The slice's views are
-those the top was built with.
+those the top was built with. The target does not exist yet. So far ``make slice-abstract`` writes the
+slice's LEF and its Liberty views at SS, TT and FF from the placed slice, for the top's build.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +333,8 @@ Rev B ECO
 ---------
 
 Rev B signs off under a hold uncertainty of 10 ps and a data transition limit of 100 ps, with every
-other limit as in rev A. It is an ECO on rev A's routed databases, and both revisions ship.
+other limit as in rev A. It is an ECO on rev A's routed databases, and both revisions ship. Its scripts
+and configurations do not exist yet, since rev A has not been routed.
 
 * Frozen: RTL, outlines, pins, macro placement, power grid and clock tree. Rev A's RTL and scripts stay
   as they are, so ``make`` rebuilds rev A's databases from them.

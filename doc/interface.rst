@@ -410,12 +410,16 @@ cycle in which the request is valid at the pins. Nothing contends when the slice
 is empty, its response transmit queue toward that port is empty, no other slice is granted that port's
 response channel, and the port holds a transmit credit. A ``Grant`` names an entry that no live
 transaction of that slice holds. An entry is live from its ``Grant`` to its ``Comp``, or to the ``CompAck``
-that follows its ``CompData``. The ``Grant`` is at the pins in an earlier cycle than any other message of
-its entry.
+that follows its ``CompData``. The ``Grant`` is at the requester's port in an earlier cycle than the
+entry's ``Comp`` or first ``CompData`` beat. Snoops and memory requests of the entry may be at their
+pins before its ``Grant``.
 
 The environment sends ``CompAck`` and ``WrData`` on the requester's port, ``MemData`` and ``MemComp`` on the
-mesh port, and each snoop's answers on the snooped port. A message that its entry does not expect has
-no specified outcome, and the environment never sends one.
+mesh port, and each snoop's answers on the snooped port. A die named in the ``snoop_valid`` of a
+``SnpResp`` has answered the snoop, whatever its status. The requesting dies keep the requester rules
+of DJEMBE-HA specification, section Requester rules, and a line read with ``ReadLine`` stays clean in
+its requester. A message that its entry does not expect has no specified outcome, and the environment
+never sends one.
 
 Registers
 ---------
@@ -432,7 +436,7 @@ Registers are 32 bits at byte addresses. Bits outside the fields read as zero an
    * - 0x000
      - ``ID``
      - RO
-     - [7:0] ``ENTRIES``, [15:8] 8 (slices), [31:16] 0x4841
+     - [7:0] ``ENTRIES`` (32), [15:8] 8 (slices), [31:16] 0x4841
    * - 0x004
      - ``CONTROL``
      - RW
@@ -497,7 +501,8 @@ Write rules
   and the die changed by another.
 * A ``RESERVE_MIN`` write that would bring the sum of the minimums past ``ENTRIES`` gets ``apb_pslverr``
   and changes nothing.
-* A write to ``STATUS`` clears the error bits written with 1. A write to ``ID`` is ignored without an error.
+* A write to ``STATUS`` clears the error bits written with 1. A write to ``ID`` gets ``apb_pslverr`` and
+  changes nothing.
 * A write to a counter clears it, whatever the data.
 * An access to any other address gets ``apb_pslverr`` and reads 0.
 * Accepted writes of allocation registers reach the slices over the configuration bus before
@@ -583,7 +588,20 @@ Where requests meet
      - Refused with ``apb_pslverr`` unless the enable is clear and every slice is idle. A ``Retry`` on its
        way out makes its slice briefly not idle, so a refused write is repeated.
    * - ``WriteBack`` from a die that answered a snoop of an earlier owner of the line
-     - Stale. It gets ``Comp`` without a ``MemWrite``.
+     - Stale. It takes its two ``WrData`` beats and gets ``Comp`` without a ``MemWrite``. The dies that
+       answered pass from each retiring owner to its successor down the line's chain, as given in
+       DJEMBE-HA specification, section Stale write-backs.
+   * - snoop to a die whose ``WriteBack`` of the line awaits its ``Grant`` or ``Retry``
+     - The die answers after the ``Grant`` or ``Retry`` has arrived, from its write-back buffer with the
+       data. After a ``Grant`` the ``WriteBack`` waits behind the snooping owner, is stale and gets ``Comp``
+       without a ``MemWrite``. After a ``Retry`` the die never sends that ``WriteBack`` again.
+   * - snoop to a die whose write-back buffer has answered a ``SnpInvalid`` of the line
+     - The die answers as a miss, without data.
+   * - ``WriteLine`` from a die whose own ``WriteBack`` of the line awaits ``Comp``
+     - Not allowed. The environment never sends it.
+   * - ``Comp`` or ``CompData`` of an entry whose ``Grant`` is still in the slice
+     - Held in the slice until the ``Grant`` has left its transmit queue. The entry's snoops and memory
+       requests are not held.
    * - ``SnpRespData`` from both ports for one ``ReadLine``
      - The beat that arrives later is kept.
    * - two requests of one die to one line, the first ungranted

@@ -14,21 +14,31 @@ levels.
    * - level
      - module
      - copies
-     - cells (estimate)
+     - cells, estimate
+     - cells, placed
      - macros
    * - slice
      - ``ha_slice``
      - 8
      - 24,000
+     - 33,664 at ``ENTRIES`` = 32 (slice placement run 2)
      - one ``fakeregfile_64x64``, four ``fakeregfile_128x64``
    * - top
      - ``djembe_ha``
      - 1
-     - 17,000 own (about 23,000 placed), 209,000 with the slices
+     - 17,000 own, about 23,000 placed
+     - 44,858 (top placement run 1)
      - the eight slices
+   * - total
+     -
+     -
+     - 209,000
+     - about 314,000
+     - 40
 
-Ports, flit formats and registers are given in DJEMBE-HA ports and registers. The connection of a
-slice to the top, the constraints and the hand-off views are given in DJEMBE-HA integration notes.
+The placed total is 50% over the estimate. The cause and the choice of ``ENTRIES`` are given under
+Sizing. Ports, flit formats and registers are given in DJEMBE-HA ports and registers. The connection
+of a slice to the top, the constraints and the hand-off views are given in DJEMBE-HA integration notes.
 
 Function
 --------
@@ -43,9 +53,10 @@ interleave hash and the event counters.
 
 A line is 64 bytes and moves as two 256-bit beats. Physical addresses are 52 bits and line addresses
 46 bits. The interleave hash picks the slice of a line from three parity bits over masked
-line-address bits. Every slice is a tracker of ``ENTRIES`` entries (48 by default, 32 to 56
-accepted). A slice allocates one request a cycle, back to back, and each port moves one request and
-one beat a cycle in each direction (25.6 GB/s of data a direction at 800 MHz).
+line-address bits. Every slice is a tracker of ``ENTRIES`` entries. The accepted range is 32 to 56,
+and the design is built at 32 (``ha_pkg``). A slice allocates one request a cycle, back to back, and
+each port moves one request and one beat a cycle in each direction (25.6 GB/s of data a direction at
+800 MHz).
 
 Protocol
 --------
@@ -91,9 +102,8 @@ line is linked behind the youngest live entry of that line, and counts as a conf
 retires, its successor becomes owner in the next cycle. A request that is linked in the cycle in
 which its predecessor retires becomes owner at once (DR-6).
 
-A die sends no request to a line while an earlier request of its own to that line is ungranted
-(the requester rule). Requests to one line therefore complete in the order of their grants, and this
-grant order is the order of the protocol (DR-5).
+Requests to one line complete in the order of their grants, and this grant order is the order of
+the protocol (DR-5). It holds because every die keeps the requester rules given below.
 
 Flows
 ~~~~~
@@ -137,9 +147,11 @@ an owner are:
      - ``Comp`` sent
 
 ``WriteLine`` always carries a whole line. Memory and I/O requests go to the mesh port. Responses to
-the requester go to the port that its request came in on. The ``Grant`` of an entry reaches the pins
-before any other message of that entry. The two beats of one ``CompData`` leave beat 0 first. Order
-among the messages of different entries is free.
+the requester go to the port that its request came in on. The slice holds an entry's ``Comp`` and
+``CompData`` until the entry's ``Grant`` has left its transmit queue, so the requester gets the
+``Grant`` first, although the data channel can overtake the response channel. Snoops and memory
+requests of the entry may leave before its ``Grant`` reaches the requester's pins. The two beats of one
+``CompData`` leave beat 0 first. Order among the messages of different entries is free.
 
 Snoops
 ~~~~~~
@@ -158,29 +170,48 @@ for a write-class owner sets its dirty status only and is not written into the b
 Stale write-backs
 ~~~~~~~~~~~~~~~~~
 
-A die that answers a snoop with its line no longer owns that line, and a ``WriteBack`` of the line that
-it sent earlier must not reach memory after the newer data (DR-11). Each entry keeps the dies that
-answered its snoops while it owned the line (``answered_dies``) and the dies passed down to it
-(``inherited_dies``). When an entry retires, its successor's ``inherited_dies`` takes the union of both
-sets of the retiring entry. A ``WriteBack`` whose requester's die is in ``inherited_dies`` when it
-becomes owner is stale, and completes with ``Comp`` without writing memory. A die does not send again a
-retried ``WriteBack`` after it has answered a snoop for that line with the line's data.
+A die that answers a snoop of a line no longer owns that line, and a ``WriteBack`` of the line that
+it sent earlier must not reach memory after the newer data (DR-11). Each entry keeps the dies named in
+every ``SnpResp`` that it takes as owner, clean or dirty (``answered_dies``), and the dies passed down
+to it (``inherited_dies``). When an entry retires, its successor's ``inherited_dies`` takes the union of
+both sets of the retiring entry, so the sets pass down the whole chain of the line. A ``WriteBack``
+whose requester's die is in ``inherited_dies`` when it becomes owner is stale. It still takes its two
+``WrData`` beats, then completes with ``Comp`` without writing memory.
+
+No die ever has to be dropped from ``inherited_dies``, because a line read with ``ReadLine`` stays
+clean in the requesting die and never becomes dirty there. A die holds a line dirty only from outside this
+protocol, and a ``WriteLine`` writes through the home and leaves the writer without a copy.
+
+Requester rules
+~~~~~~~~~~~~~~~
+
+Every requester, the adapter's dies and the mesh alike, keeps these rules. The message model found the
+last four (Protocol models, section Decisions).
+
+#. A die sends no request to a line while an earlier request of its own to that line is ungranted
+   (DR-5).
+#. A die that has sent a ``WriteBack`` of a line and has not yet received its ``Grant`` or ``Retry``
+   answers a snoop of that line only after that ``Grant`` or ``Retry`` has arrived. It answers from
+   its write-back buffer, dirty with data. After a ``Grant`` the answer reaches the owner while the
+   ``WriteBack`` waits behind it, and the ``WriteBack`` is then stale. Allocation never waits for a
+   snoop answer, so this rule cannot deadlock.
+#. A die that has answered a snoop of a line from its write-back buffer after a ``Retry`` never sends
+   that ``WriteBack`` again.
+#. A write-back buffer answers snoops with its data until its ``WriteBack`` completes or until it has
+   answered a ``SnpInvalid`` of the line. After that it answers as a miss, because a ``WriteLine`` may
+   since have written newer data.
+#. A die sends no ``WriteLine`` to a line while its own ``WriteBack`` of that line awaits ``Comp``,
+   because until then its write-back buffer still answers snoops with the older data.
 
 Model checking
 ~~~~~~~~~~~~~~
 
 The protocol is checked in two Murphi models, which ``make model`` runs with the ``rumur`` package.
 ``ha_messages`` holds the messages of one line among the requesters, the block, memory and the
-adapter, and treats a message that a state does not expect as an error. ``ha_alloc_pipeline`` steps
-the allocation-grant stage, the line compare, the owner links and retirement cycle by cycle, with the
-tables and only the stalls and bypasses stated here. Both check ownership, data, order and freedom from
-deadlock. They run at the smallest size at which requests collide. ``ha_alloc_pipeline`` has three
-entries, two dies, two classes, a starvation threshold of 1, a hold time-out of 2 cycles and minimums
-of 0 or 1, so it leaves out the full sizes and the counters' widths. Its switches for the promotion of
-a link at retirement, the hold from the shared pool, the refusal of minimums past ``ENTRIES``, the
-snoop status in flops and the clearing of starvation while disabled can each be turned off to show the
-failing case of the design before its review. Each counterexample is kept as a test case and replayed
-by the reference model's tests. What a model run finds is recorded with it under ``runs/``.
+adapter. ``ha_alloc_pipeline`` steps the allocation-grant stage, the line compare, the owner links and
+retirement cycle by cycle. Their sizes, properties, results, what they leave out and the rules they
+fixed are given in Protocol models. Each counterexample is kept as a case under
+``tests/cases/`` and replayed by the reference model's tests.
 
 Allocation
 ----------
@@ -259,19 +290,44 @@ nothing contends, counting the request's own cycle as the first. The crossbars h
      - ``Grant`` or ``Retry`` valid at the pins
 
 Cycles 2 and 7 run between a port and the farthest slice with no register between. Their budgets are
-given under Timing.
+given under Timing budgets.
 
-Receive queues
-~~~~~~~~~~~~~~
+Queues
+~~~~~~
 
-Each slice has a request, a response and a data queue for each port, three entries deep
-(``SLICE_REQ_DEPTH``, ``SLICE_RSP_DEPTH``, ``SLICE_DAT_DEPTH``). The top keeps their credits, and no
-ready signal crosses between the levels. A credit sent with a flit in cycle ``t`` comes back as follows:
-the flit is dequeued in ``t + 1``, the registered credit pulse is at the top in ``t + 2``, and the top
-can send again in ``t + 3``. Three credits therefore sustain one flit a cycle on each queue. Data beats
-and responses of both ports can reach one slice in the same cycle, and the queues absorb that
-(DR-1). Under uniform hashing a slice takes a quarter of a beat a cycle, well below its one buffer
-write a cycle.
+Every queue between the levels is kept by credits at its sender, and no ready signal crosses between
+the levels. A depth is the shallowest that holds the rate. A receive credit loop takes three cycles.
+The top sends a flit with a credit in cycle ``t``, the slice takes it in ``t + 1`` and registers the
+credit pulse, the top's counter rises in ``t + 2``, and the credit is used again in ``t + 3``. The
+transmit side runs the same loop through the registered count and the top's registered grant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - depth
+     - reason
+   * - receive request, one for each port
+     - 3 (``SLICE_REQ_DEPTH``)
+     - three credits sustain one flit a cycle over the three-cycle loop
+   * - receive response, one for each port
+     - one register, 3 credits (``SLICE_RSP_DEPTH``)
+     - the entry engine takes every response in the cycle after it arrives, so the credits cover only
+       the loop
+   * - receive data, one for each port
+     - a 4-slot ring (``SLICE_DAT_DEPTH``)
+     - both rings are read through one shared select into the data buffer's single write port, so
+       beats of both ports to one slice take turns (DR-1). With 3 slots a port loses up to 0.55% of its
+       rate to these collisions, and 4 hold 25.6 GB/s
+   * - transmit response (``Grant``, ``Retry``, ``Comp``), one for each port
+     - 4
+     - the three-cycle loop, and one more for a ``Comp`` decided in the same cycle as a ``Grant`` or
+       ``Retry``
+   * - transmit request and transmit data
+     - one pool of 3 flits for each channel, shared by both ports
+     - each port's head is a register of its own, so the grant reaches the flit through one gate. A
+       slice sends at most 0.75 requests or beats a cycle on a channel, which still gives each port one
+       beat a cycle across the slices under uniform hashing
 
 Each top receive channel advertises 4 credits, held in the receive register at the pin and a 3-entry
 queue, which covers the round trip to the neighbour at one flit a cycle.
@@ -286,33 +342,29 @@ contents. The write mask is tied to all ones in the wrappers.
 
 The data buffer is four ``ha_rf_128x64`` wrappers that share address and enables and form a 256-bit,
 128-word buffer. Macro ``k`` holds bits ``64k + 63`` to ``64k`` of a beat. Beat ``b`` of entry ``e`` is at
-word ``2e + b``. 48 entries use words 0 to 95, and 56 entries words 0 to 111.
+word ``2e + b``. 32 entries use words 0 to 63, and 56, the largest accepted size, would use words 0 to
+111.
 
 The payload store is one ``ha_rf_64x64`` wrapper, one word an entry, written once at allocation and read
-as the entry's flow needs it (DR-2). Snoop answers are collected in the entry engine's flops, not in
-the payload.
+as the entry's flow needs it (DR-2). The opcode, the requester's die, the arrival port and the dies to
+snoop are held in the entry engine's flops, which decide the flow, and snoop answers are collected
+there too. An outbound request takes the line's low 38 bits from the payload and its high 8 bits from
+the tracker, which holds every entry's whole line for the line compare, so the tracker's read select
+is only 8 bits wide.
 
 .. list-table::
    :header-rows: 1
 
    * - bits
      - field
-   * - 3:0
-     - opcode of the request
-   * - 5:4
-     - requester's die
-   * - 17:6
+   * - 11:0
      - transaction ID
-   * - 18
-     - arrival port (0 mesh, 1 die-to-die)
-   * - 26:19
-     - attributes, bit 19 being the snoop attribute
-   * - 32:27
+   * - 19:12
+     - attributes, bit 12 being the snoop attribute
+   * - 25:20
      - offset
-   * - 36:33
-     - dies to snoop, bit ``33 + d`` for die ``d``
-   * - 63:37
-     - zero
+   * - 63:26
+     - line address bits 37:0 (``PAYLOAD_LINE_W``)
 
 The macros' timing views are typical only (218 ps from clock to read data, 50 ps setup and 50 ps hold
 on each input, at all corners). Figures below that rest on them are estimates.
@@ -371,7 +423,27 @@ Scan is full. Each slice has 4 chains and the top 5 of its own (4 in ``clk_core`
 top has 37 chains at its pins. Slice ``k`` uses ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``, and the
 top's chains use bits 32 to 36. No chain ends on a synchronizer's first stage. Chains are stitched by
 location after placement, and since the ASAP7 scan flop has only an inverting output, a chain may
-invert. Their lengths are recorded with the scan stitching run.
+invert.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops a chain
+     - run
+   * - slice
+     - 0 to 3
+     - 1,979, 1,979, 1,979 and 1,976 (7,913 in all)
+     - slice placement run 2
+   * - top
+     - 32 to 35 (``clk_core``)
+     - 1,222 each
+     - top placement run 1
+   * - top
+     - 36 (``pclk``)
+     - 86
+     - top placement run 1
 
 Floorplan
 ---------
@@ -379,68 +451,73 @@ Floorplan
 Slice
 ~~~~~
 
-The slice outline is set for 54% starting utilization, counted as standard-cell and macro area over
-core area, from 3,700 um2 of cells (estimate) and 1,358 um2 of macros (one 8.36 x 28.0 um and four
-8.36 x 33.6 um). That is 9,370 um2 of core. The five memories stand in a column along the west edge of
-the core, 28.0 + 4 x 33.6 = 162.4 um tall, with 1.08 um between macros (166.7 um in all). The core is
-therefore 630 rows (170.10 um) tall and 1,020 sites (55.08 um) wide, 9,369 um2 at 54.0%. With a core
-margin of 1.08 um the outline is 57.24 x 172.26 um.
-
-The column holds from south to north two ``fakeregfile_128x64``, the ``fakeregfile_64x64`` and two more
-``fakeregfile_128x64``, 1.69 um from each end of the core. The macros have all their pins on one long
-edge on M4, and are placed mirrored (``MY``) so that the pin edges face east into the logic, with a
-2.16 um halo on that side and 1.08 um elsewhere. The logic occupies the core east of x = 10.5 um.
-
-The slice has 1,606 pins, the clock included, as counted from its port list. In ``R0`` the long east
-edge faces the top's channel and the short edges face the top's bands. The receive channels of each
-port (371 pins a port) lie on the short edge toward that port's band, the mesh port's on the north
-edge and the die-to-die port's on the south edge, on M3 and M5 over the logic part of the edge
-(44.6 um). The other 864 pins lie on the east edge on M4 and M6. Each port's transmit channels take
-the 45 um of that edge nearest the port's short edge. Clock, reset, configuration bus, status,
-``slice_id`` and scan lie between them, with ``clk_core`` at mid-height. Pins use every second track.
-The outline and pins are fixed at RTL freeze, from the cell area of the first synthesis.
+The slice is a tall rectangle with its five memories in a column along the west edge and every
+signal pin on the east edge. The outline is set by the flow from the first synthesis at 54% starting
+utilization, counted as standard-cell and macro area over core area. The core height is fixed by the
+memory column, and the width follows from the synthesized area.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - length
-     - layers and pitch
-     - pin sites at every second track
-     - pins
-     - use
-   * - east
-     - 172.26 um
-     - M4 0.048 um, M6 0.064 um
-     - 1,794 on M4, 1,170 on M6 clear of the straps
-     - 864
-     - 29%
-   * - north
-     - 44.6 um
-     - M3 0.036 um, M5 0.048 um
-     - 619 on M3, 436 on M5 clear of the straps
-     - 371
-     - 35%
-   * - south
-     - 44.6 um
-     - M3 0.036 um, M5 0.048 um
-     - 619 on M3, 436 on M5
-     - 371
-     - 35%
+   * - item
+     - value
+   * - die
+     - 66.37 x 172.26 um
+   * - core
+     - 64.21 x 170.10 um (630 rows), 1.08 um from the die edge
+   * - area at the start
+     - 4,539 um2 of standard cells and 1,358 um2 of memories, 54.0% of the core
+   * - area after placement
+     - 63% of the core (slice placement run 2)
+   * - memories
+     - one 8.36 x 28.0 um and four 8.36 x 33.6 um, 162.4 um in one column at x = 1.08 um
+   * - memory keep-outs
+     - 2.16 um on the pin side, 1.08 um at the column's ends
+   * - signal pins
+     - 1,606, all on the east edge, on M4 and M6
 
-Pitches are those of the ASAP7 technology LEF and track definitions. The east edge alone could hold
-all 1,606 pins (54%), but a channel could not then carry them, as the next section shows.
+The column is centred on the core's height and its memories abut. The payload store sits in the
+middle, beside the allocator, with two data-buffer macros above it and two below. Each macro is placed
+mirrored (``MY``) so that its pin edge, which holds all its pins on M4, faces east into the logic, and
+each origin lies on the M4 pitch so that the pins fall on M4 tracks.
+
+The 1,606 signal pins lie on the long east edge, which faces the top's channel, alternately on M4 and
+M6 at a step of 0.096 um, so that each layer has a pin every 0.192 um (4 M4 or 3 M6 tracks). They take
+154.2 um of the 172.26 um edge, centred on it. The mesh port's group lies at the north end, the
+die-to-die port's group at the south end, and the configuration bus, status, ``slice_id``, reset,
+``clk_core`` and scan in the middle, with ``clk_core`` at y = 85.07 um. Within each port's group the
+data buses lie at the outer end and the request flits next to the middle, near the tracker and
+allocator. The supply pins are the slice's M6 straps. The outline and pins are fixed at RTL freeze.
 
 Top
 ~~~
 
-The top is an L with the notch at the southeast, where the neighbour's die-to-die adapter sits. Slices
-stand in facing pairs, the west slice of a pair in ``R0`` and the east slice mirrored (``MY``), with their
-pin edges across a vertical channel of 11.88 um. Three pairs sit side by side in the north arm. The
-fourth pair sits in the west arm, below the north arm's west pair and on the same channel line.
-Adjacent pairs stand back to back, memory column to memory column, 2.16 um apart.
+The top is an L with the notch at the south-east, where the neighbour's die-to-die adapter sits. Slices
+stand in facing pairs, the west slice of a pair in ``R0`` and the east slice mirrored (``MY``), with
+their pin edges across a vertical channel of 11.88 um. A pair is 144.61 um wide. Three pairs sit side
+by side in the north arm, slices 0 and 1 in the west pair, 4 and 5 in the middle pair and 6 and 7 in
+the east pair. The fourth pair, slices 2 and 3, sits in the west arm below slices 0 and 1 and shares
+their channel, channel 1. Adjacent pairs abut, memory column to memory column. Slices 0 to 3 form one
+second-level node of the transmit OR trees, so their flits merge in channel 1. Slice origins lie on a
+0.192 um grid, the M4 and M6 pitches, so that their pins stay on the top's tracks, which leaves a seam
+of 0.156 um between the arms.
 
-The top's logic lies in bands that are not between slices:
+Over a slice the top has only M7, which is vertical, because the slices route up to M6. A slice pin
+can therefore be reached only from its channel, and a net leaves the channel at one of its ends or on
+M7 over the slices. A pair has 1,645 nets to the top. Each port has the broadcast receive fields
+(365), the merged transmit fields (402) and 30 valid, credit, count and grant nets of the two slices,
+and the pair adds 51 configuration, status, reset and scan nets. A port's 797 nets face one half of the
+channel and leave it at that port's end, the mesh port's at the north end and the die-to-die port's at
+the south end. A channel holds 763 vertical tracks (330 on M3, 247 on M5 and 185 on M7), which carry
+about 400 wires at the planned fill of 52.5% (75% kept by the router, 70% of that planned). The rest
+of a port's traffic runs on M7 over the slices, which has 14.6 tracks a um between the straps, about
+1,940 over a pair, and reaches the bands at the arms' ends. In channel 1 the west arm pair's mesh
+traffic passes slices 0 and 1 on its way to the north band, and the die-to-die traffic of slices 0 and
+1 passes the west arm pair on its way to the south band. Whether the channels, M7 and the bands hold
+this traffic is an open risk. The first global route of the top overflowed (section Routing at
+placement), and DR-13 is not met so far.
+
+The top's logic lies in bands that are not between slices.
 
 .. list-table::
    :header-rows: 1
@@ -451,74 +528,68 @@ The top's logic lies in bands that are not between slices:
      - contents
    * - north
      - along the north edge
-     - 38.88 um tall
+     - 48.5 um tall
      - mesh port, its credit counters and arbiters
-   * - middle
-     - under the north arm, above the west arm's pair and the notch
-     - 43.20 um tall
-     - die-to-die receive side and crossbar hub at the notch's inner corner, clock trunk, configuration
-       spine
-   * - notch west
-     - east of the west arm's pair
-     - 38.88 um wide
-     - die-to-die transmit side, the west arm pair's die-to-die traffic
+   * - notch north
+     - between the north arm and the notch
+     - 43.5 um tall
+     - die-to-die port and the crossbar hub, toward channels 2 and 3
    * - south
      - under the west arm
-     - 36.72 um tall
-     - the west arm pair's die-to-die receive and transmit traffic
+     - 46.1 um tall
+     - die-to-die traffic of channel 1
+   * - notch west
+     - between the west arm pair and the notch
+     - 24.84 um wide
+     - die-to-die traffic between the hub and the south band
    * - west
      - along the west edge
-     - 10.80 um wide
-     - APB slave and register block, reset synchronizers, clock and scan entry
+     - 10.8 um wide
+     - APB slave and register block, reset synchronizers, clock and scan entry (161 pins)
+   * - east margin
+     - along the east edge
+     - 5.4 um wide
+     -
 
-Each channel runs from the north band or the middle band at one end to the middle band or the south
-band at the other. Mesh traffic enters a channel's north end and die-to-die traffic its south end. The
-mesh traffic of the west arm's pair runs on M7 over the north arm's west pair and enters at the
-middle band.
-
-Over a slice the top has only M7, which is vertical, and a slice pin can be reached only from the
-channel or band that it faces. Every net of a pair therefore enters the channel at one of its ends. A
-pair has 1,645 nets to the top: per port, the broadcast receive flits (365), the merged transmit
-flits (402), and 30 valid, credit, count and grant nets of its two slices, plus 51 configuration,
-status, reset and scan nets. With all pins on the long edge at least 823 nets would enter each end of
-a channel that holds 763 vertical tracks (330 on M3, 247 on M5, 185 on M7 in 11.88 um). With the
-receive channels on the short edges, a channel end takes one port's transmit side (420 nets) and, at
-its middle band end, the 51 shared nets, 62% of its tracks at worst. The west arm pair's mesh traffic
-(797 nets) uses half of the 1,590 M7 tracks over the two slices that it passes, after the M7 straps.
-
-The bands are sized from the nets that cross them east to west on M4 and M6 (36.5 tracks a um). With
-60% of those tracks usable after vias and local wiring, a band carries 21.9 nets a um of height.
+The bands are sized from their cut, the wires that cross them. East to west a band has M4 and M6,
+36.5 tracks a um (20.8 on M4, 15.6 on M6), since M2 holds the rails and the cells' own wiring. The
+router keeps 75% of the tracks and a band is planned to 70% of that, 19.1 wires a um. North to south
+the notch-west band has M3, M5 and M7, 63.2 tracks a um between the M7 straps, or 33.2 wires a um at
+the same two factors. One port's traffic to the four slices of channel 1, or to those of channels 2
+and 3 together, is 827 wires: the broadcast fields (365), the merged return (402), and 6 valids and
+credits and 9 counts and grants for each slice. The cells of the ports (about 2,200 um2) and the
+register block (about 300 um2) fill under 10% of any band, so the cut sets every band.
 
 .. list-table::
    :header-rows: 1
 
    * - band
      - worst cut
-     - nets
+     - wires
      - needed
-     - chosen
+     - built
    * - north
-     - either side of the mesh port, four slices beyond
-     - 365 + 402 + 24 + 36 = 827
-     - 37.8 um
-     - 38.88 um (144 rows)
-   * - middle
-     - east of the hub, four slices beyond, with the configuration spine
-     - 827 + 70 = 897
-     - 41.0 um
-     - 43.20 um (160 rows), with room for the clock trunk
-   * - notch west (north to south)
-     - the west arm pair's die-to-die traffic and spine, on M5 and M7
-     - 797 + 35 = 832
-     - 38.0 um
-     - 38.88 um (720 sites)
+     - west of channel 2, with configuration, events and scan of the six north-arm slices
+     - 827 + 101 = 928
+     - 48.6 um
+     - 48.5 um, the height rounded to whole rows
+   * - notch north
+     - east of the hub
+     - 827
+     - 43.3 um
+     - 43.5 um
    * - south
-     - east end, the west arm pair's die-to-die traffic
-     - 797
-     - 36.4 um
-     - 36.72 um (136 rows)
+     - east end, with the west arm slices' own nets
+     - 827 + 49 = 876
+     - 45.9 um
+     - 46.1 um, rounded up to the 0.192 um grid
+   * - notch west
+     - between the hub and the south band, north to south
+     - 827
+     - 24.9 um
+     - 24.84 um
 
-The outline follows. Coordinates are in um from the southwest corner.
+The outline follows. Coordinates are in um from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -526,67 +597,127 @@ The outline follows. Coordinates are in um from the southwest corner.
    * - item
      - value
    * - bounding box
-     - 396.36 x 463.32 um
+     - 450.04 x 439.29 um
    * - notch
-     - x from 176.04 to 396.36, y from 0 to 208.98 (220.32 x 208.98 um)
+     - x from 180.25 to 450.04, y from 0 to 174.96 (269.78 x 174.96 um)
    * - area
-     - 137,600 um2, of which 78,900 um2 slices
-   * - north arm pairs
-     - west edges at x = 10.80, 139.32, 267.84, y from 252.18 to 424.44
-   * - west arm pair
-     - west edge at x = 10.80, y from 36.72 to 208.98
-   * - channels
-     - x from 68.04, 196.56 and 325.08, each 11.88 um wide
-   * - east margin
-     - 2.16 um
+     - 150,500 um2, of which 91,460 um2 slices
+   * - west arm
+     - 180.25 um wide, the west band, the west arm pair and the notch-west band
+   * - north arm
+     - y from 174.96 to 439.29 (264.33 um)
+   * - channels 1 to 3
+     - x from 77.17, 221.78 and 366.39, each 11.88 um wide
+   * - core margin
+     - 1.08 um
 
-Slices 0 and 1 are the north arm's west pair, 2 and 3 the middle pair, 4 and 5 the east pair, and 6 and
-7 the west arm's pair, the even slice of each pair being the west one in ``R0``.
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - origin (x, y)
+     - orientation
+     - place
+   * - 0
+     - 10.800, 218.496
+     - ``R0``
+     - north arm, west pair
+   * - 1
+     - 89.046, 218.496
+     - ``MY``
+     - north arm, west pair
+   * - 2
+     - 10.800, 46.080
+     - ``R0``
+     - west arm
+   * - 3
+     - 89.046, 46.080
+     - ``MY``
+     - west arm
+   * - 4
+     - 155.412, 218.496
+     - ``R0``
+     - north arm, middle pair
+   * - 5
+     - 233.658, 218.496
+     - ``MY``
+     - north arm, middle pair
+   * - 6
+     - 300.024, 218.496
+     - ``R0``
+     - north arm, east pair
+   * - 7
+     - 378.270, 218.496
+     - ``MY``
+     - north arm, east pair
+
+Pins on a horizontal edge use M5 and M7, and on a vertical edge M4 and M6, alternately. Within each
+link port the request channel and the link pins lie in the middle of the port's span and the response
+and data channels on both sides, with receive and transmit bits alternating, so that every register
+lies beside its pin and each band's cut carries one broadcast and one merged return for each channel.
 
 .. list-table::
    :header-rows: 1
 
    * - top edge
-     - length
      - pins
      - layers
-     - pin sites at every second track, before straps
      - placement
    * - north
-     - 396.36 um
-     - 974 (mesh port)
+     - 974, the mesh port
      - M5, M7
-     - 7,224
-     - centred at x = 138.2, over the gap between the north arm's west and middle pairs
-   * - notch, north edge
-     - 220.32 um
-     - 488 (die-to-die receive channels, ``d2d_link_up``, ``d2d_peer_up``)
-     - M5, M7
-     - 4,016
-     - next to the inner corner
+     - evenly from channel 1's centre line to channel 3's (x = 83.11 to 372.33)
    * - notch, west edge
-     - 208.98 um
-     - 486 (die-to-die transmit channels)
+     - 382 of the die-to-die port
      - M4, M6
-     - 3,810
-     - next to the inner corner
+     - evenly from the notch's south end up to the inner corner, every 0.452 um
+   * - notch, north edge
+     - 592 of the die-to-die port
+     - M5, M7
+     - from the inner corner east, at the same step. The request channel straddles the corner
    * - west
-     - 463.32 um
      - 161 (APB 81, clocks and resets 4, scan 76)
      - M4, M6
-     - 8,446
-     - ``clk_core`` at y = 230.58, the middle band's centre line
+     - every 0.576 um, ``clk_core`` at y = 218.78 at the seam between the arms, APB above and scan
+       below
    * - east, south and the other edges
-     -
      - none
-     -
      -
      -
 
 Routing layers
 ~~~~~~~~~~~~~~
 
-Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+Slices route signals on M2 to M6 and the top on M2 to M7, over M1 for the cells' pins and rails. M8
+and M9 carry power only.
+
+Routing at placement
+~~~~~~~~~~~~~~~~~~~~
+
+The top's global route keeps 75% of every layer's tracks, as the band and channel sizes assume, and
+fails on any overflow. In top placement run 1 it overflowed, mostly over the slices. The placer left the
+south band nearly empty, so the die-to-die traffic of channel 1 crosses the west arm's slices, where
+the top has no horizontal layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - overflow (top placement run 1)
+   * - M2
+     - 456,029
+   * - M3
+     - 625,714
+   * - M4
+     - 158,947
+   * - M5
+     - 83,796
+   * - M6
+     - 47,252
+   * - M7
+     - 12,088
+   * - total
+     - 1,383,826
 
 Power grid
 ----------
@@ -595,38 +726,58 @@ The slice grid has M1 and M2 rails on the rows, M5 straps 0.12 um wide and M6 st
 net every 5.4 um. The M5 straps cross the memory column and join the macros' M4 supply rails. The M6
 straps are the slice's supply pins.
 
-The top adds M7 straps 0.544 um wide, each net every 10.8 um, over the slices and the bands, joined to
-the slices' M6 pins where they cross. In the bands the top's cells have M1 and M2 rails and M5 straps
-and no M6 straps, so that the bands keep their horizontal tracks for signals. Above M7 lies a mesh of
-M8 and M9 straps 1.6 um wide, fed at the package bumps. The supply sources of the IR analysis are
-points on the M9 straps under each bump pad rather than one point a bump, because M9 is thin and a
-single point concentrates the current (DR-15).
+.. list-table::
+   :header-rows: 1
+
+   * - top layer
+     - use
+   * - M1, M2
+     - rails on the rows in the bands and channels, joined by stacked vias to the M7 straps
+   * - M7
+     - straps 0.544 um wide, a VDD and VSS pair every 20.672 um, one pair in the middle of each channel
+       and the rest over the slices and bands
+   * - M8, M9
+     - a mesh of straps 1.6 um wide, each net every 10.8 um, carrying power only
+   * - M6 to M7
+     - vias onto the slices' M6 straps wherever an M7 strap crosses them, at a cut pitch of 0.078 um
+   * - M8 to M9
+     - vias at a cut pitch of 0.114 um
+
+The top has no M5 or M6 straps, so that the bands and channels keep those layers for signals. The M7
+pitch is the multiple of the M7 track pitch nearest a seventh of the pair width, which repeats the
+same strap pattern at every channel. The two cut pitches are set because the tool's default cut
+spacing breaks the V6 and V8 rules of the technology.
+
+The bumps are assumed to be 16 um pads with each net's bumps 50 um apart in both directions, the two
+nets offset by half that, and only pads wholly inside the L counted. That gives 57 ``VDD`` and 49
+``VSS`` bumps. The supply sources of the IR analysis are three points on each M9 strap under each pad,
+243 for ``VDD`` and 186 for ``VSS``, rather than one point a bump, because M9 is thin and a single point
+concentrates the current (DR-15).
 
 The static IR-drop limit of 3% of the supply is split into 0.75% for the slice and 2.25% for the top,
 because the drops of the two levels add. The memories are counted at 1.0 mW for each
 ``fakeregfile_128x64`` and 0.6 mW for each ``fakeregfile_64x64``, 4.6 mW a slice and 36.8 mW in all. The
-standard cells are counted with the activity of the testbench's workload run.
+standard cells are counted with the activity of the testbench's workload run. No IR analysis has run
+yet at either level.
 
 Clock tree
 ----------
 
-``clk_core`` enters on the west edge at the middle band's centre line and runs east along the middle
-band as a balanced trunk. It taps at the three channel lines (x = 73.98, 202.50 and 331.02) and
-branches along each channel to the slice clock pins, which stand at mid-height on the slices' east
-edges. The pins of the north arm's pairs are 107.73 um above the trunk and those of the west arm's pair
-107.73 um below it, and the four branches match. The trunk's midpoint is at the middle channel, whose
-branch is padded to the delay of the outer two. The port bands and the register store hang on the
-trunk with their delay matched to a slice's own insertion delay, as its timing view gives it. The
-100 ps allowed between any two registers of the hierarchy is divided into 40 ps within a slice, 30 ps
-among the trunk's taps and 30 ps within the top's trees. Clock nets keep a transition of 70 ps or less
-at all corners (60 ps at the registers' clock pins at the typical corner).
+The clock tree has not been built yet. ``clk_core`` enters on the west edge at y = 218.78 um, at the
+seam between the arms, and each slice's ``clk_core`` pin stands on its channel edge 85.07 um above the
+slice's south edge. The tree will run a trunk from the pin to the three channels, with a branch in
+each channel to the clock pins of its slices, and the branches matched. The port bands and the
+register store hang on the trunk with their delay matched to a slice's own insertion delay, as its
+timing view gives it. The 100 ps allowed between any two registers of the hierarchy is divided into
+40 ps within a slice, 30 ps among the trunk's taps and 30 ps within the top's trees. Clock nets keep a
+transition of 70 ps or less at all corners (60 ps at the registers' clock pins at the typical corner).
 
 Inside each level the memories' clock pins hang on the register tree's leaves, so that they are
 clocked on time or up to 30 ps early and never late, since a late memory clock adds to the 50 ps hold of
 its inputs (DR-12).
 
-Timing
-------
+Timing budgets
+--------------
 
 Corners, derates and limits are those of the sign-off limits: SS (0.63 V, 100 C) for
 setup, FF for hold, TT for power, 5% on-chip variation and 10% on the memories, 40 ps setup
@@ -653,6 +804,9 @@ Ports
    * - ``apb_``
      - 5 ns on ``pclk``, minimum 0
      - 4.96 ns each way
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 625 ps for chains 0 to 35, 5 ns on ``pclk`` for chain 36, minimum 0
+     -
    * - any port in ``shift``
      - 2 ns, minimum 0
      -
@@ -663,29 +817,11 @@ at the pin on both sides, and each port path is one flop and the pin buffer.
 Crossbar hops
 ~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - hop
-     - farthest path
-     - length
-   * - cycle 2, mesh
-     - receive register under the north edge to the west arm pair's north edges, over the north arm's
-       west pair on M7
-     - 362 um
-   * - cycle 2, die-to-die
-     - hub to the west arm pair's south edges, by the notch west and south bands
-     - 346 um
-   * - cycle 7, mesh
-     - west arm pair's transmit pins to the mesh transmit register, by the channel, the middle band and
-       M7
-     - 355 um
-   * - cycle 7, die-to-die
-     - west arm pair's transmit pins to the die-to-die transmit register, by the south and notch west
-       bands
-     - 336 um
-
-Each hop is budgeted at 200 ps of repeated wire at SS, 360 um at 0.5 ps a um plus margin.
+Cycles 2 and 7 of the request path each run between a port's registers and the farthest slice with no
+register between. Cycle 2 ends at a slice's receive pins, after the queue head, the hash and the
+broadcast. Cycle 7 runs from the registered grant through the slice to its flit pins and along the OR
+tree to the port's transmit register. Each hop is budgeted at 200 ps of repeated wire at SS, about
+360 um at 0.5 ps a um, plus margin.
 
 .. list-table::
    :header-rows: 1
@@ -737,7 +873,7 @@ cycle of the grant.
      - derivation
      - left inside the slice
    * - receive valids, flits, data and tags, ``cfg_*``, ``rst_n``, ``slice_id``, ``scan_in``
-     - 750 ps, 0
+     - 750 ps (60% of the period), 0
      - cycle 2 arrival of 626 ps plus margin
      - 460 ps to the receive queue
    * - ``*_tx_*_grant``
@@ -788,7 +924,7 @@ and fan-out inside the allocator, the loop has about 1,000 ps, 33 levels at 30 p
    * - total
      - 28
 
-The line compare runs beside the loop. The picked line fans out to 48 comparators (3 levels), each a
+The line compare runs beside the loop. The picked line fans out to 32 comparators (3 levels), each a
 46-bit equality (5 levels) qualified by the live and youngest flags (1 level), and the link and conflict
 update follows (3 levels). Started after the pick (level 16), it ends at level 28. Comparing both queue
 heads from the start and selecting after the pick ends it at level 19.
@@ -798,46 +934,141 @@ Memory pins
 
 Each memory input needs 50 ps of hold at all corners. With the memory clock on time, a path from a
 flop (24 ps from clock to output at FF for LVT, 23 ps after the early derate) needs about 32 ps more
-in rev A and 37 ps in rev B, two or three hold buffers. A slice has 398 timed memory inputs (the write masks are tied), about
-1,000 buffers and 60 um2, 1.6% of its cell area, within the 8% allowance that also covers the shift
-paths. Setup at the memories allows the clock to be up to 30 ps early. Read data is valid 240 ps after
-the memory clock with the 10% derate, which leaves 945 ps to the capturing flop. These figures are
-estimates from the typical-only macro views.
+in rev A and 37 ps in rev B, two or three hold buffers. A slice has 398 timed memory inputs (the write
+masks are tied), which take about 1,000 buffers and 60 um2, 1.3% of its 4,539 um2 of cells, within the
+8% allowance that also covers the shift paths. Setup at the memories allows the clock to be up to 30 ps
+early. Read data is valid 240 ps after the memory clock with the 10% derate, which leaves 945 ps to
+the capturing flop. These figures are estimates from the typical-only macro views. Hold buffers are
+not yet measured, because no clock tree has been built.
+
+Results at placement
+~~~~~~~~~~~~~~~~~~~~
+
+Both levels are timed at SS with on-chip variation and uncertainty from the constraints, on placement
+parasitics and with ideal clocks. The slice meets its budgets. The top does not, and its worst path is
+the mesh port's transmit arbiter loop, which runs through about 600 ps of wire across the L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack
+     - path
+     - run
+   * - slice setup, worst
+     - +0.1 ps
+     - ``d2d_tx_dat_grant`` to ``d2d_tx_dat_data``, the grant-to-flit path (6 levels)
+     - slice placement run 2
+   * - slice setup, worst register path
+     - +121.6 ps
+     - ``d2d_answer_room`` register to the data buffer's read enable (20 levels)
+     - slice placement run 2
+   * - slice hold, worst
+     - +16.4 ps
+     -
+     - slice placement run 2
+   * - top setup, worst
+     - -310.1 ps (TNS -5,242.9 ps)
+     - mesh transmit arbiter loop
+     - top placement run 1
+
+The crossbar hops are reported at each slice's pins. A cycle-2 slack is the worst of the slice's
+receive pins, and a cycle-7 slack the worst path through its grant pins, which includes the flit's
+way back through the slice and the OR tree. Every cycle-7 hop meets. The cycle-2 hops fail on the
+mesh port for every slice but 4 and 5, and on the die-to-die port for slices 6 and 7, the farthest from
+the hub.
+
+.. list-table:: crossbar hop slack in ps (top placement run 1)
+   :header-rows: 1
+
+   * - slice
+     - cycle 2, mesh
+     - cycle 2, die-to-die
+     - cycle 7, mesh
+     - cycle 7, die-to-die
+   * - 0
+     - -65.0
+     - +138.7
+     - +268.9
+     - +42.4
+   * - 1
+     - -51.5
+     - +139.4
+     - +315.4
+     - +45.5
+   * - 2
+     - -92.5
+     - +12.5
+     - +84.0
+     - +19.7
+   * - 3
+     - -63.1
+     - +12.7
+     - +173.7
+     - +17.2
+   * - 4
+     - +40.4
+     - +141.8
+     - +446.1
+     - +360.0
+   * - 5
+     - +53.8
+     - +135.5
+     - +471.4
+     - +336.0
+   * - 6
+     - -74.1
+     - -22.7
+     - +119.7
+     - +115.0
+   * - 7
+     - -66.8
+     - -25.4
+     - +197.4
+     - +113.3
 
 Sizing
 ------
 
-``ENTRIES`` is set once, within 32 to 56, so that the placed cells of eight slices and the top together
-come nearest 209,000 (DR-14). The slice is synthesized at 32 and at 48 entries, which gives its cells
-and the share that grows with ``ENTRIES``. The first placement of each level gives its growth from
-synthesized to placed cells, repeaters and hold buffers included. The projected total for each
-``ENTRIES`` is ``8 x slice(ENTRIES) x growth + top placed``, and the value nearest 209,000 is chosen and
-confirmed by its own synthesis and placement. The estimates give 8 x 24,000 + 23,000 = 215,000 cells,
-3% over, which would call for a few entries fewer than 48 if they hold once placed.
+``ENTRIES`` is set once, within the accepted 32 to 56, so that the placed cells of eight slices and the
+top together come nearest the estimate of 209,000 (DR-14). The first slice placement, at 48 entries,
+gave 51,131 placed instances a slice, which put the total far above the estimate. The queues were then
+cut to the shallowest depths that hold the rates (section Queues) and ``ENTRIES`` set to 32. At 32 the
+eight slices and the top come to about 314,000 placed cells, 50% over the estimate. 32 is the lowest
+accepted value and so the nearest, and the estimate is missed.
+
+The miss has two causes. The slice is heavy in flops, which its queues and the tracker's and entry
+engine's state need, and in ASAP7 every flop bit is a cell of its own. A slice at 32 entries has 7,913
+flops, 23.5% of its placed cells, and timing repair adds another 5,786 buffers. In the top about 25,000 of the 44,858
+placed cells are repeaters on the long wires of the crossbars across the L.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-     - run that gives it
-   * - slice cells, synthesized at 48 entries
-     - to be measured
-     - first slice synthesis (run record under ``runs/``)
-   * - slice cells per entry
-     - to be measured
-     - slice synthesis at 32 entries, against the one at 48
-   * - slice cells, placed, and growth
-     - to be measured
-     - first slice placement
-   * - top cells, placed
-     - to be measured
-     - first top placement
-   * - chosen ``ENTRIES`` and projected total
-     - to be set
-     - sizing record under ``runs/``, after both placements
-   * - total placed cells at the chosen ``ENTRIES``
-     - to be measured
-     - slice and top placement at that value
-
-Until these runs exist, the outline and budgets above rest on the estimates in the first table.
+     - run
+   * - slice at 48 entries, instances synthesized by the flow
+     - 45,561 (11,044 flops)
+     - slice placement run 1
+   * - slice at 48 entries, placed instances
+     - 51,131
+     - slice placement run 1
+   * - slice at 32 entries, instances synthesized by the flow
+     - 29,787 (7,913 flops, 65 clock gates, 5 memories)
+     - slice placement run 2
+   * - slice at 32 entries, placed instances
+     - 35,563
+     - slice placement run 2
+   * - slice at 32 entries, placed standard cells without taps
+     - 33,664 (7,913 scan flops, 5,786 repair buffers, 342 tie cells)
+     - slice placement run 2
+   * - top, placed cells without taps
+     - 44,858, about 25,000 of them repeaters
+     - top placement run 1
+   * - eight slices and the top at 32 entries
+     - about 314,000 (8 x 33,664 + 44,858), against 209,000
+     - slice placement run 2, top placement run 1
+   * - total after clock tree and routing
+     - not yet measured
+     -
