@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of the flow from committed files. The commit is that of the RTL and scripts the run used. Slack is
+at the SS corner with 5% OCV, 10% on the register files and 40 ps setup uncertainty, with ideal clocks and placement
+parasitics unless the stage says otherwise. Hold is at SS with ideal clocks, since no clock tree has been built yet.
+DRC is not counted before detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - cells placed
+   * - `slice placement run 1 <slice_place_1.rst>`_
+     - ``ha_slice``, ENTRIES 48
+     - 14bd09a
+     - placement
+     - -13.1
+     - not recorded
+     - +16.3
+     - not run
+     - not run
+     - 9,368 (64% of the core)
+     - 51,131
+   * - `slice placement run 2 <slice_place_2.rst>`_
+     - ``ha_slice``, ENTRIES 32
+     - 048375d
+     - placement
+     - +0.1
+     - 0
+     - +16.4
+     - not run
+     - not run
+     - 6,917 (63% of the core)
+     - 35,563 (33,664 without taps and ties)
+   * - `top placement run 1 <top_place_1.rst>`_
+     - ``djembe_ha``
+     - 048375d
+     - global route, failed
+     - -310.1 (-758.9 at global route)
+     - -5,243
+     - not recorded
+     - 1,383,826
+     - not run
+     - 6,007 (11% of the rows)
+     - 44,858
+
+The layout pictures of the placed levels are `ha_slice_placed.png <ha_slice_placed.png>`_ (slice placement run 2) and
+`djembe_ha_placed.png <djembe_ha_placed.png>`_ (top placement run 1).
