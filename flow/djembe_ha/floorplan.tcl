@@ -44,32 +44,33 @@ set slice_height [expr {double([$master getHeight]) / $dbu}]
 # east channels together.
 # north band (mesh port), cut west of the middle channel: 827, and 101 for configuration, events and scan of the six
 # north-arm slices, 928 wires, 48.6 um.
-# notch north band (die-to-die port to the two east channels), cut east of the hub: 827 wires, 43.3 um.
-# south band (die-to-die port to the west channel), 827 and 49 for the west-arm slices, 876 wires, 45.9 um.
-# notch west band, north-south between the hub and the south band: 827 wires, 24.9 um.
+# middle band, between the arms and along the notch's north edge: cut east of the hub, the die-to-die port to the two
+# east channels, 827 wires, and cut west of the hub, the same port to the west channel, 827 wires, so 43.5 um. The
+# west channel takes its die-to-die traffic from here in both directions, so no band lies under the west arm.
+# notch west band, north-south from the die-to-die pins to the hub: 827 wires, 24.9 um.
 # the ports hold about 2,200 um2 of cells and the register block about 300 um2, under 10% of any band, so the cut
 # sets every band. The west band takes the register block, clocks, resets and scan (160 pins).
 set channel 11.88
 set west_band 10.8
 set east_margin 5.4
 set notch_west_band 24.84
-set south_band 45.9
-set notch_north_band 43.47
+set middle_band 43.47
 set north_band 48.6
 
 # outline
-# an L: three slice pairs in the north arm, one pair in the west arm below the west pair. The notch at the south-east
-# holds the neighbor's die-to-die adapter. Slice origins are on a 0.192 um grid (M4 and M6 pitches), so their pins
-# stay on the top's tracks, which leaves a seam of under 0.192 um between the two arms.
+# an L: three slice pairs in the north arm, one pair in the west arm below the west pair, and the middle band
+# between the arms. The notch at the south-east holds the neighbor's die-to-die adapter, and its north edge lies
+# level with the middle band. Slice origins are on a 0.192 um grid (M4 and M6 pitches), so their pins stay on the
+# top's tracks.
 set pin_grid 0.192
+set margin 1.08
 set pair_width [expr {2 * $slice_width + $channel}]
 set width [expr {$west_band + 3 * $pair_width + $east_margin}]
 set notch_x [expr {$west_band + $pair_width + $notch_west_band}]
-set west_arm_y [expr {ceil($south_band / $pin_grid) * $pin_grid}]
-set north_arm_y [expr {ceil(($west_arm_y + $slice_height) / $pin_grid) * $pin_grid}]
-set notch_y [expr {round(($north_arm_y - $notch_north_band) / 0.27) * 0.27}]
+set west_arm_y [expr {ceil($margin / $pin_grid) * $pin_grid}]
+set north_arm_y [expr {ceil(($west_arm_y + $slice_height + $middle_band) / $pin_grid) * $pin_grid}]
+set notch_y [expr {round(($north_arm_y - $middle_band) / 0.27) * 0.27}]
 set height [expr {round(($north_arm_y + $slice_height + $north_band) / 0.27) * 0.27}]
-set margin 1.08
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $notch_x 0 $notch_x $notch_y $width $notch_y $width $height 0 $height] \
   -core_area [list $margin $margin [expr {$notch_x - $margin}] $margin [expr {$notch_x - $margin}] \
@@ -216,7 +217,8 @@ foreach name $d2d {
   incr index
 }
 
-# west edge: clocks and resets at the seam between the arms where the clock trunk starts, APB above, scan below
+# west edge: clocks and resets at the north edge of the middle band, where the clock trunk starts, APB above, scan
+# below along the middle band
 set west {}
 foreach pattern {apb_p* clk_core core_rst_n pclk presetn scan_en scan_mode scan_in* scan_out*} {
   set names {}

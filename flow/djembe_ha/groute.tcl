@@ -8,9 +8,14 @@ read_sdc constraints/djembe_ha.func.sdc
 source $::env(SET_RC_TCL)
 
 # layers
-# signals on M2 to M7, clocks from M4. Every layer keeps 75% of its tracks, as the band and channel sizes assume.
+# signals on M2 to M7, clocks from M4. The first route overflowed most on M2 and M3, at the cells' pins in the
+# channels and bands, while M6 and M7 carried 13% of their tracks. M2 and M3 keep room for the rails and pin access,
+# and the long buses go to M4 to M7, which keep nearly all their tracks because their runs are straight.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.1
 
 # global route
 # congestion is allowed here, and the rounds that remove it are capped at 10, so that the overflow of each layer is
@@ -26,7 +31,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
-if {![regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_messages -> overflow]} {
+if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_messages -> overflow]} {
   utl::error FLW 140 "no overflow total in the global route report"
 }
 if {$overflow > 0} {

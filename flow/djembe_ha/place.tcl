@@ -59,9 +59,173 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 131 "[llength $core_flops] clk_core and [llength $apb_flops] pclk flops replaced by scan flops"
 
+# transmit arbiters and hash masks
+# each port's three round-robin arbiters (grant and priority registers and the logic that feeds them, up to the
+# slice count pins and other registers) are set as one cluster and held there through global placement, because the
+# placer otherwise pulls every grant register to its slice and stretches the loop from a grant back to the next grant
+# across the L. The cluster sits where the farthest grant pin of that port is nearest, the mesh port's in the north
+# band and the die-to-die port's in the middle band. A fence (dbRegion) does not serve here: the placer then counts
+# the slices into the fence's own area and diverges (GPL-0304).
+set dbu [$block getDbUnitsPerMicron]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ha_slice"} {
+    lappend slices $inst
+  }
+}
+set north_arm_top 0
+set north_arm_bottom [[$block getDieArea] yMax]
+set west_arm_top 0
+foreach slice $slices {
+  set box [$slice getBBox]
+  if {[$box yMin] > [[$block getDieArea] yMax] / 4} {
+    set north_arm_top [expr {max($north_arm_top, [$box yMax])}]
+    set north_arm_bottom [expr {min($north_arm_bottom, [$box yMin])}]
+  } else {
+    set west_arm_top [expr {max($west_arm_top, [$box yMax])}]
+  }
+}
+
+proc arbiter_cells {block index} {
+  set members {}
+  set queue {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp "^u_xbar_out\\.g_port\\\[$index\\\]\\.u_(req|rsp|dat)_merge\\.(slice_grant|priority_mask)" $name]} {
+      dict set members [$inst getName] $inst
+      lappend queue $inst
+    }
+  }
+  while {[llength $queue] > 0} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set source [$driver getInst]
+      set master [[$source getMaster] getName]
+      if {[dict exists $members [$source getName]] || $master eq "ha_slice" || \
+        [regexp {^(SDF|DFF|DHL|DLL|ICG|TIE)} $master]} {
+        continue
+      }
+      dict set members [$source getName] $source
+      lappend queue $source
+    }
+  }
+  return [dict values $members]
+}
+
+proc nearest_x {block slices pin y} {
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set points {}
+  foreach slice $slices {
+    foreach iterm [$slice getITerms] {
+      if {[string match $pin [[$iterm getMTerm] getName]]} {
+        set box [$iterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  set best_x 0
+  set best_reach ""
+  for {set x [expr {[$core xMin] + 10 * $dbu}]} {$x < [$core xMax] - 10 * $dbu} {incr x $dbu} {
+    set reach 0
+    foreach point $points {
+      set reach [expr {max($reach, abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]))}]
+    }
+    if {$best_reach eq "" || $reach < $best_reach} {
+      set best_reach $reach
+      set best_x $x
+    }
+  }
+  return [list $best_x $best_reach]
+}
+
+# cells are spread over a box at 35% of its area, row by row, and the legalizer settles them after placement
+proc hold_cluster {block label cells x y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set area 0
+  foreach inst $cells {
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+  }
+  set row 270
+  set rows [expr {max(1, round(sqrt($area / 0.35) * $dbu / $row))}]
+  set box_width [expr {round($area / 0.35 * $dbu * $dbu / ($rows * $row))}]
+  set x_low [expr {$x - $box_width / 2}]
+  set y_low [expr {[$core yMin] + (($y - $rows * $row / 2 - [$core yMin]) / $row) * $row}]
+  set columns [expr {int(ceil(double([llength $cells]) / $rows))}]
+  set step [expr {$box_width / $columns}]
+  set count 0
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x_low + ($count / $rows) * $step}] [expr {$y_low + ($count % $rows) * $row}]
+    $inst setPlacementStatus FIRM
+    incr count
+  }
+  utl::info FLW 139 [format "%s: %d cells, %.1f um2, held in %.1f x %.1f um at %.1f %.1f" $label [llength $cells] \
+    $area [expr {double($box_width) / $dbu}] [expr {double($rows * $row) / $dbu}] [expr {double($x_low) / $dbu}] \
+    [expr {double($y_low) / $dbu}]]
+}
+
+# the die-to-die cluster sits instead just east of the west channel's mouth. The flits of that channel's four slices
+# return through one more level of the merge and a turn at the hub, and with the cluster at its nearest point their
+# cycle-7 hop had 200 ps less slack than the east slices' while the arbiter loop had 540 ps to spare.
+set core [$block getCoreArea]
+set west_channel {}
+foreach slice $slices {
+  set box [$slice getBBox]
+  if {[$box yMax] <= $west_arm_top} {
+    lappend west_channel [expr {[$slice getOrient] eq "R0" ? [$box xMax] : [$box xMin]}]
+  }
+}
+set held {}
+foreach port {mesh d2d} index {0 1} y [list [expr {($north_arm_top + [$core yMax]) / 2}] \
+  [expr {($west_arm_top + $north_arm_bottom) / 2}]] {
+  set cells [arbiter_cells $block $index]
+  lassign [nearest_x $block $slices ${port}_tx_*_grant $y] x reach
+  utl::info FLW 129 [format "%s grant pins within %.1f um of x %.1f" $port [expr {double($reach) / $dbu}] \
+    [expr {double($x) / $dbu}]]
+  if {$port eq "d2d"} {
+    set x [expr {round(([lindex $west_channel 0] + [lindex $west_channel 1]) / 2.0 + 11 * $dbu)}]
+  }
+  hold_cluster $block "$port arbiters" $cells $x $y
+  lappend held {*}$cells
+}
+
+# synthesis merges the two ports' copies of the hash masks into one. The copy is held in the north band beside the
+# mesh request pins, because the mesh hash ends the critical hop of cycle 2 and the die-to-die hash has about 300 ps
+# to spare at its mask inputs. Left free, the copy settles in the middle band and draws the mesh request queue after it.
+set masks {}
+foreach inst [$block getInsts] {
+  if {[string match {u_port_mesh.mask*} [$inst getName]]} {
+    lappend masks $inst
+  }
+}
+set request_x {}
+foreach term [$block getBTerms] {
+  if {[string match mesh_rx_req_* [$term getName]]} {
+    lassign [$term getFirstPinLocation] found x y
+    lappend request_x $x
+  }
+}
+set request_x [lsort -integer $request_x]
+hold_cluster $block "mesh hash masks" $masks [lindex $request_x [expr {[llength $request_x] / 2}]] \
+  [expr {($north_arm_top + [$core yMax]) / 2}]
+lappend held {*}$masks
+
 # global placement
 # timing-driven at a density of 0.6, so that a port's registers stay near their pins inside the sparse bands
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # scan chains
 # scan_in and scan_out 32 to 35 carry the clk_core flops, split by height into four chains of equal length, and 36
