@@ -8,8 +8,8 @@ are faults in the requesters' rules that the message model found after the revie
 section Decisions). Bench runs are ``+test=NAME`` runs of the top testbench. The Murphi models
 ``ha_messages`` and ``ha_alloc_pipeline`` run with ``make model``, and each counterexample named below is
 a case under ``tests/cases/`` that the reference model's tests replay. Flow runs are the run records
-under ``runs/``. DR-13 and DR-14 are not met so far, and the runs that cover DR-12 and DR-15 have not
-been made yet.
+under ``runs/``. DR-13 is not met after two floorplans and DR-14 is not met so far, and the runs that
+cover DR-12 and DR-15 have not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -120,11 +120,14 @@ been made yet.
        of edge in a slice 57 um wide.
      - high
      - Tall slices with the memories in a column and every pin on the long edge, facing pairs around
-       channels that run from the north band to the south and notch-north bands, return buses merged
+       channels that open on the north band and on a middle band between the arms, return buses merged
        in the channels, traffic beyond a channel's tracks on M7 over the slices, bands sized from their
        cut.
-     - Top placement run 1. Not met so far. The global route overflows by 1,383,826 in total, and the
-       cycle-2 crossbar hops reach -92.5 ps.
+     - Top placement runs 1 and 2. Not met after two attempts. The second floorplan's global route
+       overflows by 1,295,094 in total, and the worst crossbar hop is at -78.3 ps. A 12 um channel
+       keeps about 591 vertical tracks, one port's traffic into a pair needs about 800 wires, and M7
+       over a slice cannot feed the pins. The next attempt splits each port's slice pins between the
+       slice's short ends.
    * - DR-14
      - Repeaters bring the top from 17,000 synthesized to about 23,000 placed cells and hold buffers add
        to each slice, so ``ENTRIES`` chosen from synthesized counts overshoots 209,000 once placed.

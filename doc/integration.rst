@@ -14,7 +14,7 @@ Clocks and resets
    * - pin
      - requirement
    * - ``clk_core``
-     - 800 MHz in operation, 100 MHz in scan shift. Enters on the west edge at y = 218.78 um.
+     - 800 MHz in operation, 100 MHz in scan shift. Enters on the west edge at y = 217.25 um.
    * - ``pclk``
      - 100 MHz, asynchronous to ``clk_core``. No phase relation is needed.
    * - ``core_rst_n``
@@ -39,9 +39,9 @@ again when ready. ``PORT_peer_up`` is an ordinary synchronous input with its por
 Pins and edges
 --------------
 
-The top is an L of 450.04 x 439.29 um with the notch, 269.78 x 174.96 um, at the south-east. The
+The top is an L of 450.04 x 437.94 um with the notch, 269.78 x 173.61 um, at the south-east. The
 neighbour's die-to-die adapter is placed in the notch. The inner corner of the notch is at x = 180.25,
-y = 174.96 um from the south-west corner.
+y = 173.61 um from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -53,12 +53,12 @@ y = 174.96 um from the south-west corner.
      - ``mesh_*`` (974)
      - M5, M7
    * - notch, west edge, from its south end to the inner corner
-     - 382 of the ``d2d_*`` pins
+     - 380 of the ``d2d_*`` pins
      - M4, M6
    * - notch, north edge, from the inner corner east
-     - the other 592 ``d2d_*`` pins
+     - the other 594 ``d2d_*`` pins
      - M5, M7
-   * - west, ``clk_core`` at y = 218.78 um
+   * - west, ``clk_core`` at y = 217.25 um
      - ``apb_*``, ``clk_core``, ``core_rst_n``, ``pclk``, ``presetn``, ``scan_*`` (161)
      - M4, M6
 
@@ -75,8 +75,10 @@ Slice interface
 
 A slice has one clock, ``clk_core``, and one synchronous reset, ``rst_n``. Its 1,606 signal pins are
 listed below. They all lie on the east edge on M4 and M6, the mesh port's at the north end and the
-die-to-die port's at the south end, and the supply pins are the slice's M6 straps. ``PORT`` stands for
-``mesh`` and ``d2d``.
+die-to-die port's at the south end, and the supply pins are the slice's M6 straps. This placement is
+not final, because the top's channels cannot take a port's traffic into a pair, and the next floorplan
+splits each port's pins between the slice's two short ends (DJEMBE-HA specification, section Routing
+at placement). ``PORT`` stands for ``mesh`` and ``d2d``.
 
 .. list-table::
    :header-rows: 1

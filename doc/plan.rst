@@ -496,28 +496,28 @@ The top is an L with the notch at the south-east, where the neighbour's die-to-d
 stand in facing pairs, the west slice of a pair in ``R0`` and the east slice mirrored (``MY``), with
 their pin edges across a vertical channel of 11.88 um. A pair is 144.61 um wide. Three pairs sit side
 by side in the north arm, slices 0 and 1 in the west pair, 4 and 5 in the middle pair and 6 and 7 in
-the east pair. The fourth pair, slices 2 and 3, sits in the west arm below slices 0 and 1 and shares
-their channel, channel 1. Adjacent pairs abut, memory column to memory column. Slices 0 to 3 form one
-second-level node of the transmit OR trees, so their flits merge in channel 1. Slice origins lie on a
-0.192 um grid, the M4 and M6 pitches, so that their pins stay on the top's tracks, which leaves a seam
-of 0.156 um between the arms.
+the east pair. The fourth pair, slices 2 and 3, sits in the west arm at the bottom of the die, below
+slices 0 and 1, and shares their channel, channel 1, which crosses the middle band between the arms.
+Adjacent pairs abut, memory column to memory column. Slices 0 to 3 form one second-level node of the
+transmit OR trees, so their flits merge in channel 1. Slice origins lie on a 0.192 um grid, the M4 and
+M6 pitches, so that their pins stay on the top's tracks.
 
-Over a slice the top has only M7, which is vertical, because the slices route up to M6. A slice pin
-can therefore be reached only from its channel, and a net leaves the channel at one of its ends or on
-M7 over the slices. A pair has 1,645 nets to the top. Each port has the broadcast receive fields
-(365), the merged transmit fields (402) and 30 valid, credit, count and grant nets of the two slices,
-and the pair adds 51 configuration, status, reset and scan nets. A port's 797 nets face one half of the
-channel and leave it at that port's end, the mesh port's at the north end and the die-to-die port's at
-the south end. A channel holds 763 vertical tracks (330 on M3, 247 on M5 and 185 on M7), which carry
-about 400 wires at the planned fill of 52.5% (75% kept by the router, 70% of that planned). The rest
-of a port's traffic runs on M7 over the slices, which has 14.6 tracks a um between the straps, about
-1,940 over a pair, and reaches the bands at the arms' ends. In channel 1 the west arm pair's mesh
-traffic passes slices 0 and 1 on its way to the north band, and the die-to-die traffic of slices 0 and
-1 passes the west arm pair on its way to the south band. Whether the channels, M7 and the bands hold
-this traffic is an open risk. The first global route of the top overflowed (section Routing at
-placement), and DR-13 is not met so far.
+Over a slice the top has only M7, which is vertical, because the slices route up to M6. A slice pin can
+therefore be reached only from its channel, which a net enters at one of its ends. A pair has 1,645 nets
+to the top. Each port has the broadcast receive fields (365), the merged transmit fields (402) and 30
+valid, credit, count and grant nets of the two slices, and the pair adds 51 configuration, status, reset
+and scan nets. A port's 797 nets face one half of the channel, the mesh port's at the slices' north ends
+and the die-to-die port's at their south ends. The mesh traffic of every channel leaves at its north end
+into the north band, so in channel 1 the west arm pair's mesh traffic crosses the middle band and passes
+slices 0 and 1. The die-to-die traffic of every channel comes from the middle band, and that of slices 2
+and 3 runs up channel 1 from their south ends. A channel has 763 vertical tracks (330 on M3, 247 on M5
+and 185 on M7). Whether they hold one port's traffic into a pair decides DR-13, and after two floorplans
+they do not (section Routing at placement).
 
-The top's logic lies in bands that are not between slices.
+The top's logic lies in bands that are not between slices. The middle band runs between the two arms
+from the west band to the east margin, level with the notch's north edge, so that one horizontal band
+leads from the west edge to the hub. It carries the die-to-die port both ways from the hub, west to
+channel 1 and east to channels 2 and 3, and no band lies under the west arm.
 
 .. list-table::
    :header-rows: 1
@@ -528,20 +528,17 @@ The top's logic lies in bands that are not between slices.
      - contents
    * - north
      - along the north edge
-     - 48.5 um tall
-     - mesh port, its credit counters and arbiters
-   * - notch north
-     - between the north arm and the notch
-     - 43.5 um tall
-     - die-to-die port and the crossbar hub, toward channels 2 and 3
-   * - south
-     - under the west arm
-     - 46.1 um tall
-     - die-to-die traffic of channel 1
+     - 48.72 um tall
+     - mesh port, its credit counters and transmit arbiters, the hash-mask registers
+   * - middle
+     - between the arms, along the notch's north edge
+     - 43.55 um tall between the arms, 43.35 um over the notch
+     - die-to-die port, its transmit arbiters, the crossbar hub, die-to-die traffic of all three
+       channels
    * - notch west
      - between the west arm pair and the notch
      - 24.84 um wide
-     - die-to-die traffic between the hub and the south band
+     - die-to-die registers of the notch's west edge and their traffic north to the hub
    * - west
      - along the west edge
      - 10.8 um wide
@@ -550,6 +547,17 @@ The top's logic lies in bands that are not between slices.
      - along the east edge
      - 5.4 um wide
      -
+
+Each port's transmit arbiters, the grant and priority registers and the logic that feeds them (about
+295 cells), are held in a box about 10 um square through global placement. Left free, the placer pulls
+every grant register toward its slice and stretches the loop from one grant to the next across the L.
+The mesh port's box lies in the north band at x = 114.9 to 125.3 um, where the farthest mesh grant pin
+is nearest. The die-to-die port's box lies in the middle band at the mouth of channel 1, 11 um east of
+its centre line, because the flits of that channel's four slices return through one more level of the
+merge. Synthesis merges the two ports' equal hash-mask registers into one copy. The copy is held in the
+north band beside the mesh request pins, since the mesh hash ends the critical hop of cycle 2 and the
+die-to-die hash has about 300 ps to spare. Left free, it settles in the middle band and draws the mesh
+request queue after it.
 
 The bands are sized from their cut, the wires that cross them. East to west a band has M4 and M6,
 36.5 tracks a um (20.8 on M4, 15.6 on M6), since M2 holds the rails and the cells' own wiring. The
@@ -572,19 +580,15 @@ register block (about 300 um2) fill under 10% of any band, so the cut sets every
      - west of channel 2, with configuration, events and scan of the six north-arm slices
      - 827 + 101 = 928
      - 48.6 um
-     - 48.5 um, the height rounded to whole rows
-   * - notch north
-     - east of the hub
-     - 827
+     - 48.72 um, the height rounded to whole rows
+   * - middle
+     - east of the hub, and west of the hub toward channel 1
+     - 827 each
      - 43.3 um
-     - 43.5 um
-   * - south
-     - east end, with the west arm slices' own nets
-     - 827 + 49 = 876
-     - 45.9 um
-     - 46.1 um, rounded up to the 0.192 um grid
+     - 43.47 um planned, 43.55 um between the arms on the 0.192 um grid and 43.35 um over the notch in
+       whole rows
    * - notch west
-     - between the hub and the south band, north to south
+     - between the notch's west edge and the hub, north to south
      - 827
      - 24.9 um
      - 24.84 um
@@ -597,15 +601,17 @@ The outline follows. Coordinates are in um from the south-west corner.
    * - item
      - value
    * - bounding box
-     - 450.04 x 439.29 um
+     - 450.04 x 437.94 um
    * - notch
-     - x from 180.25 to 450.04, y from 0 to 174.96 (269.78 x 174.96 um)
+     - x from 180.25 to 450.04, y from 0 to 173.61 (269.78 x 173.61 um)
    * - area
-     - 150,500 um2, of which 91,460 um2 slices
+     - 150,250 um2, of which 91,460 um2 slices
    * - west arm
      - 180.25 um wide, the west band, the west arm pair and the notch-west band
    * - north arm
-     - y from 174.96 to 439.29 (264.33 um)
+     - y from 173.61 to 437.94 (264.33 um)
+   * - middle band
+     - y from 173.41 to 216.96 west of the notch, from 173.61 over it
    * - channels 1 to 3
      - x from 77.17, 221.78 and 366.39, each 11.88 um wide
    * - core margin
@@ -619,35 +625,35 @@ The outline follows. Coordinates are in um from the south-west corner.
      - orientation
      - place
    * - 0
-     - 10.800, 218.496
+     - 10.800, 216.960
      - ``R0``
      - north arm, west pair
    * - 1
-     - 89.046, 218.496
+     - 89.046, 216.960
      - ``MY``
      - north arm, west pair
    * - 2
-     - 10.800, 46.080
+     - 10.800, 1.152
      - ``R0``
      - west arm
    * - 3
-     - 89.046, 46.080
+     - 89.046, 1.152
      - ``MY``
      - west arm
    * - 4
-     - 155.412, 218.496
+     - 155.412, 216.960
      - ``R0``
      - north arm, middle pair
    * - 5
-     - 233.658, 218.496
+     - 233.658, 216.960
      - ``MY``
      - north arm, middle pair
    * - 6
-     - 300.024, 218.496
+     - 300.024, 216.960
      - ``R0``
      - north arm, east pair
    * - 7
-     - 378.270, 218.496
+     - 378.270, 216.960
      - ``MY``
      - north arm, east pair
 
@@ -668,17 +674,17 @@ lies beside its pin and each band's cut carries one broadcast and one merged ret
      - M5, M7
      - evenly from channel 1's centre line to channel 3's (x = 83.11 to 372.33)
    * - notch, west edge
-     - 382 of the die-to-die port
+     - 380 of the die-to-die port
      - M4, M6
-     - evenly from the notch's south end up to the inner corner, every 0.452 um
+     - evenly from the notch's south end up to the inner corner, every 0.451 um
    * - notch, north edge
-     - 592 of the die-to-die port
+     - 594 of the die-to-die port
      - M5, M7
      - from the inner corner east, at the same step. The request channel straddles the corner
    * - west
      - 161 (APB 81, clocks and resets 4, scan 76)
      - M4, M6
-     - every 0.576 um, ``clk_core`` at y = 218.78 at the seam between the arms, APB above and scan
+     - every 0.576 um, ``clk_core`` at y = 217.25 at the middle band's north edge, APB above and scan
        below
    * - east, south and the other edges
      - none
@@ -694,30 +700,59 @@ and M9 carry power only.
 Routing at placement
 ~~~~~~~~~~~~~~~~~~~~
 
-The top's global route keeps 75% of every layer's tracks, as the band and channel sizes assume, and
-fails on any overflow. In top placement run 1 it overflowed, mostly over the slices. The placer left the
-south band nearly empty, so the die-to-die traffic of channel 1 crosses the west arm's slices, where
-the top has no horizontal layer.
+The top's global route removes a share of each layer's tracks, 0.5 on M2, 0.3 on M3, 0.15 on M4 and
+M5 and 0.1 on M6 and M7, so that M2 and M3 keep room for the rails and pin access and the long buses
+move to M4 to M7. It fails on any overflow. The first floorplan, with a band under the west arm in
+place of the middle band, overflowed by 1,383,826 in top placement run 1, mostly where channel 1's
+die-to-die traffic crossed the west arm's slices, over which the top has no horizontal layer. The
+second floorplan removes those crossings, and its middle band overflows by only 30, but the route
+still fails.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
-     - overflow (top placement run 1)
+     - usage
+     - overflow (top placement run 2)
    * - M2
-     - 456,029
+     - 76.8%
+     - 327,296
    * - M3
-     - 625,714
+     - 71.4%
+     - 585,177
    * - M4
-     - 158,947
+     - 51.3%
+     - 207,234
    * - M5
-     - 83,796
+     - 29.5%
+     - 94,649
    * - M6
-     - 47,252
+     - 16.1%
+     - 63,282
    * - M7
-     - 12,088
+     - 15.3%
+     - 17,456
    * - total
-     - 1,383,826
+     - 43.7%
+     - 1,295,094
+
+Of the first 20,000 entries of the congestion report, 96% lie on the slices' outer columns beside the
+three channels, at the channel mouths and along the pin zones. A 12 um channel keeps about 591
+vertical tracks at these adjustments (231 on M3, 210 on M5 and about 150 on M7), while one port's
+traffic into one slice pair needs about 800 wires (365 broadcast, 402 merged return and about 30
+valids, credits, counts and grants). M7 over a slice cannot take the rest, because a wire on it cannot
+turn off into the channel beside the pins. The channel width, not the placement, limits the route, and
+DR-13 is not met after two floorplans.
+
+Four changes remain for the next attempt, and the first changes the interface between the levels:
+
+* Each port's slice pins are split between the slice's two short ends, so that the broadcast buses
+  enter from the bands and never use the channel.
+* A copy of the transmit grant register stands at each channel mouth, for cycle 7 of the west arm's
+  slices.
+* The slice index is computed as a flit enters the top's receive queue, to shorten cycle 2.
+* A keep attribute on each port's hash-mask registers stops synthesis from merging the two ports'
+  copies.
 
 Power grid
 ----------
@@ -763,9 +798,9 @@ yet at either level.
 Clock tree
 ----------
 
-The clock tree has not been built yet. ``clk_core`` enters on the west edge at y = 218.78 um, at the
-seam between the arms, and each slice's ``clk_core`` pin stands on its channel edge 85.07 um above the
-slice's south edge. The tree will run a trunk from the pin to the three channels, with a branch in
+The clock tree has not been built yet. ``clk_core`` enters on the west edge at y = 217.25 um, at the
+middle band's north edge, and each slice's ``clk_core`` pin stands on its channel edge 85.07 um above
+the slice's south edge. The tree will run a trunk from the pin to the three channels, with a branch in
 each channel to the clock pins of its slices, and the branches matched. The port bands and the
 register store hang on the trunk with their delay matched to a slice's own insertion delay, as its
 timing view gives it. The 100 ps allowed between any two registers of the hierarchy is divided into
@@ -945,8 +980,10 @@ Results at placement
 ~~~~~~~~~~~~~~~~~~~~
 
 Both levels are timed at SS with on-chip variation and uncertainty from the constraints, on placement
-parasitics and with ideal clocks. The slice meets its budgets. The top does not, and its worst path is
-the mesh port's transmit arbiter loop, which runs through about 600 ps of wire across the L.
+parasitics and with ideal clocks. The slice meets its budgets. The top does not. In top placement run
+1 its worst path was the mesh port's transmit arbiter loop, at -310.1 ps with about 600 ps of wire
+across the L. With each port's arbiters held near its grant pins, the worst paths are the crossbar
+hops of the farthest slices.
 
 .. list-table::
    :header-rows: 1
@@ -968,17 +1005,21 @@ the mesh port's transmit arbiter loop, which runs through about 600 ps of wire a
      -
      - slice placement run 2
    * - top setup, worst
-     - -310.1 ps (TNS -5,242.9 ps)
-     - mesh transmit arbiter loop
-     - top placement run 1
+     - -78.3 ps (TNS -2,534 ps)
+     - cycle-7 hop of slice 3 on the mesh port
+     - top placement run 2
+   * - top transmit arbiter loops
+     - +394 to +673 ps
+     - grant and priority registers through the slice counts and back
+     - top placement run 2
 
 The crossbar hops are reported at each slice's pins. A cycle-2 slack is the worst of the slice's
 receive pins, and a cycle-7 slack the worst path through its grant pins, which includes the flit's
-way back through the slice and the OR tree. Every cycle-7 hop meets. The cycle-2 hops fail on the
-mesh port for every slice but 4 and 5, and on the die-to-die port for slices 6 and 7, the farthest from
-the hub.
+way back through the slice and the OR tree. Cycle 7 fails only at the west arm's slices 2 and 3, whose
+flits return up channel 1 and through one more level of the merge. Cycle 2 fails on the mesh port at
+slice 3 only, and on the die-to-die port at slices 2, 3, 6 and 7, the farthest from the hub.
 
-.. list-table:: crossbar hop slack in ps (top placement run 1)
+.. list-table:: crossbar hop slack in ps (top placement run 2)
    :header-rows: 1
 
    * - slice
@@ -987,45 +1028,45 @@ the hub.
      - cycle 7, mesh
      - cycle 7, die-to-die
    * - 0
-     - -65.0
-     - +138.7
-     - +268.9
-     - +42.4
+     - +72.5
+     - +3.3
+     - +292.5
+     - +204.7
    * - 1
-     - -51.5
-     - +139.4
-     - +315.4
-     - +45.5
+     - +117.5
+     - +3.9
+     - +294.7
+     - +218.0
    * - 2
-     - -92.5
-     - +12.5
-     - +84.0
-     - +19.7
+     - +8.2
+     - -25.8
+     - -67.3
+     - -48.7
    * - 3
-     - -63.1
-     - +12.7
-     - +173.7
-     - +17.2
+     - -37.3
+     - -2.4
+     - -78.3
+     - -39.5
    * - 4
-     - +40.4
-     - +141.8
-     - +446.1
-     - +360.0
+     - +238.7
+     - +33.2
+     - +286.0
+     - +315.7
    * - 5
-     - +53.8
-     - +135.5
-     - +471.4
-     - +336.0
+     - +217.2
+     - +32.9
+     - +305.9
+     - +307.1
    * - 6
-     - -74.1
-     - -22.7
-     - +119.7
-     - +115.0
+     - +98.1
+     - -70.3
+     - +13.1
+     - +61.1
    * - 7
-     - -66.8
-     - -25.4
-     - +197.4
-     - +113.3
+     - +54.4
+     - -70.9
+     - +13.2
+     - +16.7
 
 Sizing
 ------

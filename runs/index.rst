@@ -66,7 +66,7 @@ DRC is not counted before detailed routing.
      - 44,858
    * - `top placement run 2 <top_place_2.rst>`_
      - ``djembe_ha``
-     - this commit's flow, run 1's netlist and slice views
+     - b2609a7 (flow), with run 1's netlist and slice views
      - global route, failed
      - -78.3 (-873.6 at global route)
      - -2,534

@@ -57,6 +57,57 @@ Changes from run 1:
      - 44,858
      - 45,592
 
+Crossbar hop slacks at placement, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - cycle 2 mesh
+     - cycle 2 d2d
+     - cycle 7 mesh
+     - cycle 7 d2d
+   * - 0
+     - 72.5
+     - 3.3
+     - 292.5
+     - 204.7
+   * - 1
+     - 117.5
+     - 3.9
+     - 294.7
+     - 218.0
+   * - 2
+     - 8.2
+     - -25.8
+     - -67.3
+     - -48.7
+   * - 3
+     - -37.3
+     - -2.4
+     - -78.3
+     - -39.5
+   * - 4
+     - 238.7
+     - 33.2
+     - 286.0
+     - 315.7
+   * - 5
+     - 217.2
+     - 32.9
+     - 305.9
+     - 307.1
+   * - 6
+     - 98.1
+     - -70.3
+     - 13.1
+     - 61.1
+   * - 7
+     - 54.4
+     - -70.9
+     - 13.2
+     - 16.7
+
 Timing improved by 232 ps, and the middle band itself overflows by only 30, so the horizontal crossings of run 1 are
 gone. The route as a whole still fails. Of the first 20,000 congestion entries, 96% lie on the slices' outer columns
 beside the three channels, at the channel mouths and along the pin zones. A 12 um channel gives about 591 vertical
