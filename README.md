@@ -7,25 +7,26 @@ responses and data. It is built on ASAP7 at 800 MHz as two levels: the slice par
 `ENTRIES` = 32 entries with five register files), hardened once and placed eight times, and the top `djembe_ha` with
 the die-to-die and mesh ports, the request and response crossbars and the APB register block.
 
-<img src="runs/djembe_ha_placed.png" width="360" alt="djembe_ha placed, top placement run 1">
+<img src="runs/djembe_ha_placed.png" width="360" alt="djembe_ha placed, top placement run 2">
 
-The top as placed in top placement run 1: the eight slices in facing pairs on the L outline, the notch at the
-south-east for the die-to-die adapter.
+The top as placed in top placement run 2: the eight slices in facing pairs on the L outline, a middle band between
+the arms, and the notch at the south-east for the die-to-die adapter.
 
 **Status: not signed off.** Both levels are placed at full size. No clock tree, routing, GDS or `signoff` run exists
-yet, the top's global route overflows, and the top-level testbench does not pass yet. The figures below come from
-commit 048375d (RTL and flow of the placement runs) unless a row says otherwise.
+yet, the top's global route overflows, and the top-level testbench does not pass yet. Each figure below names its
+run; the run table (`runs/index.rst`) gives the commit of each run. Slice placement run 3 repeats run 2 from a clean
+clone of commit 74f742d, and top placement run 2 is the flow of commit b2609a7.
 
 ## Targets
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | `clk_core`, slice | 1.25 ns at SS with OCV | WNS +0.1 ps at placement | slice placement run 2 | met at placement |
-| `clk_core`, top | 1.25 ns at SS with OCV | WNS -310.1 ps, TNS -5,243 ps at placement | top placement run 1 | open |
-| `pclk` | 10 ns, asynchronous | timed in the same run, not limiting | top placement run 1 | open until sign-off |
-| placed cells, both levels | about 209,000 (estimate) | about 314,000 (8 x 33,664 + 44,858) | slice run 2, top run 1 | missed at the lowest accepted `ENTRIES` |
-| top global route | no overflow (DR-13) | total overflow 1,383,826 | top placement run 1 | open |
-| SLVT share | at most 28% of cells | slice 10.5%, top 6.9% | slice run 2, top run 1 | met at placement |
+| `clk_core`, top | 1.25 ns at SS with OCV | WNS -78.3 ps, TNS -2,534 ps at placement | top placement run 2 | open |
+| `pclk` | 10 ns, asynchronous | timed in the same run, not limiting | top placement run 2 | open until sign-off |
+| placed cells, both levels | about 209,000 (estimate) | about 315,000 (8 x 33,664 + 45,592) | slice run 2, top run 2 | missed at the lowest accepted `ENTRIES` |
+| top global route | no overflow (DR-13) | total overflow 1,295,094 (1,383,826 in run 1) | top placement run 2 | open after two attempts |
+| SLVT share | at most 28% of cells | slice 10.5%, top 7.0% | slice run 2, top run 2 | met at placement |
 | maximum transition | 150 ps data, 70 ps clock | no slew violations in the slice | slice placement run 2 | open until routing |
 | skew within `clk_core` | 100 ps | no clock tree yet | | open |
 | hold buffers | under 8% of cell area a level | no clock tree yet | | open |
@@ -48,8 +49,9 @@ placement with scan, and the top's floorplan, grid and placement.
 Open, with the next work:
 
 - The top-level testbench (`tb/`) is not complete, so the bench, coverage and mutant checks stand in the pending lists.
-- The top's placement: the global route overflows and the transmit arbiter loop misses by 310 ps (runs, top placement
-  run 1).
+- The top's placement: the global route overflows after two floorplans, and the farthest slices' crossbar hops miss
+  by up to 78 ps. A 12 um channel holds about 591 vertical tracks against about 800 wires of one port's traffic into a
+  slice pair, so the next attempt splits each port's slice pins to the slice's short ends (runs, top placement run 2).
 - Clock trees, routing, GDS, hand-off views, the `signoff` runs, and the rev B ECO have not started.
 - The placed-cell total is 50% over the hand-off sheet's estimate at `ENTRIES` = 32 (DJEMBE-HA specification, section
   Sizing).
