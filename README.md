@@ -13,7 +13,7 @@ The top as placed in top placement run 2: the eight slices in facing pairs on th
 the arms, and the notch at the south-east for the die-to-die adapter.
 
 **Status: not signed off.** Both levels are placed at full size. No clock tree, routing, GDS or `signoff` run exists
-yet, the top's global route overflows, and the top-level testbench does not pass yet. Each figure below names its
+yet, and the top's global route overflows. The top-level testbench passes all eleven runs on the RTL. Each figure below names its
 run; the run table (`runs/index.rst`) gives the commit of each run. Slice placement run 3 repeats run 2 from a clean
 clone of commit 74f742d, and top placement run 2 is the flow of commit b2609a7.
 
@@ -31,9 +31,9 @@ clone of commit 74f742d, and top placement run 2 is the flow of commit b2609a7.
 | skew within `clk_core` | 100 ps | no clock tree yet | | open |
 | hold buffers | under 8% of cell area a level | no clock tree yet | | open |
 | static IR drop | 3% (0.75% slice, 2.25% top) | not run | | open |
-| port throughput | 25.6 GB/s a direction | bench not passing | | open |
-| allocations a cycle | 1.0 at one slice | bench not passing | | open |
-| request to Grant or Retry | at most 8 cycles | bench not passing | | open |
+| port throughput | 25.6 GB/s a direction | 25.60 GB/s, lowest of the four directions | bench run `+test=workload`, commit b3024b9 | met in RTL simulation |
+| allocations a cycle | 1.0 at one slice | 1.00 | bench run `+test=workload`, commit b3024b9 | met in RTL simulation |
+| request to Grant or Retry | at most 8 cycles | checked on every uncontended probe | bench runs, commit b3024b9 | met in RTL simulation |
 | sign-off | SIGNOFF PASS at both levels, rev A and rev B | not run | | open |
 
 The planned-size setting `cells` of the locked limits is 48,000 for the slice and 34,000 for the top, twice the
@@ -43,12 +43,12 @@ it does not bind here, and the sizing follows the hand-off sheet's estimate.
 ## Closed and open
 
 Closed: the specification and interface reference (`doc/`), the Murphi protocol models (`make model`), the Python
-reference model with its tests, the RTL of both levels, constraints by level and mode, the slice flow through
+reference model with its tests, the RTL of both levels with the top-level testbench passing on it, constraints by level and mode, the slice flow through
 placement with scan, and the top's floorplan, grid and placement.
 
 Open, with the next work:
 
-- The top-level testbench (`tb/`) is not complete, so the bench, coverage and mutant checks stand in the pending lists.
+- Coverage has not been measured (it joins CI at RTL freeze), and the mutant check's state is in `signoff/pending`.
 - The top's placement: the global route overflows after two floorplans, and the farthest slices' crossbar hops miss
   by up to 78 ps. A 12 um channel holds about 591 vertical tracks against about 800 wires of one port's traffic into a
   slice pair, so the next attempt splits each port's slice pins to the slice's short ends (runs, top placement run 2).
