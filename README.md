@@ -34,6 +34,7 @@ clone of commit 74f742d, and top placement run 2 is the flow of commit b2609a7.
 | port throughput | 25.6 GB/s a direction | 25.60 GB/s, lowest of the four directions | bench run `+test=workload`, commit b3024b9 | met in RTL simulation |
 | allocations a cycle | 1.0 at one slice | 1.00 | bench run `+test=workload`, commit b3024b9 | met in RTL simulation |
 | request to Grant or Retry | at most 8 cycles | checked on every uncontended probe | bench runs, commit b3024b9 | met in RTL simulation |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 73.3% and 80%, top 63.3% and 50% | `signoff run --only mutants`, commit b3024b9 | open (signoff/pending) |
 | sign-off | SIGNOFF PASS at both levels, rev A and rev B | not run | | open |
 
 The planned-size setting `cells` of the locked limits is 48,000 for the slice and 34,000 for the top, twice the
@@ -48,7 +49,8 @@ placement with scan, and the top's floorplan, grid and placement.
 
 Open, with the next work:
 
-- Coverage has not been measured (it joins CI at RTL freeze), and the mutant check's state is in `signoff/pending`.
+- Coverage has not been measured (it joins CI at RTL freeze). The testbench misses the mutant bars at both levels, and
+  each survivor listed in `signoff/pending` needs a directed run.
 - The top's placement: the global route overflows after two floorplans, and the farthest slices' crossbar hops miss
   by up to 78 ps. A 12 um channel holds about 591 vertical tracks against about 800 wires of one port's traffic into a
   slice pair, so the next attempt splits each port's slice pins to the slice's short ends (runs, top placement run 2).
