@@ -994,12 +994,6 @@ module djembe_ha_tb;
       if (parked[i].id == t.id) fail($sformatf("Retry for %s, which already has a flit out at cycle %0d", tdesc(t), parked[i].ready));
     for (int i = parked.size() - 1; i >= 0; i--) if (parked[i].id == t.id) parked.delete(i);
     t.retries++;
-    if ($test$plusargs("debug")) begin
-      int n;
-      n = 0;
-      foreach (active[i]) if (active[i].slice == f.slice) n++;
-      $display("dbg retry cycle %0d %s sent %0d, %0d live in slice %0d by the bench's count", cycle, tdesc(t), t.send_cycle, n, f.slice);
-    end
     if (!enable_settled(t)) cnt_retry_amb++;
     else if (enabled) cnt_retry++;
     if ((t.op == REQ_WRITE_BACK && t.answered) || t.give_up) begin
@@ -1393,9 +1387,6 @@ module djembe_ha_tb;
       end
     end
 
-    if ($test$plusargs("debug") && cycle > 14 && cycle < 32)
-      $display("dbg %0d up %0d%0d txg %0d %0d %0d ret %0d adv %0d lu %0d%0d", cycle, up[0], up[1], txg[0][0], txg[0][1], txg[0][2],
-               txret.size(), tx_adv[0][0], lu[0], lu[1]);
     // stall watchdog
     if (cycle % 64 == 0) begin
       foreach (active[i]) begin
@@ -1466,54 +1457,75 @@ module djembe_ha_tb;
   int apb_last_start;
   int apb_last_end;
 
-  // starts at a falling pclk edge (waits for one unless already there)
+  // one APB master process serves every access, so that callers stay small
+  bit apb_req;
+  bit apb_req_write;
+  bit apb_req_aligned;
+  logic [11:0] apb_req_addr;
+  logic [31:0] apb_req_wdata;
+  event apb_done;
+
   task automatic apb_xfer(bit write, logic [11:0] addr, logic [31:0] wdata, bit aligned = 0);
-    int waits;
-    if (!aligned) @(negedge pclk);
-    apb_last_ok = 0;
-    apb_last_err = 0;
-    apb_last_rdata = 0;
-    apb_last_start = cycle;
-    apb_psel = 1;
-    apb_penable = 0;
-    apb_pwrite = write;
-    apb_paddr = addr;
-    apb_pwdata = wdata;
-    @(negedge pclk);
-    if (!presetn) begin
-      apb_psel = 0;
-      return;
-    end
-    apb_penable = 1;
-    waits = 0;
-    forever begin
-      @(posedge pclk);
-      if (!presetn) break;
-      if (apb_pready) begin
-        apb_last_ok = 1;
-        apb_last_rdata = apb_prdata;
-        apb_last_err = apb_pslverr;
-        break;
-      end
-      waits++;
-      if (waits > 12) begin
-        fail($sformatf("APB %s of %h not completed in 12 pclk cycles", write ? "write" : "read", addr));
-        break;
-      end
-    end
-    if (apb_last_ok && (write || apb_last_err) && apb_last_rdata != 0)
-      fail($sformatf("APB %s of %h completes with prdata %h", write ? "write" : "refused read", addr, apb_last_rdata));
-    apb_last_end = cycle;
-    @(negedge pclk);
-    apb_psel = 0;
-    apb_penable = 0;
-    apb_pwrite = $urandom;
-    apb_paddr = $urandom;
-    apb_pwdata = $urandom;
+    apb_req_write = write;
+    apb_req_addr = addr;
+    apb_req_wdata = wdata;
+    apb_req_aligned = aligned;
+    apb_req = 1;
+    @(apb_done);
   endtask
 
+  // starts at a falling pclk edge (waits for one unless already there)
+  initial begin
+    int waits;
+    forever begin
+      wait (apb_req);
+      if (!apb_req_aligned) @(negedge pclk);
+      apb_last_ok = 0;
+      apb_last_err = 0;
+      apb_last_rdata = 0;
+      apb_last_start = cycle;
+      apb_psel = 1;
+      apb_penable = 0;
+      apb_pwrite = apb_req_write;
+      apb_paddr = apb_req_addr;
+      apb_pwdata = apb_req_wdata;
+      @(negedge pclk);
+      if (presetn) begin
+        apb_penable = 1;
+        waits = 0;
+        forever begin
+          @(posedge pclk);
+          if (!presetn) break;
+          if (apb_pready) begin
+            apb_last_ok = 1;
+            apb_last_rdata = apb_prdata;
+            apb_last_err = apb_pslverr;
+            break;
+          end
+          waits++;
+          if (waits > 12) begin
+            fail($sformatf("APB %s of %h not completed in 12 pclk cycles", apb_req_write ? "write" : "read", apb_req_addr));
+            break;
+          end
+        end
+        if (apb_last_ok && (apb_req_write || apb_last_err) && apb_last_rdata != 0)
+          fail($sformatf("APB %s of %h completes with prdata %h", apb_req_write ? "write" : "refused read", apb_req_addr,
+                         apb_last_rdata));
+        apb_last_end = cycle;
+        @(negedge pclk);
+      end
+      apb_psel = 0;
+      apb_penable = 0;
+      apb_pwrite = $urandom;
+      apb_paddr = $urandom;
+      apb_pwdata = $urandom;
+      apb_req = 0;
+      ->apb_done;
+    end
+  end
+
   // a write that the register block must accept
-  task automatic wr(logic [11:0] a, logic [31:0] d);
+  task automatic wr_do(logic [11:0] a, logic [31:0] d);
     en_writing = a == A_CONTROL;
     apb_xfer(1, a, d);
     en_writing = 0;
@@ -1526,7 +1538,7 @@ module djembe_ha_tb;
   endtask
 
   // a write that the register block must refuse
-  task automatic wr_err(logic [11:0] a, logic [31:0] d);
+  task automatic wr_err_do(logic [11:0] a, logic [31:0] d);
     apb_xfer(1, a, d);
     if (apb_last_ok && !apb_last_err) begin
       fail($sformatf("APB write %h <= %h accepted, pslverr expected", a, d));
@@ -1555,14 +1567,14 @@ module djembe_ha_tb;
     end
   endfunction
 
-  task automatic rd(logic [11:0] a, logic [31:0] want);
+  task automatic rd_do(logic [11:0] a, logic [31:0] want);
     apb_xfer(0, a, 0);
     if (!apb_last_ok) return;
     if (apb_last_err) fail($sformatf("APB read of %h gives pslverr", a));
     else if (apb_last_rdata != want) fail($sformatf("APB read of %h gives %h, expected %h", a, apb_last_rdata, want));
   endtask
 
-  task automatic rd_model(logic [11:0] a);
+  task automatic rd_model_do(logic [11:0] a);
     bit known;
     bit err;
     logic [31:0] want;
@@ -1574,7 +1586,7 @@ module djembe_ha_tb;
       fail($sformatf("APB read of %h gives %h, expected %h", a, apb_last_rdata, want));
   endtask
 
-  task automatic rd_value(logic [11:0] a, output logic [31:0] v);
+  task automatic rd_value_do(logic [11:0] a, output logic [31:0] v);
     apb_xfer(0, a, 0);
     v = apb_last_rdata;
     if (apb_last_ok && apb_last_err) fail($sformatf("APB read of %h gives pslverr", a));
@@ -1584,41 +1596,41 @@ module djembe_ha_tb;
     return {22'h0, error_expected[PORT_MESH], error_expected[PORT_D2D], 5'h0, lu_q[PORT_MESH], lu_q[PORT_D2D], idle};
   endfunction
 
-  task automatic check_status(bit idle);
-    rd(A_STATUS, status_expect(idle));
+  task automatic check_status_do(bit idle);
+    rd_do(A_STATUS, status_expect(idle));
   endtask
 
-  task automatic check_counters();
+  task automatic check_counters_do();
     logic [31:0] v;
-    rd_value(A_ALLOC_COUNT, v);
+    rd_value_do(A_ALLOC_COUNT, v);
     if (v != cnt_alloc) fail($sformatf("ALLOC_COUNT %0d, bench counted %0d Grants", v, cnt_alloc));
-    rd_value(A_RETRY_COUNT, v);
+    rd_value_do(A_RETRY_COUNT, v);
     if (v < cnt_retry || v > cnt_retry + cnt_retry_amb)
       fail($sformatf("RETRY_COUNT %0d, bench counted %0d Retries (%0d uncertain)", v, cnt_retry, cnt_retry_amb));
-    rd_value(A_CONFLICT_COUNT, v);
+    rd_value_do(A_CONFLICT_COUNT, v);
     if (v < cnt_conflict_min || v > cnt_conflict_max)
       fail($sformatf("CONFLICT_COUNT %0d, bench expects %0d to %0d", v, cnt_conflict_min, cnt_conflict_max));
-    rd_value(A_HOLD_COUNT, v);
+    rd_value_do(A_HOLD_COUNT, v);
     if (exp_hold_count >= 0 && v != exp_hold_count) fail($sformatf("HOLD_COUNT %0d, expected %0d", v, exp_hold_count));
     $display("bench: counters alloc %0d retry %0d (+%0d) conflict %0d..%0d", cnt_alloc, cnt_retry, cnt_retry_amb,
              cnt_conflict_min, cnt_conflict_max);
   endtask
 
-  task automatic clear_counters();
-    wr(A_ALLOC_COUNT, $urandom);
-    wr(A_RETRY_COUNT, $urandom);
-    wr(A_CONFLICT_COUNT, $urandom);
-    wr(A_HOLD_COUNT, $urandom);
+  task automatic clear_counters_do();
+    wr_do(A_ALLOC_COUNT, $urandom);
+    wr_do(A_RETRY_COUNT, $urandom);
+    wr_do(A_CONFLICT_COUNT, $urandom);
+    wr_do(A_HOLD_COUNT, $urandom);
     cnt_alloc = 0;
     cnt_retry = 0;
     cnt_retry_amb = 0;
     cnt_conflict_min = 0;
     cnt_conflict_max = 0;
     if (exp_hold_count >= 0) exp_hold_count = 0;
-    rd(A_ALLOC_COUNT, 0);
-    rd(A_RETRY_COUNT, 0);
-    rd(A_CONFLICT_COUNT, 0);
-    rd(A_HOLD_COUNT, 0);
+    rd_do(A_ALLOC_COUNT, 0);
+    rd_do(A_RETRY_COUNT, 0);
+    rd_do(A_CONFLICT_COUNT, 0);
+    rd_do(A_HOLD_COUNT, 0);
   endtask
 
   // apb outputs are quiet while presetn is low and for 2 pclk cycles after it rises
@@ -1736,7 +1748,7 @@ module djembe_ha_tb;
     return n;
   endfunction
 
-  task automatic wait_quiet(int limit = 3000);
+  task automatic wait_quiet_do(int limit = 3000);
     int start;
     start = cycle;
     while (busy_count() != 0 && cycle - start < limit) cycles(1);
@@ -1790,14 +1802,14 @@ module djembe_ha_tb;
   endfunction
 
   // a single request in an idle system, with the pin-to-pin limit
-  task automatic probe(int die, logic [3:0] op, int slice, bit snoop);
+  task automatic probe_do(int die, logic [3:0] op, int slice, bit snoop);
     ha_txn t;
     logic [LINE_W-1:0] l;
     l = new_line(slice, op == REQ_IO_READ || op == REQ_IO_WRITE ? 2 : op == REQ_WRITE_BACK || snoop ? 0 : 1);
     if (op == REQ_WRITE_BACK) make_dirty(l, die);
     t = new_txn(die, op, l, snoop);
     t.max_latency = 7;
-    wait_quiet();
+    wait_quiet_do();
   endtask
 
 
@@ -1887,7 +1899,7 @@ module djembe_ha_tb;
     end
   endtask
 
-  task automatic wait_answered(ha_txn t, int limit = 300);
+  task automatic wait_answered_do(ha_txn t, int limit = 300);
     int start;
     start = cycle;
     while ((t.state == TS_NEW || t.state == TS_SENT) && cycle - start < limit) cycles(1);
@@ -1895,7 +1907,7 @@ module djembe_ha_tb;
   endtask
 
   // requests that take entries of one slice and keep them until released
-  task automatic fill(int slice, int n, int die, ref ha_txn list [$]);
+  task automatic fill_do(int slice, int n, int die, ref ha_txn list [$]);
     ha_txn batch [$];
     for (int i = 0; i < n; i++) begin
       ha_txn t;
@@ -1905,12 +1917,12 @@ module djembe_ha_tb;
       list.push_back(t);
       batch.push_back(t);
     end
-    foreach (batch[i]) wait_answered(batch[i], 600);
+    foreach (batch[i]) wait_answered_do(batch[i], 600);
     cycles(12);
   endtask
 
   // one request to a slice whose answer is known
-  task automatic try_one(int die, int slice, bit grant, ref ha_txn list [$]);
+  task automatic try_one_do(int die, int slice, bit grant, ref ha_txn list [$]);
     ha_txn t;
     t = new_txn(die, REQ_READ_LINE, new_line(slice, 1), 0);
     t.expect_grant = grant;
@@ -1921,12 +1933,12 @@ module djembe_ha_tb;
     end else begin
       t.give_up = 1;
     end
-    wait_answered(t);
+    wait_answered_do(t);
     cycles(6);
   endtask
 
   // let the oldest kept entry of a die retire
-  task automatic release_die(int die, ref ha_txn list [$]);
+  task automatic release_die_do(int die, ref ha_txn list [$]);
     for (int i = 0; i < list.size(); i++) begin
       if (list[i].die == die && list[i].state == TS_GRANTED) begin
         release_compack(list[i]);
@@ -1938,22 +1950,22 @@ module djembe_ha_tb;
     fail($sformatf("no kept entry of die %0d to release", die));
   endtask
 
-  task automatic release_all(ref ha_txn list [$]);
+  task automatic release_all_do(ref ha_txn list [$]);
     foreach (list[i]) release_compack(list[i]);
     list.delete();
-    wait_quiet();
+    wait_quiet_do();
   endtask
 
   task automatic set_enable(bit en);
     wr(A_CONTROL, (local_die << 1) | en);
   endtask
 
-  task automatic wait_status_idle(int limit_cycles);
+  task automatic wait_status_idle_do(int limit_cycles);
     int start;
     logic [31:0] v;
     start = cycle;
     v = 0;
-    while (!v[0] && cycle - start < limit_cycles) rd_value(A_STATUS, v);
+    while (!v[0] && cycle - start < limit_cycles) rd_value_do(A_STATUS, v);
     if (!v[0]) fail($sformatf("STATUS idle bit not set within %0d cycles", limit_cycles));
   endtask
 
@@ -1969,7 +1981,7 @@ module djembe_ha_tb;
     int order [$];
     ha_txn kept [$];
     set_timing_fast();
-    for (int p = 0; p < 2; p++) for (int ch = 0; ch < 3; ch++) tx_adv[p][ch] = $test$plusargs("adv4") ? 4 : 8;
+    for (int p = 0; p < 2; p++) for (int ch = 0; ch < 3; ch++) tx_adv[p][ch] = 8;
     power_on(0);
 
     // every class from both ports, uncontended
@@ -2932,14 +2944,14 @@ module djembe_ha_tb;
     exp_hold_count = -1;
   endtask
 
-  task automatic wait_done(ha_txn t, int limit = 600);
+  task automatic wait_done_do(ha_txn t, int limit = 600);
     int start;
     start = cycle;
     while (t.state != TS_DONE && t.state != TS_DROPPED && cycle - start < limit) cycles(1);
     if (t.state != TS_DONE) fail($sformatf("%s did not complete in %0d cycles", tdesc(t), limit));
   endtask
 
-  task automatic wait_snoops_out(ha_txn t);
+  task automatic wait_snoops_out_do(ha_txn t);
     for (int i = 0; i < 200 && !(t.state == TS_GRANTED && t.snp_mesh_seen == t.snp_mesh_exp && t.snp_d2d_seen == t.snp_d2d_exp);
          i++)
       cycles(1);
@@ -3263,6 +3275,182 @@ module djembe_ha_tb;
     case_stale_writeback(1);
     check_status(1);
   endtask
+
+
+  // the sequencing helpers run in one service process, so that each is compiled once
+  localparam int SV_WR = 1;
+  localparam int SV_WR_ERR = 2;
+  localparam int SV_RD = 3;
+  localparam int SV_RD_MODEL = 4;
+  localparam int SV_RD_VALUE = 5;
+  localparam int SV_CHECK_STATUS = 6;
+  localparam int SV_CHECK_COUNTERS = 7;
+  localparam int SV_CLEAR_COUNTERS = 8;
+  localparam int SV_WAIT_QUIET = 9;
+  localparam int SV_PROBE = 10;
+  localparam int SV_WAIT_ANSWERED = 11;
+  localparam int SV_FILL = 12;
+  localparam int SV_TRY_ONE = 13;
+  localparam int SV_RELEASE_DIE = 14;
+  localparam int SV_RELEASE_ALL = 15;
+  localparam int SV_WAIT_STATUS_IDLE = 16;
+  localparam int SV_WAIT_DONE = 17;
+  localparam int SV_WAIT_SNOOPS_OUT = 18;
+
+  bit svc_req;
+  int svc_op;
+  int svc_a;
+  int svc_b;
+  int svc_c;
+  logic [3:0] svc_opcode;
+  logic [11:0] svc_addr;
+  logic [31:0] svc_data;
+  ha_txn svc_t;
+  ha_txn svc_list [$];
+  event svc_done;
+
+  task automatic call_svc(int op);
+    svc_op = op;
+    svc_req = 1;
+    @(svc_done);
+  endtask
+
+  task automatic wr(logic [11:0] a, logic [31:0] d);
+    svc_addr = a;
+    svc_data = d;
+    call_svc(SV_WR);
+  endtask
+
+  task automatic wr_err(logic [11:0] a, logic [31:0] d);
+    svc_addr = a;
+    svc_data = d;
+    call_svc(SV_WR_ERR);
+  endtask
+
+  task automatic rd(logic [11:0] a, logic [31:0] want);
+    svc_addr = a;
+    svc_data = want;
+    call_svc(SV_RD);
+  endtask
+
+  task automatic rd_model(logic [11:0] a);
+    svc_addr = a;
+    call_svc(SV_RD_MODEL);
+  endtask
+
+  task automatic rd_value(logic [11:0] a, output logic [31:0] v);
+    svc_addr = a;
+    call_svc(SV_RD_VALUE);
+    v = svc_data;
+  endtask
+
+  task automatic check_status(bit idle);
+    svc_a = idle;
+    call_svc(SV_CHECK_STATUS);
+  endtask
+
+  task automatic check_counters();
+    call_svc(SV_CHECK_COUNTERS);
+  endtask
+
+  task automatic clear_counters();
+    call_svc(SV_CLEAR_COUNTERS);
+  endtask
+
+  task automatic wait_quiet(int limit = 3000);
+    svc_a = limit;
+    call_svc(SV_WAIT_QUIET);
+  endtask
+
+  task automatic probe(int die, logic [3:0] op, int slice, bit snoop);
+    svc_a = die;
+    svc_opcode = op;
+    svc_b = slice;
+    svc_c = snoop;
+    call_svc(SV_PROBE);
+  endtask
+
+  task automatic wait_answered(ha_txn t, int limit = 300);
+    svc_t = t;
+    svc_a = limit;
+    call_svc(SV_WAIT_ANSWERED);
+  endtask
+
+  task automatic fill(int slice, int n, int die, ref ha_txn list [$]);
+    svc_a = slice;
+    svc_b = n;
+    svc_c = die;
+    svc_list = list;
+    call_svc(SV_FILL);
+    list = svc_list;
+  endtask
+
+  task automatic try_one(int die, int slice, bit grant, ref ha_txn list [$]);
+    svc_a = die;
+    svc_b = slice;
+    svc_c = grant;
+    svc_list = list;
+    call_svc(SV_TRY_ONE);
+    list = svc_list;
+  endtask
+
+  task automatic release_die(int die, ref ha_txn list [$]);
+    svc_a = die;
+    svc_list = list;
+    call_svc(SV_RELEASE_DIE);
+    list = svc_list;
+  endtask
+
+  task automatic release_all(ref ha_txn list [$]);
+    svc_list = list;
+    call_svc(SV_RELEASE_ALL);
+    list = svc_list;
+  endtask
+
+  task automatic wait_status_idle(int limit_cycles);
+    svc_a = limit_cycles;
+    call_svc(SV_WAIT_STATUS_IDLE);
+  endtask
+
+  task automatic wait_done(ha_txn t, int limit = 600);
+    svc_t = t;
+    svc_a = limit;
+    call_svc(SV_WAIT_DONE);
+  endtask
+
+  task automatic wait_snoops_out(ha_txn t);
+    svc_t = t;
+    call_svc(SV_WAIT_SNOOPS_OUT);
+  endtask
+
+  initial begin
+    forever begin
+      wait (svc_req);
+      case (svc_op)
+        SV_WR: wr_do(svc_addr, svc_data);
+        SV_WR_ERR: wr_err_do(svc_addr, svc_data);
+        SV_RD: rd_do(svc_addr, svc_data);
+        SV_RD_MODEL: rd_model_do(svc_addr);
+        SV_RD_VALUE: rd_value_do(svc_addr, svc_data);
+        SV_CHECK_STATUS: check_status_do(svc_a);
+        SV_CHECK_COUNTERS: check_counters_do();
+        SV_CLEAR_COUNTERS: clear_counters_do();
+        SV_WAIT_QUIET: wait_quiet_do(svc_a);
+        SV_PROBE: probe_do(svc_a, svc_opcode, svc_b, svc_c);
+        SV_WAIT_ANSWERED: wait_answered_do(svc_t, svc_a);
+        SV_FILL: fill_do(svc_a, svc_b, svc_c, svc_list);
+        SV_TRY_ONE: try_one_do(svc_a, svc_b, svc_c, svc_list);
+        SV_RELEASE_DIE: release_die_do(svc_a, svc_list);
+        SV_RELEASE_ALL: release_all_do(svc_list);
+        SV_WAIT_STATUS_IDLE: wait_status_idle_do(svc_a);
+        SV_WAIT_DONE: wait_done_do(svc_t, svc_a);
+        SV_WAIT_SNOOPS_OUT: wait_snoops_out_do(svc_t);
+        default: fail("unknown service request");
+      endcase
+      svc_req = 0;
+      ->svc_done;
+    end
+  end
 
   // ------------------------------------------------------------------
   // main
