@@ -124,10 +124,11 @@ for inst in macros:
     check(box(outline)[0] >= core_box[0] and box(outline)[2] <= core_box[2] and box(outline)[1] >= core_box[1]
           and box(outline)[3] <= core_box[3], "macro inside core", inst.getName())
 
-# pin edge
-# every signal pin is on the long edge away from the register files
-long_edge_east = die.dx() < die.dy() and west_side == len(macros)
-check(long_edge_east, "register files", "in one column on the west long edge")
+# pin edges
+# the mesh port, configuration, status, scan and clock on the north short end, the die-to-die port on the south
+# short end, all on M3 and M5
+long_edge_west = die.dx() < die.dy() and west_side == len(macros)
+check(long_edge_west, "register files", "in one column on the west long edge")
 tech = db.getTech()
 top_layer = tech.findLayer(limits["routing"]["top_layer"]).getRoutingLevel()
 supply_layer = limits["routing"]["top_supply_layer"]
@@ -141,12 +142,16 @@ for bterm in block.getBTerms():
             if bterm.getSigType() in ("POWER", "GROUND"):
                 supply_pins.add((bterm.getName(), layer.getName()))
                 continue
-            if shape.xMax() != die.xMax():
+            if bterm.getName().startswith("d2d_"):
+                on_edge = shape.yMin() == die.yMin()
+            else:
+                on_edge = shape.yMax() == die.yMax()
+            if not on_edge:
                 off_edge.append(bterm.getName())
-            if layer.getRoutingLevel() > top_layer or layer.getName() not in ("M4", "M6"):
+            if layer.getRoutingLevel() > top_layer or layer.getName() not in ("M3", "M5"):
                 too_high.append(f"{bterm.getName()} on {layer.getName()}")
-check(not off_edge, "pin edge", f"{len(off_edge)} signal pins off the east edge {off_edge[:4]}")
-check(not too_high, "pin layers", f"{len(too_high)} signal pins not on M4 or M6 {too_high[:4]}")
+check(not off_edge, "pin edge", f"{len(off_edge)} signal pins off their short end {off_edge[:4]}")
+check(not too_high, "pin layers", f"{len(too_high)} signal pins not on M3 or M5 {too_high[:4]}")
 check(supply_pins and all(layer == supply_layer for _, layer in supply_pins), "supply pins",
       f"{sorted(supply_pins)} on {supply_layer}")
 

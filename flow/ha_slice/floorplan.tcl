@@ -82,9 +82,10 @@ tapcell -distance 25 \
   -halo_width_y $::env(MACRO_HALO_Y)
 
 # signal pins
-# all on the east edge, alternating M4 and M6, in the order of the top's channel: the mesh port from the north,
-# the die-to-die port from the south, and configuration, status, scan and clock in the middle. Data buses lie at
-# the ends and request flits next to the middle, near the tracker and allocator.
+# each port on one short end, the mesh port on the north edge and the die-to-die port on the south edge, so that the
+# top reaches them from its bands and over the slices on M7, and no bus runs along a channel. Configuration, status,
+# scan, clock and reset join the mesh port at its east end. Pins on a horizontal edge use the vertical layers M3 and
+# M5, and span the logic east of the register-file column, data buses nearest the column.
 set mesh_port {
   mesh_rx_dat_valid mesh_rx_dat_tag* mesh_rx_dat_data* mesh_rx_dat_credit
   mesh_tx_dat_count* mesh_tx_dat_grant mesh_tx_dat_tag* mesh_tx_dat_data*
@@ -92,50 +93,82 @@ set mesh_port {
   mesh_tx_rsp_count* mesh_tx_rsp_grant mesh_tx_rsp_flit*
   mesh_rx_req_valid mesh_rx_req_flit* mesh_rx_req_credit
   mesh_tx_req_count* mesh_tx_req_grant mesh_tx_req_flit*
-}
-set middle {
   idle event_* cfg_valid cfg_address* cfg_data* slice_id*
   rst_n clk_core
   scan_en scan_in* scan_out*
 }
 set d2d_port {
-  d2d_tx_req_flit* d2d_tx_req_grant d2d_tx_req_count*
-  d2d_rx_req_credit d2d_rx_req_flit* d2d_rx_req_valid
-  d2d_tx_rsp_flit* d2d_tx_rsp_grant d2d_tx_rsp_count*
-  d2d_rx_rsp_credit d2d_rx_rsp_flit* d2d_rx_rsp_valid
-  d2d_tx_dat_data* d2d_tx_dat_tag* d2d_tx_dat_grant d2d_tx_dat_count*
-  d2d_rx_dat_credit d2d_rx_dat_data* d2d_rx_dat_tag* d2d_rx_dat_valid
+  d2d_rx_dat_valid d2d_rx_dat_tag* d2d_rx_dat_data* d2d_rx_dat_credit
+  d2d_tx_dat_count* d2d_tx_dat_grant d2d_tx_dat_tag* d2d_tx_dat_data*
+  d2d_rx_rsp_valid d2d_rx_rsp_flit* d2d_rx_rsp_credit
+  d2d_tx_rsp_count* d2d_tx_rsp_grant d2d_tx_rsp_flit*
+  d2d_rx_req_valid d2d_rx_req_flit* d2d_rx_req_credit
+  d2d_tx_req_count* d2d_tx_req_grant d2d_tx_req_flit*
 }
-set pins {}
-foreach pattern [concat $mesh_port $middle $d2d_port] {
-  set names {}
-  foreach port [get_ports $pattern] {
-    lappend names [get_full_name $port]
-  }
-  foreach name [lsort -dictionary $names] {
-    if {$name ni $pins} {
-      lappend pins $name
+
+proc edge_order {patterns} {
+  set pins {}
+  foreach pattern $patterns {
+    set names {}
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+    foreach name [lsort -dictionary $names] {
+      if {$name ni $pins} {
+        lappend pins $name
+      }
     }
   }
+  return $pins
 }
-if {[llength $pins] != [llength [get_ports *]]} {
-  utl::error FLW 101 "[expr {[llength [get_ports *]] - [llength $pins]}] ports have no place on the pin edge"
+
+set north [edge_order $mesh_port]
+set south [edge_order $d2d_port]
+if {[llength $north] + [llength $south] != [llength [get_ports *]]} {
+  utl::error FLW 101 "[expr {[llength [get_ports *]] - [llength $north] - [llength $south]}] ports have no place\
+    on a pin edge"
 }
+
+# pin slots
+# every other M3 track and every other M5 track, clear of the M5 supply straps (0.3 um offset, 5.4 um pitch, a pair
+# 0.312 um wide), from the column's keep-out to the east margin. The slice is placed unmirrored at the top on a
+# 0.144 um grid, so every slot stays on the top's tracks.
+set logic_x 0.0
+foreach name $column {
+  set box [[$block findInst $name] getBBox]
+  set logic_x [expr {max($logic_x, double([$box xMax]) / $dbu + $::env(MACRO_HALO_X))}]
+}
+set east_x [expr {$die_width - $margin}]
+set slots {}
+for {set x [expr {0.009 + 0.072 * ceil(($logic_x - 0.009) / 0.072)}]} {$x < $east_x} {set x [expr {$x + 0.072}]} {
+  lappend slots [list $x M3]
+}
+for {set x [expr {0.012 + 0.096 * ceil(($logic_x - 0.012) / 0.096)}]} {$x < $east_x} {set x [expr {$x + 0.096}]} {
+  set strap [expr {fmod($x - $margin - 0.3 + 5.4, 5.4)}]
+  if {$strap > 0.45 && $strap < 5.4 - 0.15} {
+    lappend slots [list $x M5]
+  }
+}
+set slots [lsort -real -index 0 $slots]
+utl::info FLW 103 [format "%d pin slots on each short end from x %.3f to %.3f um, %d pins north, %d south" \
+  [llength $slots] $logic_x $east_x [llength $north] [llength $south]]
 
 suppress_message PPL 70
 
-# each layer takes every other pin, 0.192 um apart (4 M4 or 3 M6 tracks)
-set step 0.096
-set y [expr {$die_height / 2 + $step * [llength $pins] / 2}]
-set index 0
-foreach port $pins {
-  if {$index % 2 == 0} {
-    place_pin -pin_name $port -layer M4 -location [list $die_width $y] -pin_size {0.192 0.024} -force_to_die_boundary
-  } else {
-    place_pin -pin_name $port -layer M6 -location [list $die_width $y] -pin_size {0.192 0.032} -force_to_die_boundary
+# pins take slots spread evenly along the edge, alternating the layers where the slots allow
+foreach {edge pins} [list north $north south $south] {
+  set count [llength $pins]
+  if {$count > [llength $slots]} {
+    utl::error FLW 104 "$count pins for [llength $slots] slots on the $edge edge"
   }
-  set y [expr {$y - $step}]
-  incr index
+  set index 0
+  foreach port $pins {
+    lassign [lindex $slots [expr {int(double($index) * [llength $slots] / $count)}]] x layer
+    set size [expr {$layer eq "M3" ? {0.018 0.144} : {0.024 0.192}}]
+    set y [expr {$edge eq "north" ? $die_height - [lindex $size 1] / 2 : [lindex $size 1] / 2}]
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size
+    incr index
+  }
 }
 
 # constant drivers
