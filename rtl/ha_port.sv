@@ -89,7 +89,10 @@ module ha_port
   logic [RSP_QUEUE_W-1:0]   rsp_head;
   logic [DAT_QUEUE_W-1:0]   dat_pin_fields;
   logic [DAT_QUEUE_W-1:0]   dat_head;
-  logic [2:0][LINE_W-1:0]   mask;
+  logic [3:0][SLICE_REQ_IN_W-1:0] req_sources;
+  logic [3:0]                     req_source_select;
+  logic [3:0][SLICE_W-1:0]        req_source_slice;
+  logic [2:0][LINE_W-1:0]         mask;
 
   logic                       tx_req_valid_q;
   logic [SLICE_REQ_OUT_W-1:0] tx_req_q;
@@ -163,9 +166,11 @@ module ha_port
     .pin_valid  (rx_req_valid),
     .pin_data   (req_pin_fields),
     .pin_credit (rx_req_credit),
-    .head_valid (req_head_valid),
-    .head_data  (req_head),
-    .send       (req_send)
+    .head_valid    (req_head_valid),
+    .head_data     (req_head),
+    .send          (req_send),
+    .source_data   (req_sources),
+    .source_select (req_source_select)
   );
 
   ha_rx_queue #(
@@ -181,9 +186,11 @@ module ha_port
     .pin_valid  (rx_rsp_valid),
     .pin_data   (rsp_pin_fields),
     .pin_credit (rx_rsp_credit),
-    .head_valid (rsp_head_valid),
-    .head_data  (rsp_head),
-    .send       (rsp_send)
+    .head_valid    (rsp_head_valid),
+    .head_data     (rsp_head),
+    .send          (rsp_send),
+    .source_data   (),
+    .source_select ()
   );
 
   ha_rx_queue #(
@@ -199,19 +206,36 @@ module ha_port
     .pin_valid  (rx_dat_valid),
     .pin_data   (dat_pin_fields),
     .pin_credit (rx_dat_credit),
-    .head_valid (dat_head_valid),
-    .head_data  (dat_head),
-    .send       (dat_send)
+    .head_valid    (dat_head_valid),
+    .head_data     (dat_head),
+    .send          (dat_send),
+    .source_data   (),
+    .source_select ()
   );
 
   // interleave hash
-  // the masks are copied next to the port because the hash sits on the one-cycle hop to the farthest slice
+  // the masks are copied next to the port because the hash sits on the one-cycle hop to the farthest slice. The
+  // receive register and every queue entry get a hash of their own and the head's slice is picked after it, so that
+  // the head multiplexer is not on that hop as well.
   always_ff @(posedge clk_core) begin
     mask <= hash_mask;
   end
 
+  for (genvar i = 0; i < 4; i++) begin : g_hash
+    slice_req_in_t source;
+
+    assign source = req_sources[i];
+    assign req_source_slice[i] = {^(source.line & mask[2]), ^(source.line & mask[1]), ^(source.line & mask[0])};
+  end
+
+  always_comb begin
+    req_head_slice = '0;
+    for (int i = 0; i < 4; i++) begin
+      req_head_slice = req_head_slice | (req_source_slice[i] & {SLICE_W{req_source_select[i]}});
+    end
+  end
+
   assign req_head_flit = req_head;
-  assign req_head_slice = {^(req_head.line & mask[2]), ^(req_head.line & mask[1]), ^(req_head.line & mask[0])};
 
   // slice routing of responses and data
   assign {rsp_head_slice, rsp_head_flit} = rsp_head;

@@ -19,7 +19,11 @@ module ha_rx_queue #(
   // queue head
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  input  logic             send
+  input  logic             send,
+
+  // head sources, the receive register first and then the entries, with the one that is the head
+  output logic [DEPTH:0][WIDTH-1:0] source_data,
+  output logic [DEPTH:0]            source_select
 );
 
   localparam int COUNT_W = $clog2(DEPTH + 2);
@@ -54,6 +58,14 @@ module ha_rx_queue #(
   end
 
   assign head_data = head_from_rx ? rx_data : queue_head;
+
+  assign source_data[0] = rx_data;
+  assign source_select[0] = head_from_rx;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_source
+    assign source_data[i + 1] = entry[i];
+    assign source_select[i + 1] = !head_from_rx && read_pointer[i];
+  end
 
   assign pop = send && !head_from_rx;
   assign push = rx_valid && !(send && head_from_rx) && !full;

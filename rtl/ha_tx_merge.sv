@@ -24,13 +24,20 @@ module ha_tx_merge
   logic [SLICES-1:0] pick;
   logic [SLICES-1:0] priority_mask;
   logic [SLICES-1:0] next_mask;
+  logic               granted;
+  logic [SLICE_W-1:0] granted_slice;
+  logic [SLICE_W-1:0] pick_index;
+  logic [SLICES-1:0]  grant;
 
   logic [3:0][WIDTH-1:0] pair_flit;
   logic [1:0][WIDTH-1:0] quad_flit;
 
   // a slice granted in this cycle pops now, and its registered count does not show that yet
   for (genvar s = 0; s < SLICES; s++) begin : g_eligible
-    assign eligible[s] = credit_available && (slice_grant[s] ? slice_count[s][1] : slice_count[s] != 2'd0);
+    logic popping;
+
+    assign popping = granted && granted_slice == SLICE_W'(s);
+    assign eligible[s] = credit_available && (popping ? slice_count[s][1] : slice_count[s] != 2'd0);
   end
 
   // round-robin, starting after the last slice granted
@@ -57,17 +64,41 @@ module ha_tx_merge
 
   assign consume = pick != '0;
 
+  always_comb begin
+    pick_index = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (pick[s]) begin
+        pick_index = SLICE_W'(s);
+      end
+    end
+  end
+
+  // arbiter state
+  // the arbiter keeps the last grant as an index, and a separate one-hot register drives the slice grant pins, so
+  // that the pin register can stand near the farthest slices while the index stays in the arbiter loop
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      slice_grant <= '0;
+      granted <= 1'b0;
+      granted_slice <= '0;
       priority_mask <= '0;
     end else begin
-      slice_grant <= pick;
+      granted <= consume;
+      granted_slice <= pick_index;
       if (consume) begin
         priority_mask <= next_mask;
       end
     end
   end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      grant <= '0;
+    end else begin
+      grant <= pick;
+    end
+  end
+
+  assign slice_grant = grant;
 
   // balanced or tree of the gated slice flits
   for (genvar i = 0; i < 4; i++) begin : g_pair
@@ -77,6 +108,6 @@ module ha_tx_merge
   assign quad_flit[0] = pair_flit[0] | pair_flit[1];
   assign quad_flit[1] = pair_flit[2] | pair_flit[3];
   assign merged_flit = quad_flit[0] | quad_flit[1];
-  assign merged_valid = slice_grant != '0;
+  assign merged_valid = granted;
 
 endmodule

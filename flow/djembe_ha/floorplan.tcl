@@ -16,9 +16,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # slices
-# instances of ha_slice in name order: 0 and 1 face each other in the north arm's west pair, 2 and 3 below them in
-# the west arm, 4 to 7 in the north arm's middle and east pairs. Each pair is one first-level node of the transmit OR
-# trees, and slices 0 to 3 one second-level node, so the merge happens in the channel.
+# instances of ha_slice in name order: 0 and 1 form the north arm's west pair, 2 and 3 the west arm's pair below it,
+# 4 to 7 the north arm's middle and east pairs. Every slice is unmirrored, with its mesh pins on its north end and
+# its die-to-die pins on its south end.
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ha_slice"} {
@@ -37,16 +37,19 @@ set slice_height [expr {double([$master getHeight]) / $dbu}]
 # horizontal tracks (platform tracks): M2 7 per 0.27 um row (25.9/um), M4 0.048 um (20.8/um), M6 0.064 um (15.6/um).
 # M2 holds the rails and the cells' own wiring, so through traffic gets M4 and M6, 36.5 tracks/um. The router keeps
 # 75% of them, and a band is planned to 70% of that, 19.1 wires/um.
-# vertical tracks: M3 0.036 um (27.8/um), M5 0.048 um (20.8/um), M7 0.064 um (15.6/um, 14.6 between power straps),
-# 63.2 tracks/um, 33.2 wires/um at the same two factors.
-# one port to one channel: broadcast 78 + 20 + 256 + 11 = 365, merged return 91 + 27 + 256 + 28 = 402, and per slice
-# 6 valids and credits and 9 counts and grants, so 827 wires for the four slices of the west channel or of the two
-# east channels together.
-# north band (mesh port), cut west of the middle channel: 827, and 101 for configuration, events and scan of the six
+# vertical tracks: M3 0.036 um (27.8/um), M5 0.048 um (20.8/um), M7 0.064 um (15.6/um, 14.6 between power straps).
+# Over a slice the top has M7 alone, about 950 tracks a slice, and every slice pin lies on a short end, so the M7
+# over a slice is free for traffic between the bands.
+# one port to a group of slices: broadcast 78 + 20 + 256 + 11 = 365, merged return 91 + 27 + 256 + 28 = 402, and per
+# slice 6 valids and credits and 9 counts and grants, so 827 wires for four slices.
+# north band (mesh port), cut west of the middle pair: 827, and 101 for configuration, events and scan of the six
 # north-arm slices, 928 wires, 48.6 um.
-# middle band, between the arms and along the notch's north edge: cut east of the hub, the die-to-die port to the two
-# east channels, 827 wires, and cut west of the hub, the same port to the west channel, 827 wires, so 43.5 um. The
-# west channel takes its die-to-die traffic from here in both directions, so no band lies under the west arm.
+# middle band, between the arms and along the notch's north edge: cut east of the hub, the die-to-die port to the
+# north arm's middle and east pairs, 827 wires, and cut west of the hub, the same port to the west pairs of both arms,
+# 827 wires, so 43.5 um. The mesh port reaches the west arm's north ends from the north band on M7 over slices 0 and 1,
+# and the die-to-die port reaches its south ends on M7 over slices 2 and 3.
+# south band, under the west arm: no traffic runs along it. It holds the turns from M7 down to the die-to-die pins on
+# the south ends of slices 2 and 3, 20 rows.
 # notch west band, north-south from the die-to-die pins to the hub: 827 wires, 24.9 um.
 # the ports hold about 2,200 um2 of cells and the register block about 300 um2, under 10% of any band, so the cut
 # sets every band. The west band takes the register block, clocks, resets and scan (160 pins).
@@ -56,18 +59,22 @@ set east_margin 5.4
 set notch_west_band 24.84
 set middle_band 43.47
 set north_band 48.6
+set south_band 5.4
 
 # outline
 # an L: three slice pairs in the north arm, one pair in the west arm below the west pair, and the middle band
 # between the arms. The notch at the south-east holds the neighbor's die-to-die adapter, and its north edge lies
-# level with the middle band. Slice origins are on a 0.192 um grid (M4 and M6 pitches), so their pins stay on the
+# level with the middle band. Slice origins are on a 0.144 um grid (M3 and M5 pitches), so their pins stay on the
 # top's tracks.
-set pin_grid 0.192
+set pin_grid 0.144
 set margin 1.08
-set pair_width [expr {2 * $slice_width + $channel}]
+set slice_pitch [expr {ceil($slice_width / $pin_grid) * $pin_grid}]
+set channel [expr {floor($channel / $pin_grid) * $pin_grid}]
+set pair_width [expr {2 * $slice_pitch + $channel}]
+set west_band [expr {ceil($west_band / $pin_grid) * $pin_grid}]
 set width [expr {$west_band + 3 * $pair_width + $east_margin}]
 set notch_x [expr {$west_band + $pair_width + $notch_west_band}]
-set west_arm_y [expr {ceil($margin / $pin_grid) * $pin_grid}]
+set west_arm_y [expr {ceil(($margin + $south_band) / $pin_grid) * $pin_grid}]
 set north_arm_y [expr {ceil(($west_arm_y + $slice_height + $middle_band) / $pin_grid) * $pin_grid}]
 set notch_y [expr {round(($north_arm_y - $middle_band) / 0.27) * 0.27}]
 set height [expr {round(($north_arm_y + $slice_height + $north_band) / 0.27) * 0.27}]
@@ -81,30 +88,28 @@ utl::info FLW 111 [format "die %.2f x %.2f um, notch %.2f x %.2f um, west arm %.
   $width $height [expr {$width - $notch_x}] $notch_y $notch_x [expr {$height - $notch_y}]]
 
 # slice placement
-# the west slice of a pair keeps its pins on the east edge, the east slice is mirrored (MY), so both pin edges face
-# the channel
 set places [list \
   [list 0 $north_arm_y] [list 0 $west_arm_y] [list 1 $north_arm_y] [list 2 $north_arm_y]]
-set channels {}
 set index 0
 foreach place $places {
   lassign $place pair y
   set x [expr {$west_band + $pair * $pair_width}]
+  set east_x [expr {$x + $slice_pitch + $channel}]
   place_macro -macro_name [lindex $slices $index] -location [list $x $y] -orientation R0
-  place_macro -macro_name [lindex $slices [expr {$index + 1}]] \
-    -location [list [expr {$x + $slice_width + $channel}] $y] -orientation MY
-  lappend channels [expr {$x + $slice_width + $channel / 2}]
+  place_macro -macro_name [lindex $slices [expr {$index + 1}]] -location [list $east_x $y] -orientation R0
   incr index 2
 }
-set channels [lsort -real -unique $channels]
 foreach name $slices {
   set box [[$block findInst $name] getBBox]
   utl::info FLW 112 [format "%s at %.3f %.3f %s" $name [expr {double([$box xMin]) / $dbu}] \
     [expr {double([$box yMin]) / $dbu}] [[$block findInst $name] getOrient]]
 }
+set first_channel [expr {$west_band + ($slice_width + $slice_pitch + $channel) / 2}]
+set last_channel [expr {$first_channel + 2 * $pair_width}]
 
 # rows, keep-outs and taps
-# rows stop 1.08 um from a slice's pin edge and 0.54 um from its ends, so 9.72 um of rows remain in each channel
+# rows stop 1.08 um from a slice's long edges and 0.54 um from its pin ends, so 9.72 um of rows remain in each
+# channel
 tapcell -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
@@ -191,8 +196,8 @@ suppress_message PPL 70
 
 # mesh port on the north edge, spread from the west channel to the east channel
 set mesh [port_order mesh [expr {[llength [get_ports mesh_*]] / 2}]]
-set start [lindex $channels 0]
-set step [expr {([lindex $channels end] - $start) / ([llength $mesh] - 1)}]
+set start $first_channel
+set step [expr {($last_channel - $start) / ([llength $mesh] - 1)}]
 set index 0
 foreach name $mesh {
   edge_pin $name north [expr {$start + $index * $step}] $height $index

@@ -8,25 +8,22 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # channel positions
-# a pair's west slice is unmirrored and its east slice mirrored (MY), with the channel between them
+# the north arm's slices in order from the west, a channel after the first of each pair
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set west_slices {}
-set east_slices {}
+set north_slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ha_slice"} {
     set box [$inst getBBox]
-    if {[$inst getOrient] eq "R0"} {
-      lappend west_slices [expr {double([$box xMin]) / $dbu}]
+    if {[$box yMin] > [[$block getDieArea] yMax] / 4} {
+      lappend north_slices [expr {double([$box xMin]) / $dbu}]
       set slice_width [expr {double([$box getDX]) / $dbu}]
-    } else {
-      lappend east_slices [expr {double([$box xMin]) / $dbu}]
     }
   }
 }
-set west_slices [lsort -real -unique $west_slices]
-set pair_width [expr {[lindex $west_slices 1] - [lindex $west_slices 0]}]
-set first_channel [expr {([lindex $west_slices 0] + $slice_width + [tcl::mathfunc::min {*}$east_slices]) / 2}]
+set north_slices [lsort -real $north_slices]
+set pair_width [expr {[lindex $north_slices 2] - [lindex $north_slices 0]}]
+set first_channel [expr {([lindex $north_slices 0] + $slice_width + [lindex $north_slices 1]) / 2}]
 
 # core grid
 # rails on M1 and M2 in the bands and channels, joined by stacked vias to M7 straps. A VDD and VSS pair of M7 straps

@@ -91,7 +91,7 @@ proc arbiter_cells {block index} {
   set queue {}
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp "^u_xbar_out\\.g_port\\\[$index\\\]\\.u_(req|rsp|dat)_merge\\.(slice_grant|priority_mask)" $name]} {
+    if {[regexp "^u_xbar_out\\.g_port\\\[$index\\\]\\.u_(req|rsp|dat)_merge\\.(granted|priority_mask)" $name]} {
       dict set members [$inst getName] $inst
       lappend queue $inst
     }
@@ -178,13 +178,15 @@ proc hold_cluster {block label cells x y} {
 # return through one more level of the merge and a turn at the hub, and with the cluster at its nearest point their
 # cycle-7 hop had 200 ps less slack than the east slices' while the arbiter loop had 540 ps to spare.
 set core [$block getCoreArea]
-set west_channel {}
+set west_arm {}
 foreach slice $slices {
   set box [$slice getBBox]
   if {[$box yMax] <= $west_arm_top} {
-    lappend west_channel [expr {[$slice getOrient] eq "R0" ? [$box xMax] : [$box xMin]}]
+    lappend west_arm [list [$box xMin] [$box xMax]]
   }
 }
+set west_arm [lsort -integer -index 0 $west_arm]
+set west_channel [list [lindex $west_arm 0 1] [lindex $west_arm 1 0]]
 set held {}
 foreach port {mesh d2d} index {0 1} y [list [expr {($north_arm_top + [$core yMax]) / 2}] \
   [expr {($west_arm_top + $north_arm_bottom) / 2}]] {
