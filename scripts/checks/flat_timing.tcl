@@ -1,0 +1,44 @@
+foreach library $::env(CHECK_LIBRARIES) {
+  read_liberty $library
+}
+foreach netlist $::env(CHECK_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(CHECK_TOP)
+
+# parasitics
+# each file is read with its own divider, as the sign-off command writes a flat layout's names with | where they hold a /
+proc read_parasitics {spef args} {
+  set divider [lindex [regexp -inline -line {^\*DIVIDER\s+(\S+)} [read [open $spef]]] 1]
+  if {$divider eq ""} {
+    set divider /
+  }
+  sta::set_path_divider $divider
+  read_spef {*}$args $spef
+  sta::set_path_divider /
+}
+
+read_parasitics $::env(CHECK_TOP_SPEF)
+set blocks 0
+foreach inst [get_cells -filter "ref_name == $::env(CHECK_BLOCK)"] {
+  read_parasitics $::env(CHECK_BLOCK_SPEF) -path [get_full_name $inst]
+  incr blocks
+}
+puts "flat blocks $blocks"
+report_parasitic_annotation
+
+set ::clock_tree_built 1
+foreach sdc $::env(CHECK_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# slack
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+# the timer's own figures are in seconds
+puts [format "flat setup %.2f %.2f" [expr {1e12 * [sta::worst_slack_cmd max]}] \
+  [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+puts [format "flat hold %.2f %.2f" [expr {1e12 * [sta::worst_slack_cmd min]}] \
+  [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
+puts "flat done"

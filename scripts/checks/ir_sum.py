@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+"""Add up the static IR drop of the levels, rail by rail, and hold the sum to the specification's 3% of the supply.
+
+Each level's drop is read from the items drop/NET of the ir check in that level's sign-off report, where the
+sign-off command holds it to the level's own share of the limit. A report without a finished ir check fails.
+"""
+import argparse
+import json
+import pathlib
+import re
+import sys
+
+IR_DROP_PCT = 3.0
+
+parser = argparse.ArgumentParser()
+parser.add_argument("reports", nargs="+", help="report.json of every level's sign-off run")
+args = parser.parse_args()
+
+
+class CannotRun(Exception):
+    pass
+
+
+def drops(path):
+    if not pathlib.Path(path).is_file():
+        raise CannotRun(f"no report {path}")
+    report = json.loads(pathlib.Path(path).read_text())
+    check = report.get("checks", {}).get("ir")
+    if check is None:
+        raise CannotRun(f"{path} has no ir check (not run: {'ir' in report.get('not_run', [])})")
+    found = {}
+    for item in check.get("items", []):
+        if not item.get("name", "").startswith("drop/"):
+            continue
+        match = re.match(r"^([0-9.eE+-]+) % ", item.get("text", ""))
+        if not match:
+            raise CannotRun(f"{path}: {item['name']} gives no drop: {item.get('text')!r}")
+        found[item["name"].removeprefix("drop/")] = float(match.group(1))
+    if not found:
+        raise CannotRun(f"{path}: the ir check ({check.get('status')}) gives no drop/NET item")
+    return report.get("name", path), found
+
+
+def main():
+    levels = [drops(path) for path in args.reports]
+    nets = set(levels[0][1])
+    if any(set(found) != nets for _, found in levels):
+        raise CannotRun(f"the levels analyse different nets: {[(name, sorted(found)) for name, found in levels]}")
+    passed = True
+    for net in sorted(nets):
+        total = sum(found[net] for _, found in levels)
+        ok = total <= IR_DROP_PCT
+        passed &= ok
+        parts = " + ".join(f"{found[net]:.3f}% {name}" for name, found in levels)
+        print(f"{'ok  ' if ok else 'FAIL'} {net}: {parts} = {total:.3f}%, at most {IR_DROP_PCT:.0f}%")
+    if not passed:
+        print("ir_sum: the drop of the hierarchy is over the limit")
+        return 1
+    print("ir_sum: the drop of the hierarchy is within the limit on every rail")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except CannotRun as error:
+        print(f"FAIL cannot run: {error}")
+        sys.exit(1)
