@@ -201,9 +201,9 @@ def main():
     run([str(build / "bench"), "+verilator+rand+reset+2", "+verilator+seed+7"], out / "shift.log")
 
     # two cells that drive one net make a two-state simulation pick one of them, so the chain through it is not judged
-    shorts = sorted({f"{match.group(2)} in {pathlib.Path(match.group(1)).name}" for match in re.finditer(
+    shorts = sorted({(pathlib.Path(match.group(1)).name, match.group(2)) for match in re.finditer(
         r"^%Warning-MULTIDRIVEN: (\S+?):\d+:\d+: (.*?)(?: have multiple.*)?$", (out / "build.log").read_text(), re.M)
-        if pathlib.Path(match.group(1)) in files})
+        if pathlib.Path(match.group(1)) in files}, key=lambda short: (short[0], len(short[1]), short[1]))
 
     sent = [""] * args.chains
     seen = [""] * args.chains
@@ -235,8 +235,8 @@ def main():
     if failures == 0 and total != flops:
         print(f"FAIL chains hold {total} flops, the netlist has {flops} scan flops")
         failures += 1
-    for short in shorts:
-        print(f"FAIL several drivers: {short}")
+    for netlist, short in shorts:
+        print(f"FAIL several drivers: {short} in {netlist}")
         failures += 1
     if failures:
         print(f"scan_shift: {args.top}: {failures} failures")
