@@ -1,10 +1,7 @@
 #!/usr/bin/env python3
-"""Time the whole hierarchy flat in OpenSTA: the routed netlists of both levels, the top's parasitics, and the slice's
-read once for each copy with read_spef -path. Each mode and corner runs in a session of its own, so that no corner's
-latencies mix with another's. Setup and hold slack must not be negative in any of them, and every driver must carry
-parasitics.
-
-The netlists and parasitics are those that the sign-off command writes for each level under build/signoff/NAME.
+"""Time the whole hierarchy flat in OpenSTA, from the routed netlists and parasitics that the sign-off command writes
+for each level under build/signoff/NAME. The slice's parasitics are read once for each copy with read_spef -path.
+Each mode and corner runs in a session of its own, so that no corner's latencies mix with another's.
 """
 import argparse
 import os
@@ -40,11 +37,11 @@ def session(mode, sdc, corner):
     missing = [path for path in files if not pathlib.Path(path).is_file()]
     if missing:
         raise CannotRun(f"no routed database: {', '.join(missing)}")
-    env = dict(os.environ, CHECK_LIBRARIES=" ".join(map(str, [*timer_libraries(corner, out / "liberty"),
-                                                                 *args.extra_lib])),
+    libraries = [*timer_libraries(corner, out / "liberty"), *args.extra_lib]
+    env = dict(os.environ, CHECK_LIBRARIES=" ".join(map(str, libraries)),
                CHECK_NETLISTS=f"{args.block_netlist} {args.top_netlist}", CHECK_TOP=args.top, CHECK_BLOCK=args.block,
-               CHECK_TOP_SPEF=args.top_spef.format(corner=corner), CHECK_BLOCK_SPEF=args.block_spef.format(corner=corner),
-               CHECK_SDC=sdc)
+               CHECK_TOP_SPEF=args.top_spef.format(corner=corner),
+               CHECK_BLOCK_SPEF=args.block_spef.format(corner=corner), CHECK_SDC=sdc)
     log = out / f"{mode}_{corner}.log"
     with open(log, "w") as stream:
         try:
@@ -63,12 +60,16 @@ def session(mode, sdc, corner):
     blocks = int(re.search(r"^flat blocks (\d+)$", text, re.M).group(1))
     if blocks == 0:
         raise CannotRun(f"{args.top} holds no {args.block}")
-    unannotated = sum(int(count) for count in re.findall(r"^Found (\d+) (?:partially )?unannotated drivers", text, re.M))
+    annotation = re.search(r"^flat unannotated (\d+) (\d+)$", text, re.M)
+    if not annotation:
+        raise CannotRun(f"no count of drivers without parasitics in {log}")
+    unannotated, unloaded = int(annotation.group(1)), int(annotation.group(2))
     setup = re.search(r"^flat setup (\S+) (\S+)$", text, re.M)
     hold = re.search(r"^flat hold (\S+) (\S+)$", text, re.M)
     if not setup or not hold:
         raise CannotRun(f"no slack in {log}")
-    return blocks, unannotated, float(setup.group(1)), float(setup.group(2)), float(hold.group(1)), float(hold.group(2))
+    return (blocks, unannotated, unloaded, float(setup.group(1)), float(setup.group(2)), float(hold.group(1)),
+            float(hold.group(2)))
 
 
 def main():
@@ -77,12 +78,12 @@ def main():
     passed = True
     for mode, sdc in modes:
         for corner in args.corners:
-            blocks, unannotated, setup, setup_total, hold, hold_total = session(mode, sdc, corner)
+            blocks, unannotated, unloaded, setup, setup_total, hold, hold_total = session(mode, sdc, corner)
             ok = setup >= 0 and hold >= 0 and unannotated == 0
             passed &= ok
             print(f"{'ok  ' if ok else 'FAIL'} {mode} {corner}: setup {setup:.1f} ps (total {setup_total:.1f}), "
                   f"hold {hold:.1f} ps (total {hold_total:.1f}), {blocks} x {args.block}, "
-                  f"{unannotated} drivers without parasitics")
+                  f"{unannotated} drivers without parasitics ({unloaded} unloaded inputs not counted)")
     if not passed:
         print("flat_timing: the flat hierarchy misses timing")
         return 1

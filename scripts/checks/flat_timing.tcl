@@ -7,7 +7,7 @@ foreach netlist $::env(CHECK_NETLISTS) {
 link_design $::env(CHECK_TOP)
 
 # parasitics
-# each file is read with its own divider, as the sign-off command writes a flat layout's names with | where they hold a /
+# each file is read with its own divider, because the sign-off command writes | where a flat layout's names hold a /
 proc read_parasitics {spef args} {
   set divider [lindex [regexp -inline -line {^\*DIVIDER\s+(\S+)} [read [open $spef]]] 1]
   if {$divider eq ""} {
@@ -25,7 +25,29 @@ foreach inst [get_cells -filter "ref_name == $::env(CHECK_BLOCK)"] {
   incr blocks
 }
 puts "flat blocks $blocks"
-report_parasitic_annotation
+
+# drivers without parasitics
+# a top input that drives nothing (a reserved flit bit) has no wire to extract, so it is counted apart
+with_output_to_variable annotation {
+  report_parasitic_annotation -report_unannotated
+}
+puts $annotation
+set whole 0
+set missing 0
+set unloaded 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+    set whole [expr {$partial eq ""}]
+  } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+    if {$whole && [llength [get_ports -quiet $driver]] > 0
+        && [llength [get_pins -quiet -of_objects [get_nets -quiet $driver] -filter "direction == input"]] == 0} {
+      incr unloaded
+    } else {
+      incr missing
+    }
+  }
+}
+puts "flat unannotated $missing $unloaded"
 
 set ::clock_tree_built 1
 foreach sdc $::env(CHECK_SDC) {

@@ -63,7 +63,8 @@ def clock_gate_model(name):
 
 def write_models(path, log, wanted):
     """Write models of the wanted cell names to path; returns the names that no model covers."""
-    commands = "".join(f"read_liberty -ignore_miss_func {lib}; " for lib in liberty_files() if "fakeregfile" not in lib.name)
+    commands = "".join(f"read_liberty -ignore_miss_func {lib}; " for lib in liberty_files()
+                       if "fakeregfile" not in lib.name)
     with open(log, "w") as stream:
         status = subprocess.run(["yosys", "-q", "-p", f"{commands} write_verilog -noattr {path}"],
                                 stdout=stream, stderr=subprocess.STDOUT, timeout=600).returncode

@@ -24,7 +24,8 @@ parser.add_argument("--top", default="djembe_ha")
 parser.add_argument("--rtl", default="rtl")
 parser.add_argument("--design", default="designs/djembe_ha.json")
 parser.add_argument("--sdc", default="constraints/djembe_ha.func.sdc", help="functional constraints, for the mode pins")
-parser.add_argument("--models", nargs="*", default=["tb/models/fakeregfile_64x64.sv", "tb/models/fakeregfile_128x64.sv"])
+parser.add_argument("--models", nargs="*",
+                    default=["tb/models/fakeregfile_64x64.sv", "tb/models/fakeregfile_128x64.sv"])
 parser.add_argument("--control", nargs="*", default=["scan_out"], help="wide outputs judged as control, beside every "
                     "one-bit output")
 parser.add_argument("--out", default="build/checks/reset_outputs")
@@ -131,8 +132,8 @@ def main():
 
     gates = sorted({name for path in sources for name in CLOCK_GATE.findall(pathlib.Path(path).read_text())})
     (out / "clock_gates.v").write_text("".join(clock_gate_model(name) for name in gates))
-    held = dict((port, value) for value, port in
-                re.findall(r"set_case_analysis\s+([01])\s+\[get_ports\s+\{?(\w+)\}?\]", pathlib.Path(args.sdc).read_text()))
+    held = {port: value for value, port in
+            re.findall(r"set_case_analysis\s+([01])\s+\[get_ports\s+\{?(\w+)\}?\]", pathlib.Path(args.sdc).read_text())}
     (out / "reset_outputs_bench.sv").write_text(bench(ports, clocks, resets, held, control))
 
     run(["iverilog", "-g2012", "-o", str(out / "bench.vvp"), "-s", "reset_outputs_bench", *sources, *args.models,

@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
-"""Shift a random pattern through every scan chain of a placed or routed level, in Verilator on the kit's cell models.
-
-The netlists are written from the databases, the first being the level's own. Shift mode is the case analysis of the
-level's shift constraints, and every clock of those constraints runs on one 10 ns clock. Each chain must give back the
-pattern after a whole number of cycles, in either polarity, and the chain lengths must add up to the scan flops of the
-hierarchy.
+"""Shift a random pattern through every scan chain of a level, simulated in Verilator from netlists written out of
+its databases. Every clock of the shift constraints runs on one 10 ns clock. A chain passes when its output repeats
+the pattern after a whole number of cycles, in either polarity, and the chain lengths must add up to the scan flops of
+the hierarchy.
 """
 import argparse
 import os
@@ -90,7 +88,8 @@ def scan_flops(modules, name):
 
 def shift_mode(sdc):
     text = pathlib.Path(sdc).read_text()
-    held = {port: value for value, port in re.findall(r"set_case_analysis\s+([01])\s+\[get_ports\s+\{?(\w+)\}?\]", text)}
+    held = {port: value for value, port in
+            re.findall(r"set_case_analysis\s+([01])\s+\[get_ports\s+\{?(\w+)\}?\]", text)}
     clocks = re.findall(r"create_clock\b.*\[get_ports\s+\{?(\w+)\}?\]", text)
     if not clocks:
         raise CannotRun(f"{sdc} creates no clock on a port")
@@ -99,8 +98,9 @@ def shift_mode(sdc):
 
 def bench(ports, held, clocks, cycles):
     width = ports["scan_in"][1]
-    lines = ["`timescale 1ns/1ps", "module scan_shift_bench;", "  reg clock = 1'b0;", f"  reg [{width - 1}:0] scan_in = '0;",
-             f"  wire [{width - 1}:0] scan_out;", "  reg [63:0] state = 64'h9e3779b97f4a7c15;", "  integer cycle;"]
+    lines = ["`timescale 1ns/1ps", "module scan_shift_bench;", "  reg clock = 1'b0;",
+             f"  reg [{width - 1}:0] scan_in = '0;", f"  wire [{width - 1}:0] scan_out;",
+             "  reg [63:0] state = 64'h9e3779b97f4a7c15;", "  integer cycle;"]
     connections = []
     for name, (direction, bits) in sorted(ports.items()):
         if name in ("scan_in", "scan_out"):
@@ -194,16 +194,17 @@ def main():
         (out / "blocks.vlt").write_text("`verilator_config\n" + "".join(f'hier_block -module "{name}"\n'
                                                                          for name in blocks))
         hierarchy = ["--hierarchical", str(out / "blocks.vlt")]
-    run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "scan_shift_bench",
-         "-O1", "--x-assign", "unique", "--x-initial", "unique", "-j", str(args.threads), "--Mdir", str(build),
-         "-o", "bench", *hierarchy, *map(str, models), str(out / "cells.v"), *map(str, files),
+    run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+         "--top-module", "scan_shift_bench", "-O1", "--x-assign", "unique", "--x-initial", "unique",
+         "-j", str(args.threads), "--Mdir", str(build), "-o", "bench", *hierarchy, *map(str, models), str(out / "cells.v"), *map(str, files),
          str(out / "scan_shift_bench.sv")], out / "build.log")
     run([str(build / "bench"), "+verilator+rand+reset+2", "+verilator+seed+7"], out / "shift.log")
 
     # two cells that drive one net make a two-state simulation pick one of them, so the chain through it is not judged
-    shorts = sorted({(pathlib.Path(match.group(1)).name, match.group(2)) for match in re.finditer(
-        r"^%Warning-MULTIDRIVEN: (\S+?):\d+:\d+: (.*?)(?: have multiple.*)?$", (out / "build.log").read_text(), re.M)
-        if pathlib.Path(match.group(1)) in files}, key=lambda short: (short[0], len(short[1]), short[1]))
+    warnings = re.finditer(r"^%Warning-MULTIDRIVEN: (\S+?):\d+:\d+: (.*?)(?: have multiple.*)?$",
+                           (out / "build.log").read_text(), re.M)
+    shorts = sorted({(pathlib.Path(match.group(1)).name, match.group(2)) for match in warnings
+                     if pathlib.Path(match.group(1)) in files}, key=lambda short: (short[0], len(short[1]), short[1]))
 
     sent = [""] * args.chains
     seen = [""] * args.chains

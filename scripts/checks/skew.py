@@ -83,9 +83,9 @@ def main():
         ok = skew <= SKEW_PS
         passed &= ok
         print(f"{'ok  ' if ok else 'FAIL'} {corner}: skew of {args.clock} {skew:.1f} ps over "
-              f"{top_count + len(blocks) * slice_count} flops, at most {SKEW_PS:.0f} ps (slice {slice_high - slice_low:.1f} "
-              f"ps, top's own {top_high - top_low:.1f} ps, slice pins {min(blocks.values()):.1f} to "
-              f"{max(blocks.values()):.1f} ps)")
+              f"{top_count + len(blocks) * slice_count} flops, at most {SKEW_PS:.0f} ps (slice "
+              f"{slice_high - slice_low:.1f} ps, top's own {top_high - top_low:.1f} ps, slice pins "
+              f"{min(blocks.values()):.1f} to {max(blocks.values()):.1f} ps)")
     if not passed:
         print("skew: over the limit")
         return 1
