@@ -451,8 +451,8 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is a tall rectangle with its five memories in a column along the west edge and every
-signal pin on the east edge. The outline is set by the flow from the first synthesis at 54% starting
+The slice is a tall rectangle with its five memories in a column along the west edge and its signal
+pins on its two short ends. The outline is set by the flow from the first synthesis at 54% starting
 utilization, counted as standard-cell and macro area over core area. The core height is fixed by the
 memory column, and the width follows from the synthesized area.
 
@@ -462,32 +462,33 @@ memory column, and the width follows from the synthesized area.
    * - item
      - value
    * - die
-     - 66.37 x 172.26 um
+     - 66.42 x 172.26 um
    * - core
-     - 64.21 x 170.10 um (630 rows), 1.08 um from the die edge
+     - 64.26 x 170.10 um (630 rows), 1.08 um from the die edge
    * - area at the start
-     - 4,539 um2 of standard cells and 1,358 um2 of memories, 54.0% of the core
-   * - area after placement
-     - 63% of the core (slice placement run 2)
+     - 4,544 um2 of standard cells and 1,358 um2 of memories, 54.0% of the core
    * - memories
      - one 8.36 x 28.0 um and four 8.36 x 33.6 um, 162.4 um in one column at x = 1.08 um
    * - memory keep-outs
      - 2.16 um on the pin side, 1.08 um at the column's ends
    * - signal pins
-     - 1,606, all on the east edge, on M4 and M6
+     - 824 on the north end, 782 on the south end, on M3 and M5
 
 The column is centred on the core's height and its memories abut. The payload store sits in the
 middle, beside the allocator, with two data-buffer macros above it and two below. Each macro is placed
 mirrored (``MY``) so that its pin edge, which holds all its pins on M4, faces east into the logic, and
 each origin lies on the M4 pitch so that the pins fall on M4 tracks.
 
-The 1,606 signal pins lie on the long east edge, which faces the top's channel, alternately on M4 and
-M6 at a step of 0.096 um, so that each layer has a pin every 0.192 um (4 M4 or 3 M6 tracks). They take
-154.2 um of the 172.26 um edge, centred on it. The mesh port's group lies at the north end, the
-die-to-die port's group at the south end, and the configuration bus, status, ``slice_id``, reset,
-``clk_core`` and scan in the middle, with ``clk_core`` at y = 85.07 um. Within each port's group the
-data buses lie at the outer end and the request flits next to the middle, near the tracker and
-allocator. The supply pins are the slice's M6 straps. The outline and pins are fixed at RTL freeze.
+Each port's pins lie on one short end, the mesh port's on the north end and the die-to-die port's on
+the south end, so that the top reaches them from its bands, or on M7 over the slices, and no bus runs
+along a channel. The configuration bus, status, ``slice_id``, reset, ``clk_core`` and scan join the
+mesh port at the east end of the north edge. Pins use the vertical layers M3 and M5, in slots on every
+other M3 track (0.072 um) and every other M5 track (0.096 um) clear of the M5 supply straps, from the
+memory keep-out to the east margin, 1,245 slots an end from x = 11.60 to 65.34 um. The pins of an end
+take slots spread evenly along it, data buses nearest the memory column and request flits at the east.
+The slice is placed unmirrored at the top on a 0.144 um grid, the least common multiple of the two
+pitches, so that every pin stays on the top's tracks. The supply pins are the slice's M6 straps. The
+outline and pins are fixed at RTL freeze.
 
 Top
 ~~~

@@ -10,12 +10,15 @@ source $::env(SET_RC_TCL)
 # layers
 # signals on M2 to M7, clocks from M4. The first route overflowed most on M2 and M3, at the cells' pins in the
 # channels and bands, while M6 and M7 carried 13% of their tracks. M2 and M3 keep room for the rails and pin access,
-# and the long buses go to M4 to M7, which keep nearly all their tracks because their runs are straight.
+# and the long buses go to M4 to M7, which keep nearly all their tracks because their runs are straight. M7 keeps
+# every track, because over a slice it is the top's only layer and carries the west arm's mesh traffic as straight
+# runs between the north and middle bands, at about 90% of its tracks over slices 0 and 1.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.1
+set_global_routing_layer_adjustment M6 0.1
+set_global_routing_layer_adjustment M7 0.0
 
 # global route
 # congestion is allowed here, and the rounds that remove it are capped at 10, so that the overflow of each layer is

@@ -267,19 +267,33 @@ proc stitch {block chain flops} {
     }
   }
 
-  # the RTL ties scan_out low, so its tie cell goes
+  # the RTL ties scan_out low, and synthesis drives the port from the tie cell through a buffer. Both go with
+  # their nets, walking back from the port, so that no netlist written later has a second driver on it.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tied [$scan_out getNet]
   $scan_out disconnect
-  if {$tied ne "NULL"} {
+  while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    set driver [$tied getFirstOutput]
+    set loads 0
     foreach iterm [$tied getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [$iterm getInst]
+      if {[$iterm isInputSignal]} {
+        incr loads
       }
     }
-    if {[llength [$tied getITerms]] == 0} {
-      odb::dbNet_destroy $tied
+    if {$loads > 0} {
+      break
     }
+    set source "NULL"
+    if {$driver ne "NULL"} {
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set source [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy [$driver getInst]
+    }
+    odb::dbNet_destroy $tied
+    set tied $source
   }
   $scan_out connect $previous
   utl::info FLW 132 "scan chain $chain: [llength $flops] flops"

@@ -1,8 +1,8 @@
-"""Hold the channel between every pair of facing slices to the specification's 12 um, on the top's floorplan.
+"""Hold the channel between every two neighbouring slices of a row to the specification's 12 um, on the top's floorplan.
 
-Run with `openroad -exit -no_init -no_splash -python scripts/checks/channels.py`. A slice's pin edge is the edge of
-its outline nearest the mean of its signal pins. Two slices face each other when their pin edges look at each other
-with their spans overlapping, and the channel is the gap between those edges. Every slice must face another.
+Run with `openroad -exit -no_init -no_splash -python scripts/checks/channels.py`. Two slices are neighbours when their
+vertical spans overlap and no slice lies between them, and the channel is the gap between their facing long edges.
+Every slice must have a neighbour. The bands between the arms and along the die's edges are not channels.
 """
 import argparse
 import pathlib
@@ -12,7 +12,6 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from database import CannotRun, load  # noqa: E402
 
 CHANNEL_UM = 12.0
-FACING = {"east": "west", "west": "east", "north": "south", "south": "north"}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--floorplan", default="build/djembe_ha/2_floorplan.odb")
@@ -22,31 +21,18 @@ parser.add_argument("--lef", nargs="*", default=[], help="extra LEFs for a .def"
 args = parser.parse_args()
 
 
-def pin_edge(inst):
-    outline = inst.getBBox()
-    pins = [iterm.getBBox() for iterm in inst.getITerms() if iterm.getSigType() == "SIGNAL"]
-    if not pins:
-        raise CannotRun(f"{inst.getName()} has no signal pins")
-    x = sum((pin.xMin() + pin.xMax()) / 2 for pin in pins) / len(pins)
-    y = sum((pin.yMin() + pin.yMax()) / 2 for pin in pins) / len(pins)
-    distances = {"west": x - outline.xMin(), "east": outline.xMax() - x, "south": y - outline.yMin(),
-                 "north": outline.yMax() - y}
-    return min(distances, key=distances.get)
-
-
-def gap(first, second, edge):
-    """The channel from first's pin edge to second's, or None where they do not face each other."""
-    a = first.getBBox()
-    b = second.getBBox()
-    if edge in ("east", "west"):
-        if min(a.yMax(), b.yMax()) <= max(a.yMin(), b.yMin()):
-            return None
-        width = b.xMin() - a.xMax() if edge == "east" else a.xMin() - b.xMax()
-    else:
-        if min(a.xMax(), b.xMax()) <= max(a.xMin(), b.xMin()):
-            return None
-        width = b.yMin() - a.yMax() if edge == "north" else a.yMin() - b.yMax()
-    return width if width >= 0 else None
+def east_neighbour(inst, slices):
+    """The nearest slice east of inst whose vertical span overlaps it, with the gap, or None."""
+    a = inst.getBBox()
+    found = None
+    for other in slices:
+        b = other.getBBox()
+        if other is inst or min(a.yMax(), b.yMax()) <= max(a.yMin(), b.yMin()) or b.xMin() < a.xMax():
+            continue
+        width = b.xMin() - a.xMax()
+        if found is None or width < found[0]:
+            found = (width, other)
+    return found
 
 
 def main():
@@ -57,29 +43,29 @@ def main():
     unplaced = [inst.getName() for inst in slices if not inst.isPlaced()]
     if unplaced:
         raise CannotRun(f"unplaced: {unplaced}")
-    edges = {inst.getName(): pin_edge(inst) for inst in slices}
     dbu = block.getDbUnitsPerMicron()
 
     passed = True
+    neighboured = set()
     for inst in sorted(slices, key=lambda inst: inst.getName()):
-        edge = edges[inst.getName()]
-        facing = [(gap(inst, other, edge), other) for other in slices
-                  if other is not inst and edges[other.getName()] == FACING[edge]]
-        facing = [(width, other) for width, other in facing if width is not None]
-        if not facing:
-            passed = False
-            print(f"FAIL {inst.getName()}: no slice faces its {edge} pin edge")
+        found = east_neighbour(inst, slices)
+        if found is None:
             continue
-        width, other = min(facing, key=lambda entry: entry[0])
+        width, other = found
+        neighboured.update((inst.getName(), other.getName()))
         width_um = width / dbu
         ok = width_um <= CHANNEL_UM
         passed &= ok
-        print(f"{'ok  ' if ok else 'FAIL'} {inst.getName()}: {width_um:.2f} um to {other.getName()} across its {edge} "
-              f"pin edge, at most {CHANNEL_UM:.0f} um")
+        print(f"{'ok  ' if ok else 'FAIL'} {inst.getName()}: {width_um:.2f} um to {other.getName()} on its east, "
+              f"at most {CHANNEL_UM:.0f} um")
+    for inst in slices:
+        if inst.getName() not in neighboured:
+            passed = False
+            print(f"FAIL {inst.getName()}: no neighbouring slice in its row")
     if not passed:
         print("channels: a channel misses the limit")
         return 1
-    print(f"channels: every one of the {args.count} slices faces another across at most {CHANNEL_UM:.0f} um")
+    print(f"channels: every channel between the {args.count} slices is at most {CHANNEL_UM:.0f} um")
     return 0
 
 
