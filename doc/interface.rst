@@ -128,13 +128,26 @@ Links
 
 Every channel is a credit-based valid link in ``clk_core``. A sender asserts ``valid`` only while it holds
 a credit, and each cycle with ``valid`` moves one flit (or one beat with its tag) and uses one credit. A
-receiver returns credits as one-cycle pulses on ``credit``, at most one a cycle. Each receive channel of
-the block advertises 4 credits. The block's transmit credit counters are 4 bits wide, so a peer may
-advertise up to 15 credits on each channel. In a cycle without ``valid`` the block drives its transmit
-flit, data and tag to zero, and reserved bits of its flits are always zero.
+receiver returns credits as one-cycle pulses on ``credit``, at most one a cycle. In a cycle without
+``valid`` the block drives its transmit flit, data and tag to zero, and reserved bits of its flits are
+always zero.
 
-Each port has its own link state. A port transfers only while ``PORT_link_up`` and ``PORT_peer_up``
-are both 1.
+Each receive channel of the block advertises 4 credits. The block returns the credit of a flit that is
+valid at its pins in cycle ``t`` in cycle ``t + 3`` at the earliest, so a peer that uses a credit in the
+cycle after its pulse sends one flit a cycle on 4 credits.
+
+On its transmit side the block uses a credit pulse that is at its pins in cycle ``c`` for a flit that is
+valid at its pins in cycle ``c + 4`` at the earliest. A peer that returns the credit of a flit ``k``
+cycles after the cycle in which the flit is valid (``k`` = 1 for a peer that registers the pulse) closes
+the loop in ``k + 4`` cycles, so it must advertise at least ``k + 4`` credits on each channel for one flit
+a cycle (25.6 GB/s on the data channel). With ``k`` = 1 that is 5 credits. Fewer credits give ``credits /
+(k + 4)`` of the rate, for example 20.48 GB/s with 4 credits and ``k`` = 1. The block's transmit credit
+counters are 4 bits wide, so a peer may advertise up to 15 credits on each channel.
+
+Each port has its own link state. ``PORT_link_up`` tells the peer that the block's side of the port is
+ready, and ``PORT_peer_up`` tells the block that the peer is ready. A port transfers only in cycles in
+which both are 1. Cycles below are counted at the pins, and the port samples its inputs at the end of
+each cycle.
 
 .. list-table::
    :header-rows: 1
@@ -150,25 +163,42 @@ are both 1.
      - valids ignored, no credits
      - valid 0, credit counter 0
    * - waiting
-     - when the core leaves reset
+     - when the port leaves reset, at the second rising edge of ``clk_core`` after ``core_rst_n`` rises
+       (the third when the synchronizer misses the first)
      - 0
      - valids ignored, no credits
      - valid 0, credit counter 0, peer credits ignored
-   * - up
-     - the cycle after the port samples ``PORT_peer_up`` = 1, having sampled it 0 at least once since
-       the reset ended (the first cycle counts)
+   * - ready
+     - the cycle after the first cycle of state waiting in which ``PORT_peer_up`` is 0
      - 1
-     - flits accepted. 4 credit pulses on each receive channel in the 4 cycles after ``PORT_link_up``
-       rises, then one for each flit that leaves the block's receive queue
-     - counts the peer's credit pulses, sends while it holds a credit
+     - valids ignored, no credits
+     - valid 0, credit counter 0, peer credits ignored
+   * - up
+     - the first cycle of state ready in which ``PORT_peer_up`` is 1, called ``u`` below
+     - 1
+     - flits accepted from cycle ``u``. Credit pulses on each receive channel in cycles ``u + 2`` to ``u + 5``,
+       4 in all, then one for each flit that leaves the block's receive queue
+     - credit pulses counted from cycle ``u``. The first flit can be valid in cycle ``u + 4``
    * - down
-     - the cycle after ``PORT_peer_up`` falls in state up
+     - the cycle after a cycle of state up in which ``PORT_peer_up`` is 0
      - 0
      - valids ignored, no credits
      - valid 0, credit counter cleared. The port's peer-down error bit in ``STATUS`` is set
 
-A port stays down until the next core reset. Entries that wait for a message on a down port stay live,
-so the slices do not report idle until the core reset.
+With ``PORT_peer_up`` already 0, ``PORT_link_up`` thus rises at the third rising edge of ``clk_core``
+after ``core_rst_n`` rises (the fourth when the synchronizer misses the first). A flit that is valid in
+a cycle in which ``PORT_peer_up`` is 0 is discarded without a credit, and the block's transmit valid is
+0 from the cycle after the first such cycle. A port stays down until the next core reset. Entries that
+wait for a message on a down port stay live, so the slices do not report idle until the core reset.
+
+The peer keeps these rules on each port:
+
+#. When it sees ``PORT_link_up`` at 0, it abandons every transaction with the block and lowers
+   ``PORT_peer_up``, or keeps it at 0. It raises ``PORT_peer_up`` only after it has seen
+   ``PORT_link_up`` at 1. The block comes up again only after it has seen ``PORT_peer_up`` at 0, so no
+   message from before its reset reaches a reused entry, whichever side leaves reset first.
+#. It sends flits only with the credits that the block has returned since the port came up, and
+   returns no credit before it raises ``PORT_peer_up``.
 
 Flit formats
 ------------
@@ -204,7 +234,7 @@ The line address is bits 51:6 of the 52-bit physical address.
      - slice of the entry
    * - 82:77
      - ``entry``
-     - entry in the slice
+     - entry in the slice, below ``ENTRIES``
    * - 90:83
      - ``attr``
      - attributes. Bit 83 (``ATTR_SNOOP``) asks for snoops
@@ -232,7 +262,7 @@ The line address is bits 51:6 of the 52-bit physical address.
      - slice of the entry
    * - 26:21
      - ``entry``
-     - entry in the slice
+     - entry in the slice, below ``ENTRIES``
    * - 30:27
      - ``snoop_valid``
      - dies that answer in this ``SnpResp``
@@ -266,7 +296,7 @@ The line address is bits 51:6 of the 52-bit physical address.
      - slice of the entry
    * - 27:22
      - ``entry``
-     - entry in the slice
+     - entry in the slice, below ``ENTRIES``
    * - 31:28
      -
      - reserved, zero
@@ -305,6 +335,10 @@ Opcodes
      - 5
      - ``IoWrite``
      - in, both ports. Out, mesh
+   * -
+     - 6
+     - ``ReadUnique``
+     - in, both ports
    * -
      - 8
      - ``MemRead``
@@ -370,6 +404,10 @@ A request flit with any other opcode is dropped and its credit returned, without
 allocation cycle. The requester's port is the port on which the request came in. A ``SnpResp`` names in
 ``snoop_valid`` only dies that were snooped, and in ``snoop_dirty`` only answering dies.
 
+The block sends only the opcodes listed as out. Bits 1 and 3 of a transmit data tag and bit 3 of a
+transmit response flit are therefore always 0, and so is bit 5 of every transmit ``entry`` field while
+``ENTRIES`` is 32.
+
 Routing
 -------
 
@@ -408,18 +446,46 @@ Every request gets exactly one ``Grant`` or ``Retry``, on the port it came in on
 the ``Grant`` or ``Retry`` is valid at the pins no later than the eighth cycle, counting as the first the
 cycle in which the request is valid at the pins. Nothing contends when the slice's other request queue
 is empty, its response transmit queue toward that port is empty, no other slice is granted that port's
-response channel, and the port holds a transmit credit. A ``Grant`` names an entry that no live
-transaction of that slice holds. An entry is live from its ``Grant`` to its ``Comp``, or to the ``CompAck``
-that follows its ``CompData``. The ``Grant`` is at the requester's port in an earlier cycle than the
-entry's ``Comp`` or first ``CompData`` beat. Snoops and memory requests of the entry may be at their
-pins before its ``Grant``.
+response channel, and the port holds a transmit credit. The ``Grant`` is at the requester's port in an
+earlier cycle than the entry's ``Comp`` or first ``CompData`` beat. Snoops and memory requests of the
+entry may be at their pins before its ``Grant``.
+
+A ``Grant`` names an entry that no live transaction of that slice holds. An entry is live from its
+``Grant`` until the last message owed to it has reached the block's pins. Owed are the ``CompAck`` of a
+``ReadLine``, ``ReadUnique`` or ``IoRead``, the ``MemComp`` of every ``MemWrite`` or ``IoWrite`` that the
+entry sent, the ``WrData`` beats of a write (one for ``IoWrite``, two otherwise, also for a stale
+``WriteBack``), the ``MemData`` beats of its ``MemRead`` or ``IoRead``, and from each snooped port one
+``SnpResp`` and, when it names a dirty die, two ``SnpRespData`` beats. A write's ``Comp`` follows the
+last of these, and the slice may name the entry in a later ``Grant`` before that ``Comp`` has left the
+pins. The successor of an entry on its line starts only when the entry is no longer live, so a line has
+at most one memory request outstanding.
+
+The snoop attribute is read only for ``ReadLine``, ``ReadUnique`` and ``WriteLine``. A ``WriteBack``,
+``IoRead`` or ``IoWrite`` with ``ATTR_SNOOP`` set sends no snoop and follows its flow as without it, and
+its memory or I/O request carries the request's attributes unchanged.
 
 The environment sends ``CompAck`` and ``WrData`` on the requester's port, ``MemData`` and ``MemComp`` on the
 mesh port, and each snoop's answers on the snooped port. A die named in the ``snoop_valid`` of a
 ``SnpResp`` has answered the snoop, whatever its status. The requesting dies keep the requester rules
-of DJEMBE-HA specification, section Requester rules, and a line read with ``ReadLine`` stays clean in
-its requester. A message that its entry does not expect has no specified outcome, and the environment
-never sends one.
+of DJEMBE-HA specification, section Requester rules. Seen at the block's pins, these rules mean:
+
+* A second request of a die to a line arrives only after the block has sent the ``Grant`` of the die's
+  earlier request to that line.
+* A ``SnpResp`` that names die ``d`` for a snoop of a line arrives only after the block has sent the
+  ``Grant`` or ``Retry`` of every ``WriteBack`` of that line that die ``d`` sent before it answered,
+  including a ``WriteBack`` that is still on its way to the block.
+* A ``WriteBack`` that got a ``Retry`` never arrives again once a ``SnpResp`` naming its die for a snoop
+  of its line has arrived after that ``Retry``.
+* A die answers with data from its write-back buffer only until that buffer has answered a
+  ``SnpInvalid`` of the line.
+* A ``WriteLine`` or ``ReadUnique`` of a die arrives only when no ``WriteBack`` of that die to that line
+  awaits its ``Comp``.
+* A ``WriteLine`` carries a whole line that the die writes without holding a copy. A line read with
+  ``ReadLine`` stays clean in its requester, and only a die that holds a line from ``ReadUnique`` may
+  modify it.
+
+A message that its entry does not expect has no specified outcome, and the environment never sends
+one.
 
 Registers
 ---------
@@ -499,8 +565,9 @@ Write rules
 * A ``CONTROL`` write that leaves the local die unchanged is always accepted. One that changes the local
   die is checked against the enable as it was before the write, so the enable is cleared by one write
   and the die changed by another.
-* A ``RESERVE_MIN`` write that would bring the sum of the minimums past ``ENTRIES`` gets ``apb_pslverr``
-  and changes nothing.
+* A ``RESERVE_MIN`` write that would bring the sum of the minimums past ``ENTRIES`` - 1 (31) gets
+  ``apb_pslverr`` and changes nothing. At least one entry thus lies outside every reservation, where a
+  starving pair's hold can start.
 * A write to ``STATUS`` clears the error bits written with 1. A write to ``ID`` gets ``apb_pslverr`` and
   changes nothing.
 * A write to a counter clears it, whatever the data.
@@ -520,6 +587,10 @@ The slave follows APB3 without ``pprot`` and ``pstrb``. Every access crosses int
 access phase while ``clk_core`` runs. ``apb_pslverr`` and ``apb_prdata`` are valid in the cycle of
 ``apb_pready``, and ``apb_prdata`` is 0 with an error or on a write.
 
+``apb_pready`` and ``apb_pslverr`` are 1 only in the one ``pclk`` cycle that completes a transfer, and 0
+in every other cycle, between transfers and in wait states alike. ``apb_prdata`` keeps the value of the
+last completed transfer until the next one completes, and is 0 after ``presetn``.
+
 Resets
 ------
 
@@ -536,7 +607,8 @@ Resets
      - Every transfer completes with ``apb_pslverr`` = 1, reads 0 and writes nothing. A transfer in flight
        when ``core_rst_n`` falls completes the same way.
    * - ``core_rst_n`` rises
-     - The ports wait for ``PORT_peer_up`` as stated under Links. An APB transfer that starts within 2
+     - Each port raises ``PORT_link_up`` once it has seen ``PORT_peer_up`` at 0, and is up once the peer
+       raises ``PORT_peer_up``, as stated under Links. An APB transfer that starts within 2
        ``pclk`` cycles completes with ``apb_pslverr`` = 1. From the fifth ``pclk`` cycle on, transfers are
        served. In between either outcome is correct.
    * - ``presetn`` falls
@@ -591,19 +663,30 @@ Where requests meet
      - Stale. It takes its two ``WrData`` beats and gets ``Comp`` without a ``MemWrite``. The dies that
        answered pass from each retiring owner to its successor down the line's chain, as given in
        DJEMBE-HA specification, section Stale write-backs.
+   * - ``WriteBack`` from a die whose ``ReadUnique`` of the line retired ahead of it in the chain
+     - Not stale for an answer that the die gave before that ``ReadUnique``, because a retiring
+       ``ReadUnique`` does not pass its own die down the chain. It writes memory unless a later owner
+       took an answer from the die.
+   * - ``ReadUnique`` and ``ReadLine`` copies of one line
+     - A ``ReadUnique`` snoops with ``SnpInvalid``, so when it completes its requester holds the only
+       copy. A ``ReadLine`` owner's ``SnpShared`` takes the line from a holder that has modified it.
    * - snoop to a die whose ``WriteBack`` of the line awaits its ``Grant`` or ``Retry``
      - The die answers after the ``Grant`` or ``Retry`` has arrived, from its write-back buffer with the
        data. After a ``Grant`` the ``WriteBack`` waits behind the snooping owner, is stale and gets ``Comp``
        without a ``MemWrite``. After a ``Retry`` the die never sends that ``WriteBack`` again.
    * - snoop to a die whose write-back buffer has answered a ``SnpInvalid`` of the line
      - The die answers as a miss, without data.
-   * - ``WriteLine`` from a die whose own ``WriteBack`` of the line awaits ``Comp``
+   * - ``WriteLine`` or ``ReadUnique`` from a die whose own ``WriteBack`` of the line awaits ``Comp``
      - Not allowed. The environment never sends it.
    * - ``Comp`` or ``CompData`` of an entry whose ``Grant`` is still in the slice
      - Held in the slice until the ``Grant`` has left its transmit queue. The entry's snoops and memory
        requests are not held.
-   * - ``SnpRespData`` from both ports for one ``ReadLine``
-     - The beat that arrives later is kept.
+   * - ``SnpRespData`` from both ports for one ``ReadLine`` or ``ReadUnique``
+     - The beat that arrives later is kept. The entry waits for all four beats before it goes on.
+   * - ``CompAck`` of a ``ReadLine`` that wrote snooped data, before its ``MemComp``
+     - The entry stays live until the ``MemComp`` has arrived, and its successor waits for it.
+   * - ``WriteBack`` that becomes owner before its ``WrData`` has arrived
+     - It waits for both beats, stale or not, and only then sends ``MemWrite`` or ``Comp``.
    * - two requests of one die to one line, the first ungranted
      - Not allowed. The environment never sends them.
    * - counter cleared during traffic
@@ -614,8 +697,10 @@ Where requests meet
    * - APB during a core reset, ``presetn`` during a transfer
      - As under Resets.
    * - ``PORT_peer_up`` high through the block's reset
-     - The port stays in the waiting state until the peer lowers ``PORT_peer_up`` and raises it again.
-   * - ``PORT_peer_up`` falls before the port is up
-     - No error. The port keeps waiting for the next rise.
-   * - flits or credits from the peer while the link is down
+     - The port stays in the waiting state with ``PORT_link_up`` at 0 until it sees ``PORT_peer_up`` at 0.
+   * - ``PORT_peer_up`` at 1 in the first cycle of state ready
+     - The port is up from that cycle, as when the peer raises it later.
+   * - ``PORT_peer_up`` at 0 in states waiting and ready
+     - No error. The port waits for the peer.
+   * - flits or credits from the peer in any state but up
      - Flits are discarded without a credit. Credits are ignored.

@@ -72,7 +72,7 @@ Messages
      - memory and I/O (mesh port)
      - snoops
    * - request
-     - in: ``ReadLine``, ``WriteLine``, ``WriteBack``, ``IoRead``, ``IoWrite``
+     - in: ``ReadLine``, ``ReadUnique``, ``WriteLine``, ``WriteBack``, ``IoRead``, ``IoWrite``
      - out: ``MemRead``, ``MemWrite``, ``IoRead``, ``IoWrite``
      - out: ``SnpShared``, ``SnpInvalid``
    * - response
@@ -84,8 +84,8 @@ Messages
      - in: ``MemData``. out: ``MemWrData``
      - in: ``SnpRespData``
 
-The opcode of a request sets its class: ``ReadLine`` is read (class 0), ``WriteLine`` write (1),
-``WriteBack`` write-back (2), and ``IoRead`` and ``IoWrite`` uncached I/O (3). The flit's ``die`` field
+The opcode of a request sets its class: ``ReadLine`` and ``ReadUnique`` are read (class 0),
+``WriteLine`` write (1), ``WriteBack`` write-back (2), and ``IoRead`` and ``IoWrite`` uncached I/O (3). The flit's ``die`` field
 names the requester's die. Class and die together form the pair ``p = class * 4 + die`` that the
 allocator accounts by.
 
@@ -124,6 +124,10 @@ an owner are:
        beats from the buffer if a snoop supplied the line, otherwise ``MemRead`` and two ``MemData``
        beats into the buffer. Then two ``CompData`` beats, beat 0 first.
      - ``CompAck``, and ``MemComp`` when a ``MemWrite`` was sent
+   * - ``ReadUnique``
+     - ``SnpInvalid``
+     - As ``ReadLine``. The requester then holds the only copy of the line.
+     - ``CompAck``, and ``MemComp`` when a ``MemWrite`` was sent
    * - ``WriteLine``
      - ``SnpInvalid``
      - Two ``WrData`` beats into the buffer. Snooped data is taken and dropped (DR-3). Once both
@@ -146,6 +150,13 @@ an owner are:
        mesh. ``Comp`` on ``MemComp``.
      - ``Comp`` sent
 
+An entry retires only when nothing more is owed to it. Every ``CompAck``, ``MemComp``, ``SnpResp``,
+``SnpRespData`` beat, ``MemData`` beat and ``WrData`` beat that its flow expects must have arrived, and
+the table names the last of them. In particular a ``ReadLine`` that wrote snooped data waits for its
+``MemComp`` after the ``CompAck``, and a stale ``WriteBack`` that became owner before its data waits for
+both beats. Its successor becomes owner only then, so no message reaches a free or reused entry and a
+line has at most one memory request outstanding.
+
 ``WriteLine`` always carries a whole line. Memory and I/O requests go to the mesh port. Responses to
 the requester go to the port that its request came in on. The slice holds an entry's ``Comp`` and
 ``CompData`` until the entry's ``Grant`` has left its transmit queue, so the requester gets the
@@ -156,13 +167,14 @@ requests of the entry may leave before its ``Grant`` reaches the requester's pin
 Snoops
 ~~~~~~
 
-A request snoops only when bit 0 (``ATTR_SNOOP``) of its attributes is set, and never the requester's
-own die. The local die is snooped on the mesh port with ``die_mask = 1 << local_die`` (DR-7). The
+A ``ReadLine``, ``ReadUnique`` or ``WriteLine`` snoops only when bit 0 (``ATTR_SNOOP``) of its attributes
+is set, and never the requester's own die. The other classes never snoop and ignore the bit. The local die is snooped on the mesh port with ``die_mask = 1 << local_die`` (DR-7). The
 remote dies other than the requester are snooped on the die-to-die port as one message whose die mask
 names them, and the adapter gathers their answers into one ``SnpResp`` with each die's status (DR-4).
 Either message is left out when it would snoop no die. A snoop thus costs at most one ``SnpResp`` on
 each port. A port whose ``SnpResp`` has a nonzero ``snoop_dirty`` also sends the line as two
-``SnpRespData`` beats, in any order relative to the ``SnpResp``.
+``SnpRespData`` beats, in any order relative to the ``SnpResp``, and the owner counts the beats owed by
+each port.
 
 Snooped data for a read-class owner is written into its buffer words and later to memory. Snooped data
 for a write-class owner sets its dirty status only and is not written into the buffer (DR-3).
@@ -174,25 +186,29 @@ A die that answers a snoop of a line no longer owns that line, and a ``WriteBack
 it sent earlier must not reach memory after the newer data (DR-11). Each entry keeps the dies named in
 every ``SnpResp`` that it takes as owner, clean or dirty (``answered_dies``), and the dies passed down
 to it (``inherited_dies``). When an entry retires, its successor's ``inherited_dies`` takes the union of
-both sets of the retiring entry, so the sets pass down the whole chain of the line. A ``WriteBack``
+both sets of the retiring entry, less the retiring entry's own die when it is a ``ReadUnique``, so the
+sets pass down the whole chain of the line. A ``WriteBack``
 whose requester's die is in ``inherited_dies`` when it becomes owner is stale. It still takes its two
 ``WrData`` beats, then completes with ``Comp`` without writing memory.
 
-No die ever has to be dropped from ``inherited_dies``, because a line read with ``ReadLine`` stays
-clean in the requesting die and never becomes dirty there. A die holds a line dirty only from outside this
-protocol, and a ``WriteLine`` writes through the home and leaves the writer without a copy.
+A die can hold a line dirty again only after a ``ReadUnique`` of it has completed, and that is where
+the die leaves the sets. Its earlier answers concern data older than the copy it now holds, and a
+``WriteBack`` of the new data must reach memory. A line read with ``ReadLine`` stays clean in the
+requesting die, and a ``WriteLine`` writes through the home and leaves the writer without a copy, so
+neither makes a die dirty.
 
 Requester rules
 ~~~~~~~~~~~~~~~
 
-Every requester, the adapter's dies and the mesh alike, keeps these rules. The message model found the
-last four (Protocol models, section Decisions).
+Every requester, the adapter's dies and the mesh alike, keeps these rules. The message model found
+rules 2 to 5 (Protocol models, section Decisions).
 
 #. A die sends no request to a line while an earlier request of its own to that line is ungranted
    (DR-5).
 #. A die that has sent a ``WriteBack`` of a line and has not yet received its ``Grant`` or ``Retry``
-   answers a snoop of that line only after that ``Grant`` or ``Retry`` has arrived. It answers from
-   its write-back buffer, dirty with data. After a ``Grant`` the answer reaches the owner while the
+   answers a snoop of that line only after that ``Grant`` or ``Retry`` has arrived. This holds while
+   the ``WriteBack`` is still queued on its way to the block, so the answer never overtakes it. It
+   answers from its write-back buffer, dirty with data. After a ``Grant`` the answer reaches the owner while the
    ``WriteBack`` waits behind it, and the ``WriteBack`` is then stale. Allocation never waits for a
    snoop answer, so this rule cannot deadlock.
 #. A die that has answered a snoop of a line from its write-back buffer after a ``Retry`` never sends
@@ -200,8 +216,17 @@ last four (Protocol models, section Decisions).
 #. A write-back buffer answers snoops with its data until its ``WriteBack`` completes or until it has
    answered a ``SnpInvalid`` of the line. After that it answers as a miss, because a ``WriteLine`` may
    since have written newer data.
-#. A die sends no ``WriteLine`` to a line while its own ``WriteBack`` of that line awaits ``Comp``,
-   because until then its write-back buffer still answers snoops with the older data.
+#. A die sends no ``WriteLine`` or ``ReadUnique`` to a line while its own ``WriteBack`` of that line
+   awaits ``Comp``, because until then its write-back buffer still answers snoops with the older data.
+#. A die modifies a line only while it holds it from a ``ReadUnique``. A ``ReadLine`` copy is read-only,
+   and a store into part of a line needs a ``ReadUnique`` first. A ``WriteLine`` carries a whole line
+   that the die writes without holding a copy.
+#. The holder of a line from ``ReadUnique`` keeps it until a snoop takes it or it evicts it. Once it has
+   modified the line, it answers a ``SnpShared`` dirty with the line and keeps a read-only copy, and
+   answers a ``SnpInvalid`` dirty with the line and keeps none. It writes a modified line back with
+   ``WriteBack`` when it evicts it, under rules 2 to 5. An unmodified copy answers either snoop as
+   shared, becomes read-only after a ``SnpShared`` and is dropped after a ``SnpInvalid``. It may also
+   be dropped without a message.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -239,8 +264,10 @@ thus never takes an entry owed to a reservation (DR-9). A slice holds at most on
 a request of its pair takes it, or after ``HOLD_TIMEOUT`` cycles, when the entry returns to the pool and
 the pair's starvation counter is cleared.
 
-Minimums that sum past ``ENTRIES`` are refused at the APB, and the registered sums are reloaded when a
-minimum is written. While the enable is clear, every request gets a ``Retry``, these retries are not
+Minimums that sum past ``ENTRIES`` - 1 are refused at the APB, and the registered sums are reloaded
+when a minimum is written. At least one entry thus stays outside every reservation. With minimums
+summing to ``ENTRIES`` no pair could grow past its minimum, no entry would ever free into the shared
+pool, no hold could start, and a starving pair with a minimum of 0 would never be granted. While the enable is clear, every request gets a ``Retry``, these retries are not
 counted, and starvation counters and the hold are cleared (DR-10). The outcomes where these rules meet
 in one cycle are listed in DJEMBE-HA ports and registers, section Where requests meet.
 
@@ -408,8 +435,11 @@ A core reset alone is a link reset. Within two cycles of ``core_rst_n`` falling 
 ``PORT_link_up``, discard what arrives and return no credits, and every entry, queue, counter and
 register of the core returns to its reset value. The APB slave keeps running on ``pclk`` and completes
 every transfer with ``apb_pslverr`` = 1, writing nothing, until the core is out of reset. After the
-reset a port raises ``PORT_link_up`` only after it has seen ``PORT_peer_up`` low. The peer has then
-abandoned its transactions with the block and no stale response can reach a reused entry (DR-8).
+reset a port raises ``PORT_link_up`` as soon as it has seen ``PORT_peer_up`` low. The peer, which lowers
+``PORT_peer_up`` when it sees ``PORT_link_up`` fall and raises it only after ``PORT_link_up`` is high
+again, has then abandoned its transactions with the block, and no stale response can reach a reused
+entry (DR-8). Whichever side leaves reset first, the block raises its side first and the peer follows,
+so the link comes up. The port transfers once both are high.
 
 A reset of ``pclk`` alone resets the APB slave and the pclk side of its crossing. The core keeps its
 registers and traffic continues. A transfer cut by ``presetn`` is abandoned, and its write happens
