@@ -11,13 +11,17 @@ STARVE_MAX = 255
 
 CLASS_OF = {
     HA.REQ_READ_LINE: HA.CLASS_READ,
+    HA.REQ_READ_UNIQUE: HA.CLASS_READ,
     HA.REQ_WRITE_LINE: HA.CLASS_WRITE,
     HA.REQ_WRITE_BACK: HA.CLASS_WRITEBACK,
     HA.REQ_IO_READ: HA.CLASS_IO,
     HA.REQ_IO_WRITE: HA.CLASS_IO,
 }
 WRITE_BEATS = {HA.REQ_WRITE_LINE: 2, HA.REQ_WRITE_BACK: 2, HA.REQ_IO_WRITE: 1}
-READ_BEATS = {HA.REQ_READ_LINE: 2, HA.REQ_IO_READ: 1}
+READ_BEATS = {HA.REQ_READ_LINE: 2, HA.REQ_READ_UNIQUE: 2, HA.REQ_IO_READ: 1}
+LINE_READS = (HA.REQ_READ_LINE, HA.REQ_READ_UNIQUE)
+SNOOP_OPCODE = {HA.REQ_READ_LINE: HA.REQ_SNP_SHARED, HA.REQ_READ_UNIQUE: HA.REQ_SNP_INVALID,
+                HA.REQ_WRITE_LINE: HA.REQ_SNP_INVALID}
 OUT_LAYOUT = {"req": "req_flit_t", "rsp": "rsp_flit_t", "dat": "dat_tag_t"}
 
 
@@ -369,7 +373,13 @@ class SliceModel:
     def _promote(self, retired, successor):
         successor.owner = True
         successor.predecessor = None
-        successor.inherited_dies |= retired.answered_dies | retired.inherited_dies
+        successor.inherited_dies |= self._passed_dies(retired)
+
+    def _passed_dies(self, retired):
+        dies = retired.answered_dies | retired.inherited_dies
+        if retired.request.opcode == HA.REQ_READ_UNIQUE:
+            dies &= ~(1 << retired.request.die)
+        return dies
 
     def _install(self, decision):
         request = decision.request
@@ -411,8 +421,9 @@ class SliceModel:
         if request.opcode == HA.REQ_WRITE_BACK and (request.die, request.line, request.txn) in self.abandoned_writebacks:
             raise ProtocolError(f"die {request.die} re-sent a retried WriteBack to line 0x{request.line:x} "
                                 f"after answering a snoop of the line")
-        if request.opcode == HA.REQ_WRITE_LINE and self._open_writeback(request.die, request.line):
-            raise ProtocolError(f"die {request.die} sent WriteLine to line 0x{request.line:x} "
+        if request.opcode in (HA.REQ_WRITE_LINE, HA.REQ_READ_UNIQUE) and \
+                self._open_writeback(request.die, request.line):
+            raise ProtocolError(f"die {request.die} sent opcode {request.opcode} to line 0x{request.line:x} "
                                 f"while its own WriteBack of the line awaits Comp")
 
     def _open_writeback(self, die, line):
@@ -440,7 +451,7 @@ class SliceModel:
             if retried is not None and retried.opcode == HA.REQ_WRITE_BACK:
                 del self.pending_resend[key]
                 self.abandoned_writebacks.add((die, retried.line, retried.txn))
-            if entry.request.opcode == HA.REQ_WRITE_LINE and self._open_writeback(die, line):
+            if SNOOP_OPCODE.get(entry.request.opcode) == HA.REQ_SNP_INVALID and self._open_writeback(die, line):
                 self.invalidated_buffers.add(key)
 
     # inbound responses and data
@@ -508,7 +519,7 @@ class SliceModel:
             if snoop is None or beat in snoop.beats or (snoop.answered and snoop.dirty == 0):
                 raise ProtocolError(f"unexpected SnpRespData beat {beat} on {port} for entry {entry.index}")
             snoop.beats.add(beat)
-            if request.opcode == HA.REQ_READ_LINE:
+            if request.opcode in LINE_READS:
                 entry.buffer[beat] = message["value"]
         else:
             raise ProtocolError(f"data opcode {opcode} is not accepted by a slice")
@@ -525,11 +536,10 @@ class SliceModel:
 
         if entry.phase == "wait":
             entry.stale = opcode == HA.REQ_WRITE_BACK and bool(entry.inherited_dies >> request.die & 1)
-            if opcode in (HA.REQ_READ_LINE, HA.REQ_WRITE_LINE):
-                snoop_opcode = HA.REQ_SNP_SHARED if opcode == HA.REQ_READ_LINE else HA.REQ_SNP_INVALID
+            if opcode in SNOOP_OPCODE:
                 for port, mask in self.snoop_targets(request).items():
                     entry.snoops[port] = Snoop(mask)
-                    self._send_request(entry, port, snoop_opcode, die_mask=mask)
+                    self._send_request(entry, port, SNOOP_OPCODE[opcode], die_mask=mask)
                 entry.phase = "snoop"
             elif opcode == HA.REQ_IO_READ:
                 self._send_request(entry, MESH, HA.REQ_IO_READ)
@@ -538,7 +548,7 @@ class SliceModel:
                 entry.phase = "data"
 
         if entry.phase == "snoop" and all(s.done() for s in entry.snoops.values()):
-            if opcode == HA.REQ_READ_LINE:
+            if opcode in LINE_READS:
                 if any(s.dirty for s in entry.snoops.values()):
                     self._write_memory(entry, HA.REQ_MEM_WRITE, 2)
                     self._send_comp_data(entry, 2)
@@ -625,8 +635,8 @@ class SliceModel:
             occupancy[entry.pair] += 1
         if occupancy != self.occupancy:
             raise InvariantError(f"occupancy counters {self.occupancy} differ from live entries {occupancy}")
-        if sum(self.minimum) > self.size:
-            raise InvariantError(f"minimums sum to {sum(self.minimum)}, past {self.size} entries")
+        if sum(self.minimum) > self.size - 1:
+            raise InvariantError(f"minimums sum to {sum(self.minimum)}, leaving no shared entry of {self.size}")
 
         free = self.free_count()
         unused = self.unused()

@@ -1,7 +1,7 @@
 from collections import defaultdict
 
 from .package import HA
-from .slice import MESH, READ_BEATS, WRITE_BEATS
+from .slice import MESH, READ_BEATS, WRITE_BEATS, ProtocolError
 
 
 class StallError(Exception):
@@ -28,6 +28,7 @@ class Environment:
         self.memory = {}
         self.io = {}
         self.dirty = {}
+        self.unique = set()
         self.buffers = {}
         self.requests = {}
         self.grants = {}
@@ -63,6 +64,7 @@ class Environment:
                                          offset=offset, attr=attr, data=data)
         if opcode == HA.REQ_WRITE_BACK:
             self.dirty.pop((die, line), None)
+            self.unique.discard((die, line))
             self.buffers[(die, line)] = dict(key=(die, txn), data=data, invalidated=False)
 
     def send(self, port, opcode, die, txn, line, offset=0, attr=1 << HA.ATTR_SNOOP, data=None, delay=0):
@@ -75,6 +77,11 @@ class Environment:
             self._in_flight[(request["die"], request["line"])] = key
         self.model.request(request["port"], request["opcode"], request["die"], request["txn"],
                            request["line"], request["offset"], request["attr"])
+
+    def store(self, die, line, data):
+        if (die, line) not in self.unique:
+            raise ProtocolError(f"die {die} modifies line 0x{line:x} without holding it from ReadUnique")
+        self.dirty[(die, line)] = data
 
     def write_data(self, die, txn, beats=None):
         request = self.requests[(die, txn)]
@@ -163,6 +170,8 @@ class Environment:
         request = self.requests[key]
         if len(beats) == READ_BEATS[request["opcode"]]:
             self.completed[key] = [beats[beat] for beat in sorted(beats)]
+            if request["opcode"] == HA.REQ_READ_UNIQUE:
+                self.unique.add((request["die"], request["line"]))
             if self.auto_ack:
                 self.at(self.latency, self.model.response, message.port, HA.RSP_COMP_ACK,
                         message["entry"], message["die"])
@@ -222,6 +231,7 @@ class Environment:
                 buffer["invalidated"] = message.opcode == HA.REQ_SNP_INVALID
             elif (die, line) in self.dirty:
                 values[die] = self.dirty.pop((die, line))
+            self.unique.discard((die, line))
         dirty_mask = sum(1 << die for die in values)
         self.model.response(message.port, HA.RSP_SNP_RESP, message["entry"], message["die"],
                             message["die_mask"], dirty_mask)

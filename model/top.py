@@ -124,7 +124,7 @@ class RegisterBlock:
             pair = (word - RESERVE_MIN) // 4
             value = data & 0x3F
             total = sum(self.minimum) - self.minimum[pair] + value
-            if not reconfigurable or total > self.entries:
+            if not reconfigurable or total > self.entries - 1:
                 return True
             self.minimum[pair] = value
             self.configure(HA.CFG_RESERVE_MIN + pair, value)

@@ -8,8 +8,8 @@ from .top import RegisterBlock
 LINES = {"X": 0x40, "Y": 0x41, "Z": 0x42}
 CLASSES = {"read": HA.REQ_READ_LINE, "write": HA.REQ_WRITE_LINE, "writeback": HA.REQ_WRITE_BACK,
            "io": HA.REQ_IO_READ}
-REQUESTS = {"ReadLine": HA.REQ_READ_LINE, "WriteLine": HA.REQ_WRITE_LINE, "WriteBack": HA.REQ_WRITE_BACK,
-            "IoRead": HA.REQ_IO_READ, "IoWrite": HA.REQ_IO_WRITE}
+REQUESTS = {"ReadLine": HA.REQ_READ_LINE, "ReadUnique": HA.REQ_READ_UNIQUE, "WriteLine": HA.REQ_WRITE_LINE,
+            "WriteBack": HA.REQ_WRITE_BACK, "IoRead": HA.REQ_IO_READ, "IoWrite": HA.REQ_IO_WRITE}
 SNOOPS = {"SnpShared": HA.REQ_SNP_SHARED, "SnpInvalid": HA.REQ_SNP_INVALID}
 RESPONSES = {"CompAck": HA.RSP_COMP_ACK, "MemComp": HA.RSP_MEM_COMP, "SnpResp": HA.RSP_SNP_RESP}
 DATA = {"WrData": HA.DAT_WR_DATA, "MemData": HA.DAT_MEM_DATA, "SnpRespData": HA.DAT_SNP_RESP_DATA}
@@ -213,9 +213,14 @@ class MessageReplay(Replay):
         self.model.set_control(enable == "1", 0)
 
     def _local(self, line):
+        if line.words == ["stores"]:
+            die, _, data = self.need(line, "die", "line", "data")
+            value(data, 0)
+            self.die_data[int(die)] = data
+            return
         self.need(line, "die", "line")
         if line.words not in (["evicts"], ["drops"]):
-            self.fail(line, "a die evicts or drops a line")
+            self.fail(line, "a die evicts, drops or stores into a line")
         self.die_data.pop(self.integer(line, "die"), None)
 
     def _send(self, line):
@@ -280,7 +285,7 @@ class MessageReplay(Replay):
         port, channel, name = line.words
         if (channel, name) == ("rsp", "Grant"):
             self.need(line, "die", "entry")
-            return self._match_answer(line, HA.RSP_GRANT, "WriteBack ReadLine WriteLine IoRead IoWrite")
+            return self._match_answer(line, HA.RSP_GRANT, "WriteBack ReadLine ReadUnique WriteLine IoRead IoWrite")
         if (channel, name) == ("rsp", "Retry"):
             self.need(line, "die", "op")
             return self._match_answer(line, HA.RSP_RETRY, line.fields["op"])

@@ -44,6 +44,7 @@ package ha_pkg;
   localparam logic [3:0] REQ_WRITE_BACK = 4'd3;
   localparam logic [3:0] REQ_IO_READ = 4'd4;
   localparam logic [3:0] REQ_IO_WRITE = 4'd5;
+  localparam logic [3:0] REQ_READ_UNIQUE = 4'd6;
   localparam logic [3:0] REQ_MEM_READ = 4'd8;
   localparam logic [3:0] REQ_MEM_WRITE = 4'd9;
   localparam logic [3:0] REQ_SNP_SHARED = 4'd10;

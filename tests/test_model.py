@@ -13,6 +13,7 @@ from model.trace import CaseError, parse_case, replay_case, replay_file  # noqa:
 
 READ, WRITE, WRITE_BACK = HA.REQ_READ_LINE, HA.REQ_WRITE_LINE, HA.REQ_WRITE_BACK
 IO_READ, IO_WRITE = HA.REQ_IO_READ, HA.REQ_IO_WRITE
+READ_UNIQUE = HA.REQ_READ_UNIQUE
 LINE_X = 0x5A5A0
 
 
@@ -118,6 +119,17 @@ def test_write_back_and_io_flows():
     assert len(io_write) == 1 and io_write[0].port == MESH and io_write[0]["line"] == 0x901
     assert [m["beat"] for m in sent(model, "dat", HA.DAT_MEM_WR_DATA, entry=io_write[0]["entry"])] == [0]
     assert sent(model, "req", HA.REQ_SNP_SHARED) == sent(model, "req", HA.REQ_SNP_INVALID) == []
+
+
+def test_snoop_attribute_ignored_outside_line_requests():
+    model = enabled_slice()
+    env = Environment(model)
+    env.send(D2D, WRITE_BACK, 3, 1, LINE_X, data=[11, 12], attr=1 << HA.ATTR_SNOOP)
+    env.send(MESH, IO_WRITE, 0, 2, 0x901, data=[33, 0], attr=1 << HA.ATTR_SNOOP)
+    env.run_until_idle()
+    assert sent(model, "req", HA.REQ_SNP_SHARED) == sent(model, "req", HA.REQ_SNP_INVALID) == []
+    assert sent(model, "req", HA.REQ_MEM_WRITE)[0]["attr"] == 1 << HA.ATTR_SNOOP
+    assert env.memory[LINE_X] == [11, 12] and env.completed[(3, 1)] == "comp"
 
 
 def test_retry_flit_and_unexpected_messages():
@@ -408,30 +420,61 @@ def test_dr9_hold_on_reserved_entry_is_caught():
 
 def test_invariant_checker_rejects_bad_state():
     model = enabled_slice()
-    model.set_minimum(0, HA.ENTRIES)
+    model.set_minimum(0, HA.ENTRIES - 1)
     model.check()
+    model.request(MESH, READ, 1, 1, LINE_X)
+    model.step()
     model.hold = type("Hold", (), {"entry": 0, "pair": 5, "age": 0})()
     with pytest.raises(InvariantError):
         model.check()
 
     model = enabled_slice()
     model.set_minimum(0, HA.ENTRIES - 8)
-    model.set_minimum(1, 9)
-    with pytest.raises(InvariantError, match=f"past {HA.ENTRIES} entries"):
+    model.set_minimum(1, 8)
+    with pytest.raises(InvariantError, match="leaving no shared entry"):
         model.check()
 
 
-def test_dr9_minimum_sum_refused():
-    share, rest = divmod(HA.ENTRIES, HA.PAIRS)
+def test_minimum_sum_keeps_a_shared_entry():
+    registers = RegisterBlock()
+    assert registers.write(0x040, HA.ENTRIES) is True
+    assert registers.write(0x040, HA.ENTRIES - 1) is False
+    assert registers.write(0x044, 1) is True
+    assert registers.read(0x044) == (0, False)
+    assert registers.write(0x040, HA.ENTRIES - 2) is False
+    assert registers.write(0x044, 1) is False
+    assert sum(registers.minimum) == HA.ENTRIES - 1
+
+    share, rest = divmod(HA.ENTRIES - 1, HA.PAIRS)
     registers = RegisterBlock()
     for pair in range(HA.PAIRS):
         assert registers.write(0x040 + 4 * pair, share + (rest if pair == 0 else 0)) is False
-    assert sum(registers.minimum) == HA.ENTRIES
-    assert registers.write(0x040, share + rest + 1) is True
-    assert registers.read(0x040) == (share + rest, False)
-    assert registers.write(0x040 + 4, 0) is False
-    assert registers.write(0x040, share + rest + 1) is False
-    assert sum(registers.minimum) == HA.ENTRIES - share + 1
+    assert registers.write(0x040 + 4, share + 1) is True
+
+
+def starving_pair_granted(minimum_total):
+    model = SliceModel(checking=False)
+    model.set_control(True, 0)
+    model.set_minimum(RESERVED, minimum_total)
+    model.set_threshold(STARVING, 0)
+    env = Environment(model)
+    env.auto_write = False
+    env.resend = False
+    fill(env, HA.ENTRIES, IO_WRITE, 0, 200, 0x600)
+    for txn in range(200, 200 + HA.ENTRIES):
+        env.send(D2D, WRITE, 1, 50, LINE_X)
+        env.run(3)
+        if (1, 50) in env.grants:
+            return True
+        assert env.retries[(1, 50)] and model.starving(STARVING)
+        env.write_data(0, txn)
+        env.run(12)
+    return False
+
+
+def test_dr9_starving_pair_needs_a_shared_entry():
+    assert starving_pair_granted(HA.ENTRIES - 1)
+    assert not starving_pair_granted(HA.ENTRIES)
 
 
 # DR-10: reconfiguration in mid-traffic and the hold time-out
@@ -526,6 +569,177 @@ def test_dr11_stale_write_back(middle):
     assert mutant.memory[LINE_X] == [0x20, 0x21]
 
 
+# nothing owed to an entry when it retires
+
+class RetireOnCompAck(SliceModel):
+    def _advance(self, entry):
+        super()._advance(entry)
+        if entry.owner and entry.phase == "ack" and entry.compack_received:
+            entry.retiring = True
+
+
+def read_with_late_memory_completion(model_class):
+    model = enabled_slice(model_class)
+    env = Environment(model)
+    env.dirty[(2, LINE_X)] = [0xD0, 0xD1]
+    env.auto_memory = False
+    env.send(D2D, READ, 1, 1, LINE_X)
+    env.send(D2D, READ, 3, 2, LINE_X, delay=1)
+    env.run(30)
+    first = env.grants[(1, 1)]
+    assert env.completed[(1, 1)] == [0xD0, 0xD1]
+    return model, env, first
+
+
+def test_read_retires_after_compack_and_memory_completion():
+    model, env, first = read_with_late_memory_completion(SliceModel)
+    second = env.grants[(3, 2)]
+    assert model.entries[first] is not None and not model.entries[second].owner
+    assert sent(model, "req", entry=second) == []
+    model.response(MESH, HA.RSP_MEM_COMP, first)
+    env.auto_memory = True
+    env.run_until_idle()
+    assert env.completed[(3, 2)] == [0xD0, 0xD1]
+
+    model, env, first = read_with_late_memory_completion(RetireOnCompAck)
+    model.response(MESH, HA.RSP_MEM_COMP, first)
+    with pytest.raises(ProtocolError, match="not live"):
+        env.run(5)
+
+
+class StaleWithoutData(SliceModel):
+    def _advance(self, entry):
+        if entry.owner and not entry.retiring and entry.phase == "data" and entry.stale:
+            self._send_comp(entry)
+            entry.retiring = True
+        super()._advance(entry)
+
+
+def stale_write_back_before_its_data(model_class):
+    model = enabled_slice(model_class)
+    env = Environment(model, latency=4)
+    env.auto_write = False
+    env.send(MESH, WRITE, 0, 1, LINE_X, data=[0xE0, 0xE1])
+    env.step()
+    env.send(D2D, WRITE_BACK, 2, 2, LINE_X, data=[0x20, 0x21])
+    env.run(6)
+    env.write_data(0, 1)
+    env.run(40)
+    return model, env
+
+
+def test_stale_write_back_waits_for_its_data():
+    model, env = stale_write_back_before_its_data(SliceModel)
+    write_back = model.entries[env.grants[(2, 2)]]
+    assert env.completed[(0, 1)] == "comp" and write_back.owner and write_back.stale
+    assert (2, 2) not in env.completed
+    env.write_data(2, 2)
+    env.run_until_idle()
+    assert env.completed[(2, 2)] == "comp" and env.memory[LINE_X] == [0xE0, 0xE1]
+
+    model, env = stale_write_back_before_its_data(StaleWithoutData)
+    assert env.completed[(2, 2)] == "comp"
+    env.write_data(2, 2)
+    with pytest.raises(ProtocolError, match="not live"):
+        env.run(5)
+
+
+def test_read_waits_for_the_beats_of_both_dirty_ports():
+    model = enabled_slice()
+    model.request(D2D, READ, 2, 1, LINE_X)
+    model.run(2)
+    model.response(MESH, HA.RSP_SNP_RESP, 0, 2, 0b0001, 0b0001)
+    model.response(D2D, HA.RSP_SNP_RESP, 0, 2, 0b1010, 0b0010)
+    for beat in range(2):
+        model.data(MESH, HA.DAT_SNP_RESP_DATA, 0, beat, 0x30 + beat)
+    model.run(10)
+    assert sent(model, "req", HA.REQ_MEM_WRITE) == []
+    for beat in range(2):
+        model.data(D2D, HA.DAT_SNP_RESP_DATA, 0, beat, 0x40 + beat)
+    model.run(4)
+    assert len(sent(model, "req", HA.REQ_MEM_WRITE)) == 1
+    assert [m.data for m in sent(model, "dat", HA.DAT_MEM_WR_DATA)] == [0x40, 0x41]
+    assert [m.data for m in sent(model, "dat", HA.DAT_COMP_DATA)] == [0x40, 0x41]
+
+
+# ReadUnique and the holder's stores
+
+def test_read_unique_flow():
+    model = enabled_slice()
+    env = Environment(model)
+    env.dirty[(2, LINE_X)] = [0xD0, 0xD1]
+    env.send(D2D, READ_UNIQUE, 1, 5, LINE_X)
+    env.send(MESH, READ_UNIQUE, 0, 6, LINE_X + 8)
+    env.run_until_idle()
+    assert pair_of(READ_UNIQUE, 1) == pair_of(READ, 1)
+    assert sent(model, "req", HA.REQ_SNP_SHARED) == []
+    assert {(m.port, m["die_mask"]) for m in sent(model, "req", HA.REQ_SNP_INVALID) if m["txn"] == 5} == \
+        {(MESH, 0b0001), (D2D, 0b1100)}
+    assert env.completed[(1, 5)] == [0xD0, 0xD1] and env.memory[LINE_X] == [0xD0, 0xD1]
+    assert env.completed[(0, 6)] == env.line(LINE_X + 8)
+    assert [m["txn"] for m in sent(model, "req", HA.REQ_MEM_READ)] == [6]
+    assert (1, LINE_X) in env.unique and (2, LINE_X) not in env.dirty
+
+    with pytest.raises(ProtocolError, match="without holding"):
+        env.store(2, LINE_X, [0x10, 0x11])
+
+
+def test_stores_in_turn_through_read_unique():
+    model = enabled_slice()
+    env = Environment(model)
+    env.send(D2D, READ_UNIQUE, 1, 1, LINE_X)
+    env.run_until_idle()
+    env.store(1, LINE_X, [0x10, env.completed[(1, 1)][1]])
+    env.send(MESH, READ_UNIQUE, 0, 2, LINE_X)
+    env.run_until_idle()
+    merged = [env.completed[(0, 2)][0], 0x21]
+    env.store(0, LINE_X, merged)
+    env.send(MESH, WRITE_BACK, 0, 3, LINE_X, data=merged)
+    env.run_until_idle()
+    assert env.memory[LINE_X] == [0x10, 0x21]
+    assert (1, LINE_X) not in env.unique
+
+    model.request(D2D, READ_UNIQUE, 1, 4, LINE_X)
+    model.step()
+    model.request(D2D, WRITE_BACK, 1, 5, LINE_X)
+    model.step()
+    with pytest.raises(ProtocolError, match="awaits Comp"):
+        model.request(D2D, READ_UNIQUE, 1, 6, LINE_X)
+
+
+class UniqueDiePassedDown(SliceModel):
+    def _passed_dies(self, retired):
+        return retired.answered_dies | retired.inherited_dies
+
+
+def write_back_after_own_read_unique(model_class):
+    model = enabled_slice(model_class)
+    env = Environment(model, latency=4)
+    env.auto_ack = False
+    env.send(MESH, WRITE, 0, 1, LINE_X, data=[0xE0, 0xE1])
+    env.step()
+    env.send(D2D, READ_UNIQUE, 1, 2, LINE_X)
+    for _ in range(100):
+        env.step()
+        if (1, 2) in env.completed:
+            break
+    unique = env.grants[(1, 2)]
+    assert model.entries[unique].inherited_dies >> 1 & 1
+    env.store(1, LINE_X, [0x50, 0x51])
+    env.send(D2D, WRITE_BACK, 1, 3, LINE_X, data=[0x50, 0x51])
+    env.run(4)
+    assert model.entries[env.grants[(1, 3)]].predecessor == unique
+    model.response(D2D, HA.RSP_COMP_ACK, unique, 1)
+    env.run_until_idle()
+    return env
+
+
+def test_write_back_after_own_read_unique_is_not_stale():
+    env = write_back_after_own_read_unique(SliceModel)
+    assert env.completed[(1, 3)] == "comp" and env.memory[LINE_X] == [0x50, 0x51]
+    assert write_back_after_own_read_unique(UniqueDiePassedDown).memory[LINE_X] == [0xE0, 0xE1]
+
+
 # register block and counters
 
 def test_registers_and_counters():
@@ -617,7 +831,7 @@ def test_random_traffic_drains():
         model.set_threshold(pair, generator.choice([0, 1, 3]))
     model.hold_timeout = 12
     env = Environment(model, latency=3)
-    opcodes = [READ, READ, WRITE, WRITE_BACK, IO_READ, IO_WRITE]
+    opcodes = [READ, READ, READ_UNIQUE, WRITE, WRITE_BACK, IO_READ, IO_WRITE]
     keys = set()
     txn = 0
     for _ in range(1500):
@@ -633,7 +847,7 @@ def test_random_traffic_drains():
             # requester rules of the die
             if any(env.requests[key]["line"] == line for key in ungranted if key[0] == die):
                 continue
-            if opcode in (WRITE, WRITE_BACK) and \
+            if opcode in (WRITE, WRITE_BACK, READ_UNIQUE) and \
                     any(env.requests[key]["line"] == line for key in write_backs if key[0] == die):
                 continue
             env.send(port, opcode, die, txn, line)
