@@ -36,12 +36,13 @@ Message model
 -------------
 
 The block is one slice with ``ENTRIES`` tracker entries and one line, X. Remote dies 1 and 2 request
-the line through the adapter. Each has a cache state of X (invalid, shared or modified), one slot for a
-``ReadLine``, ``WriteLine``, ``IoRead`` or ``IoWrite``, and one slot for a ``WriteBack`` with its
-write-back buffer. The local die 0 is only snooped, on the mesh port. A die holds X modified only from
-the start, because a line read with ``ReadLine`` stays clean and a ``WriteLine`` writes through the
-home, so the start states are every die invalid or one die modified. Memory and the I/O target answer
-on the mesh.
+the line through the adapter. Each has a cache state of X (invalid, shared, unique or modified), one
+slot for a ``ReadLine``, ``ReadUnique``, ``WriteLine``, ``IoRead`` or ``IoWrite``, and one slot for a
+``WriteBack`` with its write-back buffer. A ``ReadUnique`` leaves its die with the unique copy, into
+which the die may store, which makes the copy modified. A line read with ``ReadLine`` stays clean and a
+``WriteLine`` writes through the home. The local die 0 sends no request and is only snooped, on the
+mesh port, so it holds X modified only from the start, and the start states are every die invalid or
+one die modified. Memory and the I/O target answer on the mesh.
 
 An entry holds what the entry engine holds: the request's opcode and die, the owner flag, the
 predecessor link, its phase, the snoop responses it awaits, its buffer, the dies that answered its
@@ -49,10 +50,10 @@ snoops and the dies it inherited. The block
 grants a request when an entry is free, and may retry any request at any time, which stands for every
 state of the reservations. The allocator itself is in the pipeline model.
 
-Data are version numbers. Memory starts at 0, a modified start copy is 1, and each ``WriteLine``
-makes the next number. ``latest`` is the number of the last write in the
-line's order, which for a ``WriteLine`` is the moment its ``MemWrite`` leaves. The I/O target has its
-own numbers.
+Data are version numbers. Memory starts at 0, a modified start copy is 1, and each ``WriteLine`` and
+each store into a unique copy makes the next number. ``latest`` is the number of the last write in the
+line's order, which for a ``WriteLine`` is the moment its ``MemWrite`` leaves and for a store the
+moment it is made. The I/O target has its own numbers.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +121,11 @@ and channel covers. A memory request carries its data, and memory answers in ord
      - snoops, memory requests and completions come only from the owner
    * - one writer
      - invariant
-     - at most one die holds X modified, and then no other die holds it
+     - at most one die holds X unique or modified, and then no other die holds it
+   * - store into the latest data
+     - assertion
+     - a store is merged into a copy of ``latest``, in a unique copy and in a merged ``WriteLine`` of
+       the hazard below
    * - cached copies hold the latest write
      - invariant
      - every valid copy at a die is ``latest``
@@ -129,8 +134,8 @@ and channel covers. A memory request carries its data, and memory answers in ord
      - a write-back buffer that still answers snoops with data holds ``latest``
    * - read returns the latest write
      - assertion
-     - a ``ReadLine``'s ``CompData`` carries ``latest`` when it reaches the die, and an ``IoRead``
-       returns the latest ``IoWrite``
+     - the ``CompData`` of a ``ReadLine`` or ``ReadUnique`` carries ``latest`` when it reaches the die,
+       and an ``IoRead`` returns the latest ``IoWrite``
    * - write-back writes the latest data
      - assertion
      - a ``WriteBack`` that writes memory carries ``latest``
@@ -139,7 +144,8 @@ and channel covers. A memory request carries its data, and memory answers in ord
      - with no entry live, no message in flight and no die modified, memory holds ``latest``
    * - unexpected message
      - error
-     - every receiver rejects a message that its state does not expect
+     - every receiver rejects a message that its state does not expect, so a message reaching an entry
+       that no longer expects it is an error
    * - queue overflow
      - assertion
      - no queue holds more than ``QUEUE_DEPTH`` messages
@@ -155,7 +161,8 @@ Cover properties confirm that the run reaches a ``WriteBack`` that inherits its 
 completes without a memory write, a remote die supplying its modified line, a write-back buffer
 answering a snoop after its ``Grant``, a ``WriteBack`` granted and one retried while its die holds a
 snoop, a retried ``WriteBack`` dropped after its die answered, a ``WriteLine`` owner given dirty data,
-the local die supplying a read, and a ``ReadLine`` behind its own die's ``WriteBack``.
+the local die supplying a read, a ``ReadLine`` behind its own die's ``WriteBack``, and a
+``WriteBack`` linked behind its own die's ``ReadUnique`` after that die had answered an earlier owner.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +194,12 @@ a snoop, whose line is then no longer dirty, so leaving it out hides no lost wri
 always has its snoop attribute set. Requests go to one line only, and the I/O requests use that line's
 address, so they wait in its chain as the line compare makes them do. Timing, credits, resets and
 the ports' link state are not modelled (DR-8 is a bench matter).
+
+Two cuts keep the run within its five minutes since ``ReadUnique`` was added, which took the model from
+0.9 million to 3.6 million states. A die sends ``ReadUnique`` only from the invalid state, because an
+upgrade from a ``ReadLine`` copy is the same request at the home and differs only in the die's answer
+of shared instead of miss to a snoop ahead of it. A unique copy takes one store, because a second store
+into a modified line sends nothing to the home.
 
 Allocation pipeline model
 -------------------------
@@ -246,9 +259,9 @@ enable clears the starvation counters and the hold.
    * - registered sums match the tables
      - invariant
      - ``unused`` and ``shared`` equal the sums over the pairs and entries
-   * - minimums within ENTRIES
+   * - a full slice frees an entry into the shared pool
      - invariant
-     - the minimums never sum past ``ENTRIES``
+     - with every entry live, some pair holds more than its minimum, so a retirement can start a hold
    * - held entry is free
      - invariant
      - a held entry is never live
@@ -295,7 +308,7 @@ one that times out.
      - hold time-out
    * - ``MINIMUM_MAX``
      - 2
-     - largest minimum written, so two writes can sum past ``ENTRIES``
+     - largest minimum written, so two writes can sum to ``ENTRIES`` and past it
 
 The model has one class, so two pairs on two dies stand for the 16 pairs. Classes enter the allocator
 only as part of the pair, so the reservation, pool and hold arithmetic and the die arbitration are
@@ -308,7 +321,7 @@ configuration bus, whose write takes effect at once.
 Results
 -------
 
-The figures are from ``make model`` on 4 threads.
+The figures are from ``make model MODEL_THREADS=3``.
 
 .. list-table::
    :header-rows: 1
@@ -319,18 +332,18 @@ The figures are from ``make model`` on 4 threads.
      - time
      - result
    * - ``ha_messages``
-     - 894,544
-     - 3,650,848
-     - 47 s
+     - 3,631,718
+     - 14,864,076
+     - 192 s
      - no error, every cover reached
    * - ``ha_alloc_pipeline``
-     - 498,204
-     - 10,855,830
-     - 160 s
+     - 431,820
+     - 9,367,998
+     - 155 s
      - no error, every cover reached
 
 Times vary by about 10% with the machine's load, and the liveness property takes most of them.
-``make model-hazards`` takes about 6 minutes on one thread, most of it in compiling the copies.
+``make model-hazards`` takes about 10 minutes on one thread, most of it in compiling the copies.
 
 Decisions
 ---------
@@ -343,15 +356,17 @@ The models fixed these rules where the plan left a choice. The message model dec
    Snoops and memory requests may go out before it.
 #. A ``Retry`` may come for any request, and a retried request is sent again, except a ``WriteBack``
    whose die has since answered a snoop of the line.
-#. A line read with ``ReadLine`` is clean at the requester and never becomes dirty there, so there is
-   no exclusive state and no silent upgrade. A die holds a line dirty only from outside this
-   protocol, which the model gives as a start state.
+#. A line read with ``ReadLine`` is clean at the requester and never becomes dirty there. A die
+   modifies a line only in the unique copy that a ``ReadUnique`` gave it, or holds it dirty from
+   outside this protocol, which the model gives as a start state.
 #. A ``ReadLine`` reads memory only once every snoop answer is in. With snooped data it sends
    ``MemWrite`` and ``CompData`` together, and it retires on ``CompAck`` and ``MemComp``.
 #. A ``WriteLine`` is sent from the invalid state and leaves the writer without a copy. Its
    ``MemWrite`` leaves once both beats and every snoop answer are in, and the write takes effect there.
-#. An entry that writes memory retires only after ``MemComp``, so a line has at most one memory request
-   outstanding.
+#. An entry retires only when nothing more is owed to it: an entry that writes memory only after
+   ``MemComp``, a read only after ``CompAck``, and a ``WriteBack``, stale or not, only after both
+   beats. A line thus has at most one memory request outstanding, and no message reaches an entry
+   that no longer expects it.
 #. An ``IoRead`` retires on ``CompAck``. I/O requests are compared by line address like the other
    classes.
 #. Each owner records every die named in a ``SnpResp`` it takes, whatever that die's status
@@ -367,24 +382,30 @@ The models fixed these rules where the plan left a choice. The message model dec
 #. A write-back buffer answers snoops with its data until its ``WriteBack`` completes or the buffer has
    answered a ``SnpInvalid``, after which it answers as a miss. Otherwise a later snoop would take data
    that a ``WriteLine`` has since overwritten.
-#. A die sends no ``WriteLine`` to a line while its own ``WriteBack`` of that line awaits ``Comp``,
-   because until then its write-back buffer still answers snoops with the older data.
+#. A die sends no ``WriteLine`` or ``ReadUnique`` to a line while its own ``WriteBack`` of that line
+   awaits ``Comp``, because until then its write-back buffer still answers snoops with the older data.
+#. A ``ReadUnique`` snoops with ``SnpInvalid``, takes snooped data as a ``ReadLine`` does, and retires
+   on ``CompAck`` and any ``MemComp``. Only its holder modifies the line, so every store is merged into
+   the latest data. The holder answers a snoop with its data once it has stored, and writes the line
+   back with ``WriteBack``.
+#. A retiring ``ReadUnique`` passes down the dies that answered, less its own die. That die now holds
+   data newer than any answer it gave, and its next ``WriteBack`` must write memory.
 
 The pipeline model decided:
 
-12. The stage decides one request a cycle. The picked head leaves its queue with a ``Grant`` or a
+14. The stage decides one request a cycle. The picked head leaves its queue with a ``Grant`` or a
     ``Retry``, and the other head waits. The round-robin pointer moves past the picked die on every
     decision.
-13. The sums are registered. ``unused`` follows each pair's net change of occupancy in the cycle, and
+15. The sums are registered. ``unused`` follows each pair's net change of occupancy in the cycle, and
     ``shared`` the net change of free entries, unused reservations and the held entry.
-14. A retiring entry may be held when its pair's occupancy, less earlier retirements of the same cycle,
+16. A retiring entry may be held when its pair's occupancy, less earlier retirements of the same cycle,
     exceeds the pair's minimum. The lowest-numbered such entry is held, for the lowest-numbered starving
     pair, and only when no hold is registered.
-15. A hold lasts ``HOLD_TIMEOUT`` cycles after the cycle in which its entry freed. When it times out,
+17. A hold lasts ``HOLD_TIMEOUT`` cycles after the cycle in which its entry freed. When it times out,
     the entry returns to the pool and the pair's starvation counter is cleared.
-16. Clearing the enable clears the starvation counters and the hold at the same clock edge. While the
+18. Clearing the enable clears the starvation counters and the hold at the same clock edge. While the
     enable is clear, no retry is counted and no hold starts.
-17. An entry granted in a cycle is seen by the line compare from the next cycle, and a retired entry
+19. An entry granted in a cycle is seen by the line compare from the next cycle, and a retired entry
     is free for allocation from the next cycle. The payload word is written in the cycle after the
     grant, and snoop responses are kept in the entry engine's flops.
 
@@ -437,6 +458,21 @@ gives the failing sequence with the outcome that the design must show.
      - write-back buffers hold the latest write
      - 16
      - ``model_write_line_behind_writeback.txt``
+   * - ``RETIRE_WHEN_NOTHING_OWED``
+     - R2-2, decision 6
+     - unexpected memory response
+     - 14
+     - ``model_retire_before_memcomp.txt``
+   * - ``MODIFY_ONLY_UNIQUE``
+     - R2-3, decision 12
+     - store into the latest data
+     - 35
+     - ``model_store_needs_read_unique.txt``
+   * - ``DROP_UNIQUE_DIE_AT_RETIRE``
+     - R2-3, decision 13
+     - memory holds the latest write once the home is idle
+     - 32
+     - ``model_writeback_after_own_read_unique.txt``
    * - ``SNOOP_STATUS_IN_FLOPS``
      - DR-2
      - payload written twice in one cycle
@@ -454,9 +490,14 @@ gives the failing sequence with the outcome that the design must show.
      - ``model_hold_reserved_entry.txt``
    * - ``REFUSE_MINIMUM_OVERFLOW``
      - DR-9
-     - minimums within ENTRIES
+     - reservations backed by free entries
      - 2
      - ``model_minimum_overflow.txt``
+   * - ``KEEP_SHARED_ENTRY``
+     - R2-4
+     - a full slice frees an entry into the shared pool
+     - 7
+     - ``model_minimum_shared_entry.txt``
    * - ``CLEAR_STARVATION_WHEN_DISABLED``
      - DR-10
      - starvation state outlives reconfiguration
@@ -467,7 +508,10 @@ The traces of ``MARK_STALE_WRITEBACKS`` and ``ANSWER_AFTER_WRITEBACK_GRANT`` bot
 owner, and look alike at the block once the die keeps the rule, so
 ``model_writeback_after_snoop.txt`` gives the same order with a ``ReadLine`` owner, which takes the
 buffer's data. ``model_write_line_behind_writeback.txt`` shows the legal order, in which die 2's later
-``ReadLine`` reads the ``WriteLine``'s data.
+``ReadLine`` reads the ``WriteLine``'s data. The three cases of the second review (R2-2, R2-3) give the
+legal order: die 2's ``ReadLine`` starts only after the ``MemComp`` of the ``ReadLine`` ahead of it, die
+1 takes the line with ``ReadUnique`` before it stores, and die 2's ``WriteBack`` behind its own
+``ReadUnique`` writes memory.
 
 Case files
 ~~~~~~~~~~
@@ -488,8 +532,8 @@ cannot read. A message case drives the slice's ports.
      - the testbench drives the message (both beats of a data message) into the block
    * - ``expect PORT CHANNEL MESSAGE FIELDS``
      - the block must send the message (with its beats for ``MemWrite`` and ``CompData``)
-   * - ``local ACTION die=D line=L``
-     - a die evicts or drops its copy, with no message
+   * - ``local evicts|drops die=D line=L``, ``local stores die=D line=L data=V``
+     - a die evicts or drops its copy, or stores into its unique copy, with no message
    * - ``config enable=0|1``
      - the enable is written, to give a request its ``Retry``
    * - ``result memory line=L data=V``, ``result die=D line=L data=V``
@@ -522,8 +566,9 @@ A pipeline case steps the allocation stage.
 receive channels of the block and ``expect`` lines transmit channels. Lines are ``X``, ``Y`` and ``Z``
 and data values ``D0`` (memory's first content) to ``D9``. Entries are named ``E0``, ``E1`` and so on,
 each bound by the ``Grant`` that first names it, whatever entry number the slice picks. A ``send`` is
-driven once every ``expect`` above it has been seen, consecutive ``expect`` lines may come in any order,
-and a message that no ``expect`` names fails the case. A ``mask`` lists the snooped dies, and a
+driven once every ``expect`` above it has been seen, an ``expect`` matches only a message sent after the
+``send`` above it, consecutive ``expect`` lines may come in any order, and a message that no ``expect``
+names fails the case. A ``mask`` lists the snooped dies, and a
 ``status`` gives each snooped die's answer (``miss``, ``shared`` or ``dirty``). The local die is 0 in
 message cases, and die 3 answers every snoop as a miss, since the message model has two remote dies.
 

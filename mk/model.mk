@@ -30,10 +30,14 @@ MODEL_HAZARDS := \
   ha_messages:ANSWER_AFTER_WRITEBACK_GRANT \
   ha_messages:DROP_ANSWERED_WRITEBACK \
   ha_messages:WRITE_LINE_AFTER_WRITEBACK_COMP \
+  ha_messages:RETIRE_WHEN_NOTHING_OWED \
+  ha_messages:MODIFY_ONLY_UNIQUE \
+  ha_messages:DROP_UNIQUE_DIE_AT_RETIRE \
   ha_alloc_pipeline:SNOOP_STATUS_IN_FLOPS \
   ha_alloc_pipeline:PROMOTE_LINK_AT_RETIRE \
   ha_alloc_pipeline:HOLD_FROM_SHARED_POOL \
   ha_alloc_pipeline:REFUSE_MINIMUM_OVERFLOW \
+  ha_alloc_pipeline:KEEP_SHARED_ENTRY \
   ha_alloc_pipeline:CLEAR_STARVATION_WHEN_DISABLED
 
 .PHONY: model-hazards

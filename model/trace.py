@@ -163,6 +163,7 @@ class MessageReplay(Replay):
         self.model.set_control(True, 0)
         self.transactions = {}
         self.matched = set()
+        self.since = 0
         self.memory = {}
         self.die_data = {}
 
@@ -226,6 +227,7 @@ class MessageReplay(Replay):
     def _send(self, line):
         if len(line.words) != 3 or line.words[0] not in PORTS:
             self.fail(line, "send takes a port, a channel and a message")
+        self.since = len(self.model.outbox)
         port, channel, name = line.words
         if channel == "req" and name in REQUESTS:
             self.need(line, "die", "line")
@@ -271,7 +273,8 @@ class MessageReplay(Replay):
 
     def _unmatched(self, port, channel, opcode):
         return [(n, m) for n, m in enumerate(self.model.outbox)
-                if n not in self.matched and m.port == port and m.channel == channel and m.opcode == opcode]
+                if n >= self.since and n not in self.matched and m.port == port and m.channel == channel
+                and m.opcode == opcode]
 
     def _bound(self, line):
         label = line.fields.get("entry")

@@ -9,6 +9,7 @@ const
   PROMOTE_LINK_AT_RETIRE: true;
   HOLD_FROM_SHARED_POOL: true;
   REFUSE_MINIMUM_OVERFLOW: true;
+  KEEP_SHARED_ENTRY: true;
   SNOOP_STATUS_IN_FLOPS: true;
   CLEAR_STARVATION_WHEN_DISABLED: true;
 
@@ -479,7 +480,9 @@ rule "write minimum"
 begin
   assert "starvation state outlives reconfiguration"
     hold.state = HOLD_NONE & forall p: pair_t do starvation[p] = 0 end;
-  if !REFUSE_MINIMUM_OVERFLOW | minimum_sum() - minimum[pair] + value <= ENTRIES then
+  -- one entry stays outside every reservation, or no entry frees into the shared pool and no hold starts
+  if !REFUSE_MINIMUM_OVERFLOW | minimum_sum() - minimum[pair] + value < ENTRIES
+     | !KEEP_SHARED_ENTRY & minimum_sum() - minimum[pair] + value = ENTRIES then
     minimum[pair] := value;
     unused := unused_sum();
     shared := free_count() - unused_sum() - held_count();
@@ -487,8 +490,9 @@ begin
 end;
 end;
 
-invariant "minimums within ENTRIES"
-  minimum_sum() <= ENTRIES;
+-- otherwise no entry ever frees into the shared pool, no hold starts, and a pair with no minimum starves
+invariant "a full slice frees an entry into the shared pool"
+  free_count() = 0 -> exists p: pair_t do occupancy[p] > minimum[p] end;
 
 invariant "registered sums match the tables"
   unused = unused_sum()

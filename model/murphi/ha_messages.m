@@ -13,6 +13,9 @@ const
   ANSWER_AFTER_WRITEBACK_GRANT: true;
   DROP_ANSWERED_WRITEBACK: true;
   WRITE_LINE_AFTER_WRITEBACK_COMP: true;
+  RETIRE_WHEN_NOTHING_OWED: true;
+  MODIFY_ONLY_UNIQUE: true;
+  DROP_UNIQUE_DIE_AT_RETIRE: true;
 
 type
   entry_t: scalarset(ENTRIES);
@@ -23,7 +26,7 @@ type
   io_version_t: 0..IO_VERSIONS;
 
   op_t: enum {
-    READ_LINE, WRITE_LINE, WRITE_BACK, IO_READ, IO_WRITE,
+    READ_LINE, READ_UNIQUE, WRITE_LINE, WRITE_BACK, IO_READ, IO_WRITE,
     RETRY, GRANT, COMP, COMP_DATA, COMP_ACK, WR_DATA,
     SNP_SHARED, SNP_INVALID, SNP_RESP, SNP_RESP_DATA,
     MEM_READ, MEM_WRITE, MEM_DATA, MEM_COMP
@@ -37,6 +40,8 @@ type
     entry: entry_t;
     die: die_t;
     version: version_t;
+    -- the copy a merged store started from, defined only for a WriteLine merged into a shared copy
+    base: version_t;
     status: array [die_t] of status_t;
   end;
 
@@ -61,13 +66,15 @@ type
     write_data: boolean;
     buffer: version_t;
     written: version_t;
+    base: version_t;
     answered: array [die_t] of boolean;
     inherited: array [die_t] of boolean;
     acked: boolean;
     memory_done: boolean;
   end;
 
-  cache_t: enum { CACHE_I, CACHE_S, CACHE_M };
+  -- CACHE_E is the unmodified copy of a ReadUnique, which its holder may modify
+  cache_t: enum { CACHE_I, CACHE_S, CACHE_E, CACHE_M };
   slot_state_t: enum { SLOT_IDLE, SLOT_SENT, SLOT_RETRIED, SLOT_GRANTED };
 
   slot_t: record
@@ -75,6 +82,7 @@ type
     kind: op_t;
     entry: entry_t;
     version: version_t;
+    base: version_t;
     holds_line: boolean;
   end;
 
@@ -252,7 +260,7 @@ begin
   snoops_done := entry[e].phase = SNOOPING & !entry[e].wait_mesh & !entry[e].wait_d2d
                  & entry[e].data_owed = 0;
   switch entry[e].kind
-  case READ_LINE:
+  case READ_LINE, READ_UNIQUE:
     if snoops_done then
       if entry[e].snooped_data then
         send_memory(MEM_WRITE, e, entry[e].buffer);
@@ -270,12 +278,15 @@ begin
       entry[e].phase := WRITE_WAIT;
     end;
     if entry[e].phase = WRITE_WAIT & entry[e].write_data then
+      assert "store merged into data older than the latest write"
+        isundefined(entry[e].base) | entry[e].base = latest;
       latest := entry[e].written;
       send_memory(MEM_WRITE, e, entry[e].buffer);
       entry[e].phase := MEMORY;
     end;
   case WRITE_BACK:
-    if entry[e].phase = WRITE_WAIT & entry[e].write_data then
+    if entry[e].phase = WRITE_WAIT
+       & (entry[e].write_data | !RETIRE_WHEN_NOTHING_OWED & entry[e].inherited[entry[e].die]) then
       if MARK_STALE_WRITEBACKS & entry[e].inherited[entry[e].die] then
         cover "stale write-back completes without writing memory" true;
         finish(e);
@@ -302,7 +313,7 @@ begin
   switch entry[e].kind
   case READ_LINE:
     send_snoops(e, SNP_SHARED);
-  case WRITE_LINE:
+  case READ_UNIQUE, WRITE_LINE:
     send_snoops(e, SNP_INVALID);
   case WRITE_BACK, IO_WRITE:
     entry[e].phase := WRITE_WAIT;
@@ -321,12 +332,17 @@ var
   found: boolean;
   done: boolean;
   passed: array [die_t] of boolean;
+  unique_die: array [die_t] of boolean;
 begin
   current := e;
   done := true;
   while done do
+    -- a retiring ReadUnique has given its die newer data, so that die's earlier answers are not passed on
     for d: die_t do
-      passed[d] := MARK_STALE_WRITEBACKS & (entry[current].answered[d] | entry[current].inherited[d]);
+      passed[d] := MARK_STALE_WRITEBACKS & (entry[current].answered[d] | entry[current].inherited[d])
+                   & !(DROP_UNIQUE_DIE_AT_RETIRE & entry[current].kind = READ_UNIQUE & d = entry[current].die);
+      unique_die[d] := entry[current].kind = READ_UNIQUE & d = entry[current].die
+                       & (entry[current].answered[d] | entry[current].inherited[d]);
     end;
     retire(current);
     found := false;
@@ -345,6 +361,9 @@ begin
         entry[current].inherited[d] := entry[current].inherited[d] | passed[d];
         if passed[d] & entry[current].kind = WRITE_BACK & d = entry[current].die then
           cover "write-back inherits its own die's answer" true;
+        end;
+        if unique_die[d] & entry[current].kind = WRITE_BACK & d = entry[current].die then
+          cover "write-back behind its own die's ReadUnique" true;
         end;
       end;
       start_owner(current, done);
@@ -393,8 +412,11 @@ begin
       cover "retried write-back dropped after its die answered" true;
       clear_slot(die[d].writeback);
     end;
-  elsif die[d].cache = CACHE_S then
+  elsif die[d].cache = CACHE_S | die[d].cache = CACHE_E then
     status := SNOOP_SHARED;
+    if op = SNP_SHARED then
+      die[d].cache := CACHE_S;
+    end;
   end;
   if op = SNP_INVALID then
     die[d].cache := CACHE_I;
@@ -464,7 +486,7 @@ var
 begin
   n := 0;
   for d: die_t do
-    if die[d].cache = CACHE_M then
+    if die[d].cache = CACHE_M | die[d].cache = CACHE_E then
       n := n + 1;
     end;
   end;
@@ -554,6 +576,44 @@ ruleset d: remote_t do
     die_sends(d, WRITE_LINE);
   end;
 
+  rule "die sends ReadUnique"
+    die[d].request.state = SLOT_IDLE & die[d].cache = CACHE_I & die_may_request(d)
+    & (!WRITE_LINE_AFTER_WRITEBACK_COMP | die[d].writeback.state = SLOT_IDLE)
+  ==>
+  begin
+    die[d].request.state := SLOT_SENT;
+    die[d].request.kind := READ_UNIQUE;
+    die_sends(d, READ_UNIQUE);
+  end;
+
+  -- one store a ReadUnique, since a second store into a modified line changes nothing at the home
+  rule "die stores into its unique line"
+    die[d].cache = CACHE_E & versions_used < VERSIONS
+  ==>
+  begin
+    assert "store merged into data older than the latest write" die[d].version = latest;
+    versions_used := versions_used + 1;
+    die[d].cache := CACHE_M;
+    die[d].version := versions_used;
+    latest := versions_used;
+  end;
+
+  -- off in the design: a die merges a store into its ReadLine copy and writes the line with WriteLine
+  rule "die merges a store into a shared copy"
+    !MODIFY_ONLY_UNIQUE & die[d].cache = CACHE_S & die[d].request.state = SLOT_IDLE & die_may_request(d)
+    & versions_used < VERSIONS & die[d].writeback.state = SLOT_IDLE
+  ==>
+  begin
+    versions_used := versions_used + 1;
+    die[d].request.state := SLOT_SENT;
+    die[d].request.kind := WRITE_LINE;
+    die[d].request.version := versions_used;
+    die[d].request.base := die[d].version;
+    die[d].cache := CACHE_I;
+    undefine die[d].version;
+    die_sends(d, WRITE_LINE);
+  end;
+
   rule "die sends IoRead"
     die[d].request.state = SLOT_IDLE & die_may_request(d)
   ==>
@@ -587,7 +647,7 @@ ruleset d: remote_t do
   end;
 
   rule "die drops clean line"
-    die[d].cache = CACHE_S
+    die[d].cache = CACHE_S | die[d].cache = CACHE_E
   ==>
   begin
     die[d].cache := CACHE_I;
@@ -650,6 +710,9 @@ ruleset d: remote_t do
         die[d].request.entry := m.entry;
         if m.kind = WRITE_LINE | m.kind = IO_WRITE then
           wr.version := die[d].request.version;
+          if !isundefined(die[d].request.base) then
+            wr.base := die[d].request.base;
+          end;
           push(data_in[d], wr);
         end;
       end;
@@ -689,9 +752,13 @@ ruleset d: remote_t do
     if die[d].request.state != SLOT_GRANTED | die[d].request.entry != m.entry then
       error "CompData for no granted read";
     end;
-    if die[d].request.kind = READ_LINE then
+    if die[d].request.kind = READ_LINE | die[d].request.kind = READ_UNIQUE then
       assert "read returns data older than the latest write" m.version = latest;
-      die[d].cache := CACHE_S;
+      if die[d].request.kind = READ_LINE then
+        die[d].cache := CACHE_S;
+      else
+        die[d].cache := CACHE_E;
+      end;
       die[d].version := m.version;
     elsif die[d].request.kind != IO_READ then
       error "CompData for a write";
@@ -848,7 +915,8 @@ ruleset d: remote_t; e: entry_t do
   begin
     m := request_in[d].item[0];
     pop(request_in[d]);
-    if !(m.op = READ_LINE | m.op = WRITE_LINE | m.op = WRITE_BACK | m.op = IO_READ | m.op = IO_WRITE) then
+    if !(m.op = READ_LINE | m.op = READ_UNIQUE | m.op = WRITE_LINE | m.op = WRITE_BACK | m.op = IO_READ
+         | m.op = IO_WRITE) then
       error "unexpected message on the request channel";
     end;
     linked := false;
@@ -898,7 +966,8 @@ ruleset d: remote_t do
   begin
     m := request_in[d].item[0];
     pop(request_in[d]);
-    if !(m.op = READ_LINE | m.op = WRITE_LINE | m.op = WRITE_BACK | m.op = IO_READ | m.op = IO_WRITE) then
+    if !(m.op = READ_LINE | m.op = READ_UNIQUE | m.op = WRITE_LINE | m.op = WRITE_BACK | m.op = IO_READ
+         | m.op = IO_WRITE) then
       error "unexpected message on the request channel";
     end;
     if m.op = WRITE_BACK & snoop_to_die[d].count > 0 then
@@ -917,13 +986,14 @@ ruleset d: remote_t do
     m := ack_in[d].item[0];
     pop(ack_in[d]);
     e := m.entry;
-    if m.op != COMP_ACK | !entry[e].live | !(entry[e].kind = READ_LINE | entry[e].kind = IO_READ)
+    if m.op != COMP_ACK | !entry[e].live
+       | !(entry[e].kind = READ_LINE | entry[e].kind = READ_UNIQUE | entry[e].kind = IO_READ)
        | entry[e].die != d
        | entry[e].phase != ACK_WAIT | entry[e].acked then
       error "unexpected CompAck";
     end;
     entry[e].acked := true;
-    if entry[e].memory_done then
+    if entry[e].memory_done | !RETIRE_WHEN_NOTHING_OWED then
       retire_and_pass(e);
     end;
   end;
@@ -945,6 +1015,9 @@ ruleset d: remote_t do
       entry[e].write_data := true;
       entry[e].buffer := m.version;
       entry[e].written := m.version;
+      if !isundefined(m.base) then
+        entry[e].base := m.base;
+      end;
       if entry[e].owner then
         advance_and_retire(e);
       end;
@@ -957,7 +1030,7 @@ ruleset d: remote_t do
       if entry[e].kind = WRITE_LINE then
         cover "WriteLine owner snooped dirty data" true;
       end;
-      if entry[e].kind = READ_LINE | !SNOOP_DATA_SETS_DIRTY_ONLY then
+      if entry[e].kind = READ_LINE | entry[e].kind = READ_UNIQUE | !SNOOP_DATA_SETS_DIRTY_ONLY then
         entry[e].buffer := m.version;
         entry[e].snooped_data := true;
       end;
@@ -1034,7 +1107,7 @@ begin
   if entry[e].kind = READ_LINE then
     cover "local die supplies data to a read" true;
   end;
-  if entry[e].kind = READ_LINE | !SNOOP_DATA_SETS_DIRTY_ONLY then
+  if entry[e].kind = READ_LINE | entry[e].kind = READ_UNIQUE | !SNOOP_DATA_SETS_DIRTY_ONLY then
     entry[e].buffer := m.version;
     entry[e].snooped_data := true;
   end;
@@ -1054,7 +1127,7 @@ begin
   if !entry[e].live | !entry[e].owner then
     error "memory response for an entry that does not own the line";
   end;
-  if m.op = MEM_DATA & entry[e].phase = MEMORY & entry[e].kind = READ_LINE then
+  if m.op = MEM_DATA & entry[e].phase = MEMORY & (entry[e].kind = READ_LINE | entry[e].kind = READ_UNIQUE) then
     send_comp_data(e, m.version);
     entry[e].phase := ACK_WAIT;
     entry[e].memory_done := true;
