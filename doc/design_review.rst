@@ -11,6 +11,10 @@ a case under ``tests/cases/`` that the reference model's tests replay. Flow runs
 under ``runs/``. DR-13 is not met after two floorplans and DR-14 is not met so far, and the runs that
 cover DR-12 and DR-15 have not been made yet.
 
+A second review of the plan worked further cases through the protocol, the registers and the links.
+Its rows R2-1 to R2-5 follow the first review's. Where a fix needs a directed testbench run that the
+testbench does not have yet, the row says so.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 28 24
@@ -172,3 +176,61 @@ cover DR-12 and DR-15 have not been made yet.
      - high
      - A die sends no ``WriteLine`` to a line while its own ``WriteBack`` of that line awaits ``Comp``.
      - ``ha_messages`` (``model_write_line_behind_writeback.txt``)
+   * - R2-1
+     - Die 1's ``WriteBack X`` gets ``Retry``. The ``SnpInvalid`` of die 2's ``WriteLine X`` reaches die
+       1, which answers with its dirty line, so nothing is marked stale. Die 2's data is written and
+       its entry retires, then die 1 sends its ``WriteBack`` again, which is granted on an idle line and
+       writes the old line over the new. The same happens when die 1's answer overtakes its
+       ``WriteBack`` still on its way to the block.
+     - high
+     - None in the block. Requester rules 2 and 3 already forbid both orders: a die answers only after
+       its ``WriteBack``'s ``Grant`` or ``Retry`` has arrived, also while the ``WriteBack`` is queued,
+       and never resends a ``WriteBack`` after answering from its buffer. Both are now also stated as
+       what the block sees at its pins.
+     - ``ha_messages`` (``model_writeback_after_snoop.txt``, ``model_retried_writeback_dropped.txt``).
+       Directed testbench run of both orders not written yet
+   * - R2-2
+     - A ``ReadLine`` given snooped dirty data retires on its ``CompAck`` before the ``MemComp`` of its
+       ``MemWrite``, its successor's ``MemRead`` passes the write, and the late ``MemComp`` reaches a
+       reused entry. A stale ``WriteBack`` that owns its line before its ``WrData`` arrives completes,
+       and the beats land in the next request's buffer words.
+     - high
+     - The entry engine already waited for ``CompAck`` and ``MemComp`` and for both ``WrData`` beats. It
+       counted snooped beats by beat number, though, so with both ports answering dirty it went on after
+       one port's beats, and the other port's beats could reach a freed entry. It now counts two beats
+       for each port that names a dirty die. The specification states that an entry retires only when
+       nothing more is owed to it.
+     - ``ha_messages`` (``model_retire_before_memcomp.txt``), reference model tests of the late
+       ``MemComp``, the stale ``WriteBack`` and both dirty ports. Directed testbench run not written yet
+   * - R2-3
+     - Dies 1 and 2 hold clean copies of X from ``ReadLine``, each merges a partial store and sends
+       ``WriteLine``. The second ``WriteLine``'s data carries the first die's bytes from before its
+       store, and that store is lost.
+     - high
+     - ``ReadUnique`` (request opcode 6, read class), which snoops with ``SnpInvalid`` and otherwise
+       runs as ``ReadLine``. Only its holder modifies the line, answers snoops with it once modified and
+       writes it back with ``WriteBack``. The message model then showed that the holder's
+       ``WriteBack`` linked behind its own ``ReadUnique`` was stale for an answer that the die gave
+       before, so a retiring ``ReadUnique`` no longer passes its own die down the chain.
+     - ``ha_messages`` (``model_store_needs_read_unique.txt``,
+       ``model_writeback_after_own_read_unique.txt``), reference model tests. Directed testbench run not
+       written yet
+   * - R2-4
+     - Minimums that sum to ``ENTRIES`` are accepted. No pair can then grow past its minimum, no entry
+       frees into the shared pool, no hold starts, and a starving pair with a minimum of 0 is retried
+       for ever.
+     - high
+     - Minimums that sum past ``ENTRIES`` - 1 are refused with ``apb_pslverr``, so one entry is always
+       shared.
+     - ``ha_alloc_pipeline`` (``model_minimum_shared_entry.txt``), reference model test of the starving
+       pair. Directed testbench run not written yet
+   * - R2-5
+     - The peer leaves reset first and waits for ``PORT_link_up`` before it raises ``PORT_peer_up``,
+       while the block waits to see ``PORT_peer_up`` rise before it raises ``PORT_link_up``. The link
+       never comes up.
+     - high
+     - A port raises ``PORT_link_up`` in the cycle after it has seen ``PORT_peer_up`` low after its
+       reset, the peer raises ``PORT_peer_up`` only after it sees ``PORT_link_up`` high, and the port
+       transfers and returns its credits once both are high.
+     - Testbench runs ``+test=link`` and ``+test=core_reset`` follow the earlier handshake and need the
+       new one

@@ -249,7 +249,8 @@ module ha_apb_regs
       end else if (select_hold || select_mask || select_threshold) begin
         refused = !configurable;
       end else if (select_min) begin
-        refused = !configurable || new_reserve_sum > 7'(ENTRIES);
+        // one entry stays outside every reservation, so a starving pair's hold can start
+        refused = !configurable || new_reserve_sum > 7'(ENTRIES - 1);
       end
     end
   end

@@ -10,7 +10,7 @@ module ha_entry_engine
   // entry granted in the previous cycle
   input  logic [ENTRIES-1:0]      write_entry,
   input  logic [1:0]              write_class,
-  input  logic                    write_io_write,
+  input  logic                    write_variant,
   input  logic [DIE_W-1:0]        write_die,
   input  logic                    write_port,
   input  logic [DIES-1:0]         write_snoop_mask,
@@ -49,7 +49,7 @@ module ha_entry_engine
   output logic                    issue_beat,
   output logic                    issue_supplied,
   output logic [1:0]              issue_class,
-  output logic                    issue_io_write,
+  output logic                    issue_variant,
   output logic [DIE_W-1:0]        issue_die,
 
   // retirement
@@ -93,7 +93,7 @@ module ha_entry_engine
   logic [ENTRIES-1:0]             entry_dirty;
   logic [ENTRIES-1:0][3:0]        entry_phase;
   logic [ENTRIES-1:0][PAIR_W-1:0] entry_pair;
-  logic [ENTRIES-1:0]             entry_io_write;
+  logic [ENTRIES-1:0]             entry_variant;
   logic [ENTRIES-1:0]             entry_beat;
   logic [ENTRIES-1:0]             entry_data;
   logic [ENTRIES-1:0][DIES-1:0]   entry_dies;
@@ -139,14 +139,16 @@ module ha_entry_engine
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic [3:0]        phase;
     logic [1:0]        entry_class;
-    logic              io_write;
+    // the class's second opcode, IoWrite for I/O and ReadUnique for read
+    logic              variant;
     logic [DIE_W-1:0]  die;
     logic              port;
     logic              need_mesh;
     logic              need_d2d;
     logic [1:0]        data_beats;
     logic              dirty;
-    logic [1:0]        snoop_beats;
+    logic              dirty_both;
+    logic [2:0]        snoop_beats;
     logic [DIES-1:0]   dies;
     logic              memory_complete;
     logic              comp_ack;
@@ -157,6 +159,9 @@ module ha_entry_engine
     logic              is_write_back;
     logic              is_io_read;
     logic              is_io_write;
+    logic              is_unique;
+    logic              mesh_dirty;
+    logic              d2d_dirty;
     logic              reads_back;
     logic              stale;
     logic              memory_write;
@@ -169,8 +174,11 @@ module ha_entry_engine
     assign is_read = entry_class == CLASS_READ;
     assign is_write = entry_class == CLASS_WRITE;
     assign is_write_back = entry_class == CLASS_WRITEBACK;
-    assign is_io_read = entry_class == CLASS_IO && !io_write;
-    assign is_io_write = entry_class == CLASS_IO && io_write;
+    assign is_io_read = entry_class == CLASS_IO && !variant;
+    assign is_io_write = entry_class == CLASS_IO && variant;
+    assign is_unique = is_read && variant;
+    assign mesh_dirty = mesh_snoop && mesh_entry[e] && |mesh_response.snoop_dirty;
+    assign d2d_dirty = d2d_snoop && d2d_entry[e] && |d2d_response.snoop_dirty;
     assign reads_back = is_read || is_io_read;
     assign stale = is_write_back && dies[die];
     assign memory_read = is_io_read || is_read && !dirty;
@@ -197,7 +205,7 @@ module ha_entry_engine
           target = QUEUE_D2D_REQUEST;
         end
         PHASE_COLLECT: begin
-          ready = !need_mesh && !need_d2d && (!dirty || &snoop_beats)
+          ready = !need_mesh && !need_d2d && snoop_beats == {dirty_both, dirty && !dirty_both, 1'b0}
                   && (!is_write || &data_beats);
         end
         PHASE_MEMORY_REQUEST: begin
@@ -245,10 +253,11 @@ module ha_entry_engine
     assign entry_dirty[e] = dirty;
     assign entry_phase[e] = phase;
     assign entry_pair[e] = {entry_class, die};
-    assign entry_io_write[e] = io_write;
+    assign entry_variant[e] = variant;
     assign entry_beat[e] = phase == PHASE_MEMORY_DATA_1 || phase == PHASE_COMP_DATA_1;
     assign entry_data[e] = entry_beat[e] || phase == PHASE_MEMORY_DATA_0 || phase == PHASE_COMP_DATA_0;
-    assign entry_dies[e] = dies;
+    // a ReadUnique's own die holds newer data than any answer it gave, so it is not passed down
+    assign entry_dies[e] = is_unique ? dies & ~(DIES'(1) << die) : dies;
 
     always_ff @(posedge clk_core) begin
       if (!rst_n) begin
@@ -266,13 +275,14 @@ module ha_entry_engine
     always_ff @(posedge clk_core) begin
       if (write_entry[e]) begin
         entry_class <= write_class;
-        io_write <= write_io_write;
+        variant <= write_variant;
         die <= write_die;
         port <= write_port;
         need_mesh <= write_snoop_mask[local_die];
         need_d2d <= |(write_snoop_mask & ~(DIES'(1) << local_die));
         data_beats <= '0;
         dirty <= 1'b0;
+        dirty_both <= 1'b0;
         snoop_beats <= '0;
         dies <= new_dies;
         memory_complete <= 1'b0;
@@ -286,9 +296,12 @@ module ha_entry_engine
         if (d2d_snoop && d2d_entry[e]) begin
           need_d2d <= 1'b0;
         end
-        if (mesh_snoop && mesh_entry[e] && |mesh_response.snoop_dirty
-            || d2d_snoop && d2d_entry[e] && |d2d_response.snoop_dirty) begin
+        // each port that names a dirty die owes two beats, four when both do
+        if (mesh_dirty || d2d_dirty) begin
           dirty <= 1'b1;
+        end
+        if (mesh_dirty && d2d_dirty || dirty && (mesh_dirty || d2d_dirty)) begin
+          dirty_both <= 1'b1;
         end
         dies <= dies | (mesh_snoop && mesh_entry[e] ? mesh_response.snoop_valid : '0)
                 | (d2d_snoop && d2d_entry[e] ? d2d_response.snoop_valid : '0)
@@ -308,7 +321,7 @@ module ha_entry_engine
           data_beats[beat_tag.beat] <= 1'b1;
         end
         if (snoop_beat && beat_entry[e]) begin
-          snoop_beats[beat_tag.beat] <= 1'b1;
+          snoop_beats <= snoop_beats + 3'd1;
         end
       end
     end
@@ -374,7 +387,7 @@ module ha_entry_engine
     issue_beat <= picked_beat;
     issue_supplied <= picked_dirty;
     issue_class <= picked_pair[PAIR_W-1:DIE_W];
-    issue_io_write <= |(issue_grant & entry_io_write);
+    issue_variant <= |(issue_grant & entry_variant);
     issue_die <= picked_pair[DIE_W-1:0];
   end
 

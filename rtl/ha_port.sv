@@ -78,8 +78,7 @@ module ha_port
   dat_tag_t  rx_tag;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic seen_peer_down;
-  logic link_down;
+  logic peer_seen;
   logic link_open;
   logic accept;
 
@@ -107,30 +106,28 @@ module ha_port
   logic [3:0] dat_credits;
 
   // link-up state
-  // the port comes up only after it has seen the peer down since reset, so the peer has dropped every
-  // transaction from before the reset
-  assign link_open = seen_peer_down && peer_up && !link_up && !link_down;
+  // link_up rises once the peer is seen down after reset, so the peer has dropped every transaction from
+  // before the reset, and the peer raises peer_up only after it sees link_up. Once the peer has been up,
+  // its fall takes the port down until the next core reset.
   assign accept = link_up && peer_up;
+  assign link_open = accept && !peer_seen;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      seen_peer_down <= 1'b0;
+      peer_seen <= 1'b0;
       link_up <= 1'b0;
-      link_down <= 1'b0;
       peer_lost <= 1'b0;
     end else begin
-      if (!peer_up) begin
-        seen_peer_down <= 1'b1;
-      end
-      if (link_open) begin
+      if (!peer_seen && !peer_up) begin
         link_up <= 1'b1;
-      end else if (!peer_up) begin
+      end
+      if (peer_seen && !peer_up) begin
         link_up <= 1'b0;
       end
-      if (link_up && !peer_up) begin
-        link_down <= 1'b1;
+      if (accept) begin
+        peer_seen <= 1'b1;
       end
-      peer_lost <= link_up && !peer_up;
+      peer_lost <= peer_seen && link_up && !peer_up;
     end
   end
 
@@ -253,16 +250,16 @@ module ha_port
   assign tx_dat_data = tx_dat_data_q;
   assign tx_dat_tag = TAG_W'(tx_dat_tag_q);
 
-  // transmit credits, held at zero while the link is down
+  // transmit credits, counted only while both sides are up and held at zero while the link is down
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       req_credit_in <= 1'b0;
       rsp_credit_in <= 1'b0;
       dat_credit_in <= 1'b0;
     end else begin
-      req_credit_in <= tx_req_credit;
-      rsp_credit_in <= tx_rsp_credit;
-      dat_credit_in <= tx_dat_credit;
+      req_credit_in <= tx_req_credit && accept;
+      rsp_credit_in <= tx_rsp_credit && accept;
+      dat_credit_in <= tx_dat_credit && accept;
     end
   end
 

@@ -28,7 +28,7 @@ module ha_rsp_sched
   input  logic                       issue_beat,
   input  logic                       issue_supplied,
   input  logic [1:0]                 issue_class,
-  input  logic                       issue_io_write,
+  input  logic                       issue_variant,
   input  logic [DIE_W-1:0]           issue_die,
   input  logic [TXN_W-1:0]           issue_txn,
   input  logic [ATTR_W-1:0]          issue_attr,
@@ -119,7 +119,7 @@ module ha_rsp_sched
   always_comb begin
     case (issue_class)
       CLASS_READ: memory_opcode = issue_supplied ? REQ_MEM_WRITE : REQ_MEM_READ;
-      CLASS_IO: memory_opcode = issue_io_write ? REQ_IO_WRITE : REQ_IO_READ;
+      CLASS_IO: memory_opcode = issue_variant ? REQ_IO_WRITE : REQ_IO_READ;
       default: memory_opcode = REQ_MEM_WRITE;
     endcase
   end
@@ -129,7 +129,7 @@ module ha_rsp_sched
     request.opcode = memory_opcode;
     request.die_mask = '0;
     if (issue_snoop) begin
-      request.opcode = issue_class == CLASS_READ ? REQ_SNP_SHARED : REQ_SNP_INVALID;
+      request.opcode = issue_class == CLASS_READ && !issue_variant ? REQ_SNP_SHARED : REQ_SNP_INVALID;
       request.die_mask = issue_queue[MESH_REQUEST] ? local_mask : ~local_mask & ~(DIES'(1) << issue_die);
     end
     request.attr = issue_attr;

@@ -155,7 +155,7 @@ module ha_slice
   logic [ENTRIES-1:0]          retire_entry;
   logic [PAIR_W-1:0]           retire_pair;
   logic [1:0]                  issue_class;
-  logic                        issue_io_write;
+  logic                        issue_variant;
   logic [DIE_W-1:0]            issue_die;
   logic [LINE_W-1:PAYLOAD_LINE_W] issue_line_high;
   logic [PAYLOAD_LINE_W-1:0]   issue_line_low;
@@ -355,7 +355,7 @@ module ha_slice
     .local_die            (local_die),
     .write_entry          (stage_entry),
     .write_class          (stage_class),
-    .write_io_write       (stage_request.opcode == REQ_IO_WRITE),
+    .write_variant        (stage_request.opcode == REQ_IO_WRITE || stage_request.opcode == REQ_READ_UNIQUE),
     .write_die            (stage_request.die),
     .write_port           (stage_d2d),
     .write_snoop_mask     (stage_snoop_mask),
@@ -386,7 +386,7 @@ module ha_slice
     .issue_beat           (issue_beat),
     .issue_supplied       (issue_supplied),
     .issue_class          (issue_class),
-    .issue_io_write       (issue_io_write),
+    .issue_variant        (issue_variant),
     .issue_die            (issue_die),
     .retire_valid         (retire_valid),
     .retire_entry         (retire_entry),
@@ -427,7 +427,7 @@ module ha_slice
     .issue_beat           (issue_beat),
     .issue_supplied       (issue_supplied),
     .issue_class          (issue_class),
-    .issue_io_write       (issue_io_write),
+    .issue_variant        (issue_variant),
     .issue_die            (issue_die),
     .issue_txn            (issue_txn),
     .issue_attr           (issue_attr),

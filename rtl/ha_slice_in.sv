@@ -64,6 +64,7 @@ module ha_slice_in
   function automatic logic [2:0] request_kind(input slice_req_in_t request);
     case (request.opcode)
       REQ_READ_LINE: return {1'b1, CLASS_READ};
+      REQ_READ_UNIQUE: return {1'b1, CLASS_READ};
       REQ_WRITE_LINE: return {1'b1, CLASS_WRITE};
       REQ_WRITE_BACK: return {1'b1, CLASS_WRITEBACK};
       REQ_IO_READ: return {1'b1, CLASS_IO};

@@ -34,8 +34,18 @@ module ha_xbar_out
 
   localparam int DAT_BEAT_W = SLICE_TAG_OUT_W + DATA_W;
 
+  // flit bits that a slice may set: the entry bits below ENTRIES and the opcode bits of the outbound
+  // opcodes. The others are tied here, because the top cannot see that the slices drive them constant.
+  localparam logic [ENTRY_W-1:0] ENTRY_BITS = ENTRY_W'((1 << $clog2(ENTRIES)) - 1);
+  localparam slice_req_out_t REQ_BITS = '{entry: ENTRY_BITS, default: '1};
+  localparam slice_rsp_out_t RSP_BITS = '{opcode: RSP_RETRY | RSP_GRANT | RSP_COMP, entry: ENTRY_BITS, default: '1};
+  localparam slice_tag_out_t TAG_BITS = '{opcode: DAT_COMP_DATA | DAT_MEM_WR_DATA, entry: ENTRY_BITS, default: '1};
+
   logic [PORTS-1:0][SLICES-1:0][DAT_BEAT_W-1:0] slice_dat_beat;
   logic [PORTS-1:0][DAT_BEAT_W-1:0]             dat_merged_beat;
+  logic [PORTS-1:0][SLICE_REQ_OUT_W-1:0]        req_merged_any;
+  logic [PORTS-1:0][SLICE_RSP_OUT_W-1:0]        rsp_merged_any;
+  logic [PORTS-1:0][SLICE_TAG_OUT_W-1:0]        dat_merged_any;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
@@ -53,8 +63,10 @@ module ha_xbar_out
       .credit_available (req_credit_available[p]),
       .consume          (req_consume[p]),
       .merged_valid     (req_merged_valid[p]),
-      .merged_flit      (req_merged_flit[p])
+      .merged_flit      (req_merged_any[p])
     );
+
+    assign req_merged_flit[p] = req_merged_any[p] & REQ_BITS;
 
     ha_tx_merge #(
       .WIDTH (SLICE_RSP_OUT_W)
@@ -67,8 +79,10 @@ module ha_xbar_out
       .credit_available (rsp_credit_available[p]),
       .consume          (rsp_consume[p]),
       .merged_valid     (rsp_merged_valid[p]),
-      .merged_flit      (rsp_merged_flit[p])
+      .merged_flit      (rsp_merged_any[p])
     );
+
+    assign rsp_merged_flit[p] = rsp_merged_any[p] & RSP_BITS;
 
     ha_tx_merge #(
       .WIDTH (DAT_BEAT_W)
@@ -84,7 +98,8 @@ module ha_xbar_out
       .merged_flit      (dat_merged_beat[p])
     );
 
-    assign {dat_merged_tag[p], dat_merged_data[p]} = dat_merged_beat[p];
+    assign {dat_merged_any[p], dat_merged_data[p]} = dat_merged_beat[p];
+    assign dat_merged_tag[p] = dat_merged_any[p] & TAG_BITS;
   end
 
 endmodule
