@@ -435,7 +435,7 @@ def test_invariant_checker_rejects_bad_state():
         model.check()
 
 
-def test_minimum_sum_keeps_a_shared_entry():
+def test_dr9_minimum_sum_refused():
     registers = RegisterBlock()
     assert registers.write(0x040, HA.ENTRIES) is True
     assert registers.write(0x040, HA.ENTRIES - 1) is False
