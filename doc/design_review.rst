@@ -3,9 +3,9 @@ DJEMBE-HA design review
 
 The plan was reviewed against the requirements before any design work, by working concrete cases
 through it: ordinary operation, limits and mode changes, and the budgets. Each finding is a fault shown
-by its failing case, and each was fixed in the plan without easing a requirement. The last four rows
-are faults in the requesters' rules that the message model found after the review (Protocol models,
-section Decisions). Bench runs are ``+test=NAME`` runs of the top testbench. The Murphi models
+by its failing case, and each was fixed in the plan without easing a requirement. The four rows named
+after decisions are faults in the requesters' rules that the message model found after the review
+(Protocol models, section Decisions). Bench runs are ``+test=NAME`` runs of the top testbench. The Murphi models
 ``ha_messages`` and ``ha_alloc_pipeline`` run with ``make model``, and each counterexample named below is
 a case under ``tests/cases/`` that the reference model's tests replay. Flow runs are the run records
 under ``runs/``. DR-13 is not met after two floorplans and DR-14 is not met so far, and the runs that
