@@ -31,10 +31,13 @@ core's resets directly. The two resets are independent. Their effect at the port
 registers, section Resets.
 
 A core reset is also a link reset. ``PORT_link_up`` of the block drives the peer's "peer up" input, and
-the peer's own link-up drives ``PORT_peer_up``. After its reset the block raises ``PORT_link_up`` only once
-it has seen ``PORT_peer_up`` low. The neighbour's adapter and the mesh interface must lower their
-link-up when the block's ``PORT_link_up`` falls, abandon every transaction with the block, and raise it
-again when ready. ``PORT_peer_up`` is an ordinary synchronous input with its port's budget.
+the peer's own ready signal drives ``PORT_peer_up``. After its reset the block raises ``PORT_link_up``
+once it has seen ``PORT_peer_up`` low, and the port transfers once both are high. The neighbour's adapter
+and the mesh interface must hold ``PORT_peer_up`` low while the block's ``PORT_link_up`` is low, abandon
+every transaction with the block when it falls, and raise ``PORT_peer_up`` only after they have seen
+``PORT_link_up`` high. A peer that keeps its signal high through the block's reset holds the port down
+until it lowers it. The cycle-level rule is in DJEMBE-HA ports and registers, section Links.
+``PORT_peer_up`` is an ordinary synchronous input with its port's budget.
 
 Pins and edges
 --------------
@@ -74,11 +77,11 @@ Slice interface
 ---------------
 
 A slice has one clock, ``clk_core``, and one synchronous reset, ``rst_n``. Its 1,606 signal pins are
-listed below. They all lie on the east edge on M4 and M6, the mesh port's at the north end and the
-die-to-die port's at the south end, and the supply pins are the slice's M6 straps. This placement is
-not final, because the top's channels cannot take a port's traffic into a pair, and the next floorplan
-splits each port's pins between the slice's two short ends (DJEMBE-HA specification, section Routing
-at placement). ``PORT`` stands for ``mesh`` and ``d2d``.
+listed below. The mesh port's pins lie on the north end and the die-to-die port's on the south end, on
+M3 and M5. Configuration, status, ``slice_id``, reset, ``clk_core`` and scan join the mesh port at the
+east end of the north edge. The supply pins are the slice's M6 straps. The slice is placed unmirrored,
+on a 0.144 um grid, so that its pins stay on the top's M3 and M5 tracks (DJEMBE-HA specification, section
+Floorplan). ``PORT`` stands for ``mesh`` and ``d2d``.
 
 .. list-table::
    :header-rows: 1

@@ -34,8 +34,9 @@ start function_ha_slice signoff run signoff/ha_slice.toml -j 4 --only lock,desig
 start function_djembe_ha signoff run signoff/djembe_ha.toml -j 4 --only lock,design,bench,mutants --out build/signoff/ci_djembe_ha
 start model_tests python3 -m pytest -q tests
 
-# own floorplan check, seen to fail on its bad cases
+# own checks, each seen to fail on its bad input
 start floorplan_check_cases make slice-check-cases
+start checks_cases make checks-cases
 
 # flow: the slice through global placement, the top through synthesis
 start flow make slice-place top-synth
@@ -44,6 +45,6 @@ start early_ha_slice signoff run signoff/ha_slice.toml -j 2 --early build/ha_sli
 start early_djembe_ha signoff run signoff/djembe_ha.toml -j 2 --early build/djembe_ha/synth.v --out build/signoff/early_djembe_ha
 start floorplan_check make slice-check
 
-finish model_tests floorplan_check_cases early_ha_slice early_djembe_ha floorplan_check function_ha_slice function_djembe_ha
+finish model_tests floorplan_check_cases checks_cases early_ha_slice early_djembe_ha floorplan_check function_ha_slice function_djembe_ha
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

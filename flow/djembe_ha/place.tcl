@@ -6,6 +6,11 @@ read_liberty build/ha_slice/views/ha_slice_ss.lib
 read_db build/djembe_ha/3_pdn.odb
 source $::env(SET_RC_TCL)
 
+# long wires are estimated at M6, because the top's long runs are on M4 to M7 and over a slice on M7 alone. At the
+# platform's mixed value a wire across a slice looked three times slower, and the repeaters that repair put on it
+# could only stand beside the slice, which forced jogs over it where the top has no horizontal layer.
+set_wire_rc -signal -layer M6
+
 # constraints
 # every warning while the SDC is read is an error, so that a name which matches nothing stops the flow
 utl::teeStringBegin
@@ -221,6 +226,58 @@ set request_x [lsort -integer $request_x]
 hold_cluster $block "mesh hash masks" $masks [lindex $request_x [expr {[llength $request_x] / 2}]] \
   [expr {($north_arm_top + [$core yMax]) / 2}]
 lappend held {*}$masks
+
+# mesh broadcast to the west arm
+# slices 2 and 3 take the mesh port's broadcast fields at their north ends, below slices 0 and 1. Each field gets one
+# buffer in the middle band above slice 2's pin, driving both slices, so that one wire a field crosses over slice 0
+# instead of one to each slice. The branch to slice 3 runs east along the middle band.
+set west_slices {}
+foreach slice $slices {
+  if {[[$slice getBBox] yMax] <= $west_arm_top} {
+    lappend west_slices [list [[$slice getBBox] xMin] $slice]
+  }
+}
+set west_slices [lsort -integer -index 0 $west_slices]
+set first [lindex $west_slices 0 1]
+set second [lindex $west_slices 1 1]
+set fork_y [expr {$west_arm_top + 2 * 270}]
+set forks {}
+foreach iterm [$first getITerms] {
+  set pin [[$iterm getMTerm] getName]
+  set net [$iterm getNet]
+  if {![string match mesh_rx_* $pin] || $net eq "NULL"} {
+    continue
+  }
+  set partner [$second findITerm $pin]
+  if {[$partner getNet] ne $net} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set name "mesh_fork_[llength $forks]"
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
+    -load_pins [list "[$first getName]/$pin" "[$second getName]/$pin"] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($fork_y) / $dbu}]] -buffer_name $name
+  set buffer [$block findInst $name]
+  $buffer setPlacementStatus FIRM
+  lappend forks $buffer
+}
+utl::info FLW 140 "[llength $forks] mesh broadcast fields forked above [$first getName]"
+lappend held {*}$forks
+
+# core reset synchronizer
+# its output is the synchronous reset of about 5,000 clk_core flops of the top, from the west band to the east
+# margin. Left beside the reset pin on the west edge, the far end of that tree missed by 45 ps. Held in the middle
+# band on the die's centre line, no flop is more than about 280 um away.
+set reset_cells {}
+foreach inst [$block getInsts] {
+  if {[string match {u_core_reset.*} [$inst getName]]} {
+    lappend reset_cells $inst
+  }
+}
+hold_cluster $block "core reset synchronizer" $reset_cells [expr {([$core xMin] + [$core xMax]) / 2}] \
+  [expr {($west_arm_top + $north_arm_bottom) / 2}]
+lappend held {*}$reset_cells
 
 # global placement
 # timing-driven at a density of 0.6, so that a port's registers stay near their pins inside the sparse bands
