@@ -523,32 +523,28 @@ outline and pins are fixed at RTL freeze.
 Top
 ~~~
 
-The top is an L with the notch at the south-east, where the neighbour's die-to-die adapter sits. Slices
-stand in facing pairs, the west slice of a pair in ``R0`` and the east slice mirrored (``MY``), with
-their pin edges across a vertical channel of 11.88 um. A pair is 144.61 um wide. Three pairs sit side
-by side in the north arm, slices 0 and 1 in the west pair, 4 and 5 in the middle pair and 6 and 7 in
-the east pair. The fourth pair, slices 2 and 3, sits in the west arm at the bottom of the die, below
-slices 0 and 1, and shares their channel, channel 1, which crosses the middle band between the arms.
-Adjacent pairs abut, memory column to memory column. Slices 0 to 3 form one second-level node of the
-transmit OR trees, so their flits merge in channel 1. Slice origins lie on a 0.192 um grid, the M4 and
-M6 pitches, so that their pins stay on the top's tracks.
+The top is an L with the notch at the south-east, where the neighbour's die-to-die adapter sits. The
+slices stand in pairs with a vertical channel of 11.92 um between the two slices of a pair. Three pairs
+sit side by side in the north arm, slices 0 and 1 in the west pair, 4 and 5 in the middle pair and 6
+and 7 in the east pair. The fourth pair, slices 2 and 3, sits in the west arm at the bottom of the die,
+below slices 0 and 1. Adjacent pairs abut, with the 0.11 um left over from rounding the slice width to
+the pin grid. Every slice is unmirrored, with its mesh pins on its north end and its die-to-die pins on
+its south end, and its origin lies on a 0.144 um grid, the least common multiple of the M3 and M5
+pitches, so that its pins stay on the top's tracks.
 
-Over a slice the top has only M7, which is vertical, because the slices route up to M6. A slice pin can
-therefore be reached only from its channel, which a net enters at one of its ends. A pair has 1,645 nets
-to the top. Each port has the broadcast receive fields (365), the merged transmit fields (402) and 30
-valid, credit, count and grant nets of the two slices, and the pair adds 51 configuration, status, reset
-and scan nets. A port's 797 nets face one half of the channel, the mesh port's at the slices' north ends
-and the die-to-die port's at their south ends. The mesh traffic of every channel leaves at its north end
-into the north band, so in channel 1 the west arm pair's mesh traffic crosses the middle band and passes
-slices 0 and 1. The die-to-die traffic of every channel comes from the middle band, and that of slices 2
-and 3 runs up channel 1 from their south ends. A channel has 763 vertical tracks (330 on M3, 247 on M5
-and 185 on M7). Whether they hold one port's traffic into a pair decides DR-13, and after two floorplans
-they do not (section Routing at placement).
+Over a slice the top has only M7, which is vertical, because the slices route up to M6. The pins on
+the slices' short ends are reached from the bands, so no port's traffic runs along a channel. The north
+arm's slices take the mesh port from the north band and the die-to-die port from the middle band, both
+straight into their pins. The west arm's slices take the die-to-die port on M7 over themselves from the
+middle band down to the south band, where the wires turn onto the pins, and the mesh port on M7 over
+slices 0 and 1, through channel 1 and through the west band from the north band down to the middle
+band. That last crossing, about 1,550 wires between the north and middle bands beside and over the west
+pair, is the densest part of the top (section Routing at placement).
 
-The top's logic lies in bands that are not between slices. The middle band runs between the two arms
-from the west band to the east margin, level with the notch's north edge, so that one horizontal band
-leads from the west edge to the hub. It carries the die-to-die port both ways from the hub, west to
-channel 1 and east to channels 2 and 3, and no band lies under the west arm.
+The top's logic lies in bands that are not between the slices of a pair. The middle band runs between
+the two arms from the west band to the east margin, level with the notch's north edge, so that one
+horizontal band leads from the west edge to the hub. It carries the die-to-die port both ways from the
+hub, west to the west pairs of both arms and east to the middle and east pairs.
 
 .. list-table::
    :header-rows: 1
@@ -559,45 +555,48 @@ channel 1 and east to channels 2 and 3, and no band lies under the west arm.
      - contents
    * - north
      - along the north edge
-     - 48.72 um tall
+     - 48.6 um tall
      - mesh port, its credit counters and transmit arbiters, the hash-mask registers
    * - middle
      - between the arms, along the notch's north edge
-     - 43.55 um tall between the arms, 43.35 um over the notch
-     - die-to-die port, its transmit arbiters, the crossbar hub, die-to-die traffic of all three
-       channels
+     - 43.47 um tall between the arms
+     - die-to-die port, its transmit arbiters, the crossbar hub, the core reset synchronizer, the mesh
+       broadcast forks of the west arm
+   * - south
+     - under the west arm
+     - 5.5 um tall
+     - the turns from M7 onto the die-to-die pins of slices 2 and 3
    * - notch west
      - between the west arm pair and the notch
      - 24.84 um wide
      - die-to-die registers of the notch's west edge and their traffic north to the hub
    * - west
      - along the west edge
-     - 10.8 um wide
-     - APB slave and register block, reset synchronizers, clock and scan entry (161 pins)
+     - 10.94 um wide
+     - APB slave and register block, clocks and scan entry (161 pins)
    * - east margin
      - along the east edge
      - 5.4 um wide
      -
 
-Each port's transmit arbiters, the grant and priority registers and the logic that feeds them (about
-295 cells), are held in a box about 10 um square through global placement. Left free, the placer pulls
-every grant register toward its slice and stretches the loop from one grant to the next across the L.
-The mesh port's box lies in the north band at x = 114.9 to 125.3 um, where the farthest mesh grant pin
-is nearest. The die-to-die port's box lies in the middle band at the mouth of channel 1, 11 um east of
-its centre line, because the flits of that channel's four slices return through one more level of the
-merge. Synthesis merges the two ports' equal hash-mask registers into one copy. The copy is held in the
-north band beside the mesh request pins, since the mesh hash ends the critical hop of cycle 2 and the
-die-to-die hash has about 300 ps to spare. Left free, it settles in the middle band and draws the mesh
-request queue after it.
+Each port's transmit arbiters, the priority registers, the last grant's index and the logic that feeds
+them, are held in a box about 11 um square through global placement. Left free, the placer pulls
+them toward the slices and stretches the loop from one grant to the next across the L. The one-hot
+grant registers that drive the slice pins are not held, so that they can stand near their slices. The
+mesh port's box lies in the north band where the farthest mesh grant pin is nearest, and the
+die-to-die port's box in the middle band east of channel 1. Synthesis merges the two ports' equal
+hash-mask registers into one copy, which is held in the north band beside the mesh request pins. The
+core reset synchronizer is held in the middle band on the die's centre line, because its output is
+the synchronous reset of about 5,000 flops from the west band to the east margin.
 
 The bands are sized from their cut, the wires that cross them. East to west a band has M4 and M6,
 36.5 tracks a um (20.8 on M4, 15.6 on M6), since M2 holds the rails and the cells' own wiring. The
 router keeps 75% of the tracks and a band is planned to 70% of that, 19.1 wires a um. North to south
 the notch-west band has M3, M5 and M7, 63.2 tracks a um between the M7 straps, or 33.2 wires a um at
-the same two factors. One port's traffic to the four slices of channel 1, or to those of channels 2
-and 3 together, is 827 wires: the broadcast fields (365), the merged return (402), and 6 valids and
-credits and 9 counts and grants for each slice. The cells of the ports (about 2,200 um2) and the
-register block (about 300 um2) fill under 10% of any band, so the cut sets every band.
+the same two factors. One port's traffic to four slices is 827 wires: the broadcast fields (365), the
+merged return (402), and 6 valids and credits and 9 counts and grants for each slice. The cells of the
+ports (about 2,200 um2) and the register block (about 300 um2) fill under 10% of any band, so the cut
+sets every band.
 
 .. list-table::
    :header-rows: 1
@@ -611,13 +610,12 @@ register block (about 300 um2) fill under 10% of any band, so the cut sets every
      - west of channel 2, with configuration, events and scan of the six north-arm slices
      - 827 + 101 = 928
      - 48.6 um
-     - 48.72 um, the height rounded to whole rows
+     - 48.6 um
    * - middle
-     - east of the hub, and west of the hub toward channel 1
+     - east of the hub, and west of the hub toward the west pairs
      - 827 each
      - 43.3 um
-     - 43.47 um planned, 43.55 um between the arms on the 0.192 um grid and 43.35 um over the notch in
-       whole rows
+     - 43.47 um
    * - notch west
      - between the notch's west edge and the hub, north to south
      - 827
@@ -632,19 +630,19 @@ The outline follows. Coordinates are in um from the south-west corner.
    * - item
      - value
    * - bounding box
-     - 450.04 x 437.94 um
+     - 450.94 x 443.34 um
    * - notch
-     - x from 180.25 to 450.04, y from 0 to 173.61 (269.78 x 173.61 um)
+     - x from 180.65 to 450.94, y from 0 to 179.01 (270.29 x 179.01 um)
    * - area
-     - 150,250 um2, of which 91,460 um2 slices
+     - 151,540 um2, of which 91,530 um2 slices
    * - west arm
-     - 180.25 um wide, the west band, the west arm pair and the notch-west band
+     - 180.65 um wide, the west band, the west arm pair and the notch-west band
    * - north arm
-     - y from 173.61 to 437.94 (264.33 um)
+     - y from 179.01 to 443.34 (264.33 um)
    * - middle band
-     - y from 173.41 to 216.96 west of the notch, from 173.61 over it
+     - y from 178.89 to 222.48 west of the notch, from 179.01 over it
    * - channels 1 to 3
-     - x from 77.17, 221.78 and 366.39, each 11.88 um wide
+     - x from 77.36, 222.23 and 367.09, each 11.92 um wide
    * - core margin
      - 1.08 um
 
@@ -653,39 +651,30 @@ The outline follows. Coordinates are in um from the south-west corner.
 
    * - slice
      - origin (x, y)
-     - orientation
      - place
    * - 0
-     - 10.800, 216.960
-     - ``R0``
+     - 10.944, 222.480
      - north arm, west pair
    * - 1
-     - 89.046, 216.960
-     - ``MY``
+     - 89.280, 222.480
      - north arm, west pair
    * - 2
-     - 10.800, 1.152
-     - ``R0``
+     - 10.944, 6.624
      - west arm
    * - 3
-     - 89.046, 1.152
-     - ``MY``
+     - 89.280, 6.624
      - west arm
    * - 4
-     - 155.412, 216.960
-     - ``R0``
+     - 155.808, 222.480
      - north arm, middle pair
    * - 5
-     - 233.658, 216.960
-     - ``MY``
+     - 234.144, 222.480
      - north arm, middle pair
    * - 6
-     - 300.024, 216.960
-     - ``R0``
+     - 300.672, 222.480
      - north arm, east pair
    * - 7
-     - 378.270, 216.960
-     - ``MY``
+     - 379.008, 222.480
      - north arm, east pair
 
 Pins on a horizontal edge use M5 and M7, and on a vertical edge M4 and M6, alternately. Within each
@@ -703,20 +692,19 @@ lies beside its pin and each band's cut carries one broadcast and one merged ret
    * - north
      - 974, the mesh port
      - M5, M7
-     - evenly from channel 1's centre line to channel 3's (x = 83.11 to 372.33)
+     - evenly from channel 1's centre line to channel 3's (x = 83.32 to 373.05)
    * - notch, west edge
-     - 380 of the die-to-die port
+     - 387 of the die-to-die port
      - M4, M6
-     - evenly from the notch's south end up to the inner corner, every 0.451 um
+     - evenly from the notch's south end up to the inner corner
    * - notch, north edge
-     - 594 of the die-to-die port
+     - 587 of the die-to-die port
      - M5, M7
      - from the inner corner east, at the same step. The request channel straddles the corner
    * - west
      - 161 (APB 81, clocks and resets 4, scan 76)
      - M4, M6
-     - every 0.576 um, ``clk_core`` at y = 217.25 at the middle band's north edge, APB above and scan
-       below
+     - every 0.576 um, ``clk_core`` at the middle band's north edge, APB above and scan below
    * - east, south and the other edges
      - none
      -

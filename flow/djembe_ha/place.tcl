@@ -254,11 +254,9 @@ foreach iterm [$first getITerms] {
   }
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set name "mesh_fork_[llength $forks]"
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
     -load_pins [list "[$first getName]/$pin" "[$second getName]/$pin"] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($fork_y) / $dbu}]] -buffer_name $name
-  set buffer [$block findInst $name]
+    -location [list [expr {double($x) / $dbu}] [expr {double($fork_y) / $dbu}]] -buffer_name mesh_fork]]
   $buffer setPlacementStatus FIRM
   lappend forks $buffer
 }
