@@ -263,6 +263,58 @@ foreach iterm [$first getITerms] {
 utl::info FLW 140 "[llength $forks] mesh broadcast fields forked above [$first getName]"
 lappend held {*}$forks
 
+# crossings over the west arm
+# a wire across a slice runs on M7 alone and can take no repeater, because no cell stands over a slice. Repair put
+# the repeaters of the west arm's crossings into channel 1 and the channel between slices 2 and 3, about 800 of them
+# in 12 um, and the jogs to reach them ran over the slices, where the top has no horizontal layer (top placement
+# run 5). So each crossing is one straight net that repair leaves alone, about 215 um of M7, which a BUFx6f drives
+# within the transition limit: a buffer at the north band's edge above each mesh fork, a buffer at the middle band's
+# edge above each die-to-die input pin of slices 2 and 3, and the slices' own output nets to the merge gates.
+proc crossing {block inst pin x y name} {
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list "$inst/$pin"] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name]]
+  $buffer setPlacementStatus FIRM
+  return $buffer
+}
+
+set north_edge_y [expr {$north_arm_top + 270}]
+set drop_y [expr {$west_arm_top + 270}]
+set crossings {}
+set straight {}
+foreach fork $forks {
+  lassign [$fork getLocation] x y
+  set buffer [crossing $block [$fork getName] A $x $north_edge_y mesh_cross]
+  lappend crossings $buffer
+  lappend straight [[$fork findITerm A] getNet]
+}
+foreach slice [list $first $second] {
+  foreach iterm [$slice getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match d2d_* $pin] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      set buffer [crossing $block [$slice getName] $pin [expr {([$box xMin] + [$box xMax]) / 2}] $drop_y d2d_drop]
+      lappend crossings $buffer
+      lappend straight [$iterm getNet]
+    } else {
+      lappend straight [$iterm getNet]
+    }
+  }
+  foreach iterm [$slice getITerms] {
+    if {[string match mesh_tx_* [[$iterm getMTerm] getName]] && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend straight [$iterm getNet]
+    }
+  }
+}
+foreach net $straight {
+  $net setDoNotTouch 1
+}
+utl::info FLW 141 "[llength $crossings] crossing buffers, [llength $straight] straight nets over the west pair"
+lappend held {*}$crossings
+
 # core reset synchronizer
 # its output is the synchronous reset of about 5,000 clk_core flops of the top, from the west band to the east
 # margin. Left beside the reset pin on the west edge, the far end of that tree missed by 45 ps. Held in the middle
