@@ -53,6 +53,28 @@ DRC is not counted before detailed routing.
      - not run
      - 6,956 (64% of the core)
      - 35,663
+   * - `slice placement run 4a <slice_place_4.rst>`_
+     - ``ha_slice``, ENTRIES 32, pins on the short ends
+     - 85dca62
+     - placement
+     - -2.2
+     - -26.8
+     - +16.3
+     - not run
+     - not run
+     - 7,072 (65% of the core)
+     - 36,149
+   * - `slice placement run 4b <slice_place_4.rst>`_
+     - ``ha_slice``, ENTRIES 32, second review's RTL
+     - e9acf42
+     - placement
+     - -67.7
+     - -22,254
+     - +17.1
+     - not run
+     - not run
+     - 7,195 (65% of the core)
+     - 36,560
    * - `top placement run 1 <top_place_1.rst>`_
      - ``djembe_ha``
      - 048375d
@@ -75,11 +97,72 @@ DRC is not counted before detailed routing.
      - not run
      - not recorded
      - 45,592
+   * - `top placement run 3a <top_place_3.rst>`_
+     - ``djembe_ha``, short-end slice pins
+     - 5f37555 (flow), RTL of c9b7f77
+     - global route, failed
+     - -97.2 (-682.1 at global route)
+     - -832
+     - not recorded
+     - 284,466
+     - not run
+     - not recorded
+     - 45,589
+   * - `top placement run 3b <top_place_3.rst>`_
+     - ``djembe_ha``
+     - 5f37555
+     - placement
+     - -45.4
+     - -263
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - 47,581
+   * - `top placement run 4 <top_place_4.rst>`_
+     - ``djembe_ha``, run 3b's placement
+     - 697b17a (global route)
+     - global route, failed
+     - -718.5 at global route
+     - -325,467 at global route
+     - not recorded
+     - 257,664
+     - not run
+     - not recorded
+     - 47,581
+   * - `top placement run 5 <top_place_4.rst>`_
+     - ``djembe_ha``
+     - 82059e0
+     - global route, failed
+     - +16.9 (-639.4 at global route)
+     - 0
+     - not recorded
+     - 164,554
+     - not run
+     - not recorded
+     - 41,209
+   * - `top placement run 6 <top_place_4.rst>`_
+     - ``djembe_ha``
+     - 5846bde
+     - global route, failed
+     - -0.7 (-1,143.2 at global route)
+     - -0.7
+     - not recorded
+     - 88,341
+     - not run
+     - not recorded
+     - 35,331
+
+From top placement run 5 on, the top's placement estimates long wires at M6 rather than at the platform's mixed
+value, so its placement slack reads better than that of earlier runs for the same paths. The slack at global route
+uses the routed lengths and layers in every run.
 
 Slice placement run 3 is the CI flow on a fresh clone of commit 74f742d, which adds two RTL fixes to run 2's slice.
 It repeats run 2 within a few cells and 0.1 ps (7,945 scan flops, SLVT 12.6%), so the flow rebuilds from committed
 files alone.
 
-The layout pictures of the placed levels are `ha_slice_placed.png <ha_slice_placed.png>`_ (slice placement run 2),
-`djembe_ha_placed_run1.png <djembe_ha_placed_run1.png>`_ (top placement run 1) and
-`djembe_ha_placed.png <djembe_ha_placed.png>`_ (top placement run 2).
+The layout pictures of the placed levels are `ha_slice_placed.png <ha_slice_placed.png>`_ (slice placement
+run 4a), `ha_slice_placed_run2.png <ha_slice_placed_run2.png>`_ (slice placement run 2, pins on the east edge),
+`djembe_ha_placed.png <djembe_ha_placed.png>`_ (top placement run 6),
+`djembe_ha_placed_run2.png <djembe_ha_placed_run2.png>`_ (top placement run 2) and
+`djembe_ha_placed_run1.png <djembe_ha_placed_run1.png>`_ (top placement run 1).
