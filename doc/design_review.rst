@@ -127,11 +127,10 @@ testbench does not have yet, the row says so.
        channels that open on the north band and on a middle band between the arms, return buses merged
        in the channels, traffic beyond a channel's tracks on M7 over the slices, bands sized from their
        cut.
-     - Top placement runs 1 and 2. Not met after two attempts. The second floorplan's global route
-       overflows by 1,295,094 in total, and the worst crossbar hop is at -78.3 ps. A 12 um channel
-       keeps about 591 vertical tracks, one port's traffic into a pair needs about 800 wires, and M7
-       over a slice cannot feed the pins. The next attempt splits each port's slice pins between the
-       slice's short ends.
+     - Top placement runs 1 to 6. Not met. The third floorplan moves every slice pin to the slice's
+       short ends (R2-6), and the best global route, run 6, overflows by 88,341 in total, down from
+       1,295,094 in run 2. The rest lies in the middle band west of the hub, in the south band and over
+       the west pair, where the west arm's traffic passes (runs, top placement runs 4 to 6).
    * - DR-14
      - Repeaters bring the top from 17,000 synthesized to about 23,000 placed cells and hold buffers add
        to each slice, so ``ENTRIES`` chosen from synthesized counts overshoots 209,000 once placed.
@@ -234,3 +233,16 @@ testbench does not have yet, the row says so.
        transfers and returns its credits once both are high.
      - Testbench runs ``+test=link`` and ``+test=core_reset`` follow the earlier handshake and need the
        new one
+   * - R2-6
+     - The slice pins lie on the edge that faces a 12 um channel, which holds about 770 vertical tracks,
+       while about 1,000 wires of each port must reach a pair's pins through the channel's mouths. M7
+       over a slice cannot turn towards edge pins, because M6 below belongs to the slice and M8 above is
+       power.
+     - high
+     - Every slice pin moved to the slice's short ends, the mesh port's to the north end and the
+       die-to-die port's to the south end, on M3 and M5, so each port enters from its band and no bus
+       runs along a channel. The M6 strips under the M7 tracks that the case suggests were not taken,
+       because the short ends reach the bands directly and keep the pins off the slice's own routing.
+       Every channel cut was counted again in the specification, section Floorplan.
+     - Slice placement run 4, top placement runs 3 to 6. The overflow fell from 1,295,094 to 88,341 but
+       is not zero (DR-13).

@@ -720,58 +720,59 @@ Routing at placement
 ~~~~~~~~~~~~~~~~~~~~
 
 The top's global route removes a share of each layer's tracks, 0.5 on M2, 0.3 on M3, 0.15 on M4 and
-M5 and 0.1 on M6 and M7, so that M2 and M3 keep room for the rails and pin access and the long buses
-move to M4 to M7. It fails on any overflow. The first floorplan, with a band under the west arm in
-place of the middle band, overflowed by 1,383,826 in top placement run 1, mostly where channel 1's
-die-to-die traffic crossed the west arm's slices, over which the top has no horizontal layer. The
-second floorplan removes those crossings, and its middle band overflows by only 30, but the route
-still fails.
+M5 and 0.1 on M6, so that M2 and M3 keep room for the rails and pin access and the long buses move to
+M4 to M7. M7 keeps every track, because over a slice it is the top's only layer and carries only
+straight runs there. The stage fails on any overflow.
+
+Placement estimates long wires at M6, where they run, rather than at the platform's mixed value, which
+is about three times M7's resistance. At that value repair put repeaters on every wire across a slice,
+and since no cell can stand over a slice they stood in the channels and bands beside it, which forced
+jogs over the slice. A wire across a slice, about 215 um of M7, is driven from a buffer at its band's
+edge within the transition limit, so each crossing of the west pair is one straight net that repair
+leaves alone:
+
+* one buffer a mesh broadcast field in the middle band above slice 2's pin, which drives both west-arm
+  slices, fed from a buffer at the north band's edge straight above it,
+* one buffer at the middle band's edge above each die-to-die input pin of slices 2 and 3,
+* the output nets of slices 2 and 3 to the merge gates.
 
 .. list-table::
    :header-rows: 1
 
-   * - layer
-     - usage
-     - overflow (top placement run 2)
-   * - M2
-     - 76.8%
-     - 327,296
-   * - M3
-     - 71.4%
-     - 585,177
-   * - M4
-     - 51.3%
-     - 207,234
-   * - M5
-     - 29.5%
-     - 94,649
-   * - M6
-     - 16.1%
-     - 63,282
-   * - M7
-     - 15.3%
-     - 17,456
-   * - total
-     - 43.7%
+   * - floorplan
+     - change
+     - overflow
+     - run
+   * - first
+     - pins on the long edge, a band under the west arm
+     - 1,383,826
+     - top placement run 1
+   * - second
+     - a middle band between the arms
      - 1,295,094
+     - top placement run 2
+   * - third
+     - pins on the slices' short ends, every slice unmirrored
+     - 284,466
+     - top placement run 3a
+   * - third
+     - M7 keeps every track
+     - 257,664
+     - top placement run 4
+   * - third
+     - long wires estimated at M6, mesh broadcast forked above slice 2
+     - 164,554
+     - top placement run 5
+   * - third
+     - straight crossings over the west pair
+     - 88,341
+     - top placement run 6
 
-Of the first 20,000 entries of the congestion report, 96% lie on the slices' outer columns beside the
-three channels, at the channel mouths and along the pin zones. A 12 um channel keeps about 591
-vertical tracks at these adjustments (231 on M3, 210 on M5 and about 150 on M7), while one port's
-traffic into one slice pair needs about 800 wires (365 broadcast, 402 merged return and about 30
-valids, credits, counts and grants). M7 over a slice cannot take the rest, because a wire on it cannot
-turn off into the channel beside the pins. The channel width, not the placement, limits the route, and
-DR-13 is not met after two floorplans.
-
-Four changes remain for the next attempt, and the first changes the interface between the levels:
-
-* Each port's slice pins are split between the slice's two short ends, so that the broadcast buses
-  enter from the bands and never use the channel.
-* A copy of the transmit grant register stands at each channel mouth, for cycle 7 of the west arm's
-  slices.
-* The slice index is computed as a flit enters the top's receive queue, to shorten cycle 2.
-* A keep attribute on each port's hash-mask registers stops synthesis from merging the two ports'
-  copies.
+DR-13 is not met. In run 6 the overflow lies in the middle band west of the hub, which carries the
+die-to-die port to four slices and the west arm's mesh branches, in the 5.4 um south band, and over the
+west pair. The next attempt sizes the middle band west of the hub for both ports' traffic to the west
+arm and the south band for the turns onto the die-to-die pins, and merges the flits of slices 2 and 3
+before they cross.
 
 Power grid
 ----------
@@ -817,14 +818,16 @@ yet at either level.
 Clock tree
 ----------
 
-The clock tree has not been built yet. ``clk_core`` enters on the west edge at y = 217.25 um, at the
-middle band's north edge, and each slice's ``clk_core`` pin stands on its channel edge 85.07 um above
-the slice's south edge. The tree will run a trunk from the pin to the three channels, with a branch in
-each channel to the clock pins of its slices, and the branches matched. The port bands and the
-register store hang on the trunk with their delay matched to a slice's own insertion delay, as its
-timing view gives it. The 100 ps allowed between any two registers of the hierarchy is divided into
-40 ps within a slice, 30 ps among the trunk's taps and 30 ps within the top's trees. Clock nets keep a
-transition of 70 ps or less at all corners (60 ps at the registers' clock pins at the typical corner).
+The clock tree has been built at the slice only. ``clk_core`` enters the top on the west edge at the
+middle band's north edge, and each slice's ``clk_core`` pin stands on its north end, 1.7 um from its
+east edge, so the north arm's slices take their clock from the north band and the west arm's from the
+middle band. The top's tree will run a trunk from the pin along the middle band, with a branch up
+through each channel to the north band for the north arm's slices and one to the west arm's slices,
+the branches matched. The port bands and the register store hang on the trunk with their delay matched
+to a slice's own insertion delay, as its timing view gives it. The 100 ps allowed between any two
+registers of the hierarchy is divided into 40 ps within a slice, 30 ps among the trunk's taps and 30 ps
+within the top's trees. Clock nets keep a transition of 70 ps or less at all corners (60 ps at the
+registers' clock pins at the typical corner).
 
 Inside each level the memories' clock pins hang on the register tree's leaves, so that they are
 clocked on time or up to 30 ps early and never late, since a late memory clock adds to the 50 ps hold of
