@@ -37,9 +37,20 @@ module ha_xbar_out
   // flit bits that a slice may set: the entry bits below ENTRIES and the opcode bits of the outbound
   // opcodes. The others are tied here, because the top cannot see that the slices drive them constant.
   localparam logic [ENTRY_W-1:0] ENTRY_BITS = ENTRY_W'((1 << $clog2(ENTRIES)) - 1);
-  localparam slice_req_out_t REQ_BITS = '{entry: ENTRY_BITS, default: '1};
-  localparam slice_rsp_out_t RSP_BITS = '{opcode: RSP_RETRY | RSP_GRANT | RSP_COMP, entry: ENTRY_BITS, default: '1};
-  localparam slice_tag_out_t TAG_BITS = '{opcode: DAT_COMP_DATA | DAT_MEM_WR_DATA, entry: ENTRY_BITS, default: '1};
+  slice_req_out_t req_bits;
+  slice_rsp_out_t rsp_bits;
+  slice_tag_out_t tag_bits;
+
+  always_comb begin
+    req_bits = '1;
+    req_bits.entry = ENTRY_BITS;
+    rsp_bits = '1;
+    rsp_bits.opcode = RSP_RETRY | RSP_GRANT | RSP_COMP;
+    rsp_bits.entry = ENTRY_BITS;
+    tag_bits = '1;
+    tag_bits.opcode = DAT_COMP_DATA | DAT_MEM_WR_DATA;
+    tag_bits.entry = ENTRY_BITS;
+  end
 
   logic [PORTS-1:0][SLICES-1:0][DAT_BEAT_W-1:0] slice_dat_beat;
   logic [PORTS-1:0][DAT_BEAT_W-1:0]             dat_merged_beat;
@@ -66,7 +77,7 @@ module ha_xbar_out
       .merged_flit      (req_merged_any[p])
     );
 
-    assign req_merged_flit[p] = req_merged_any[p] & REQ_BITS;
+    assign req_merged_flit[p] = req_merged_any[p] & req_bits;
 
     ha_tx_merge #(
       .WIDTH (SLICE_RSP_OUT_W)
@@ -82,7 +93,7 @@ module ha_xbar_out
       .merged_flit      (rsp_merged_any[p])
     );
 
-    assign rsp_merged_flit[p] = rsp_merged_any[p] & RSP_BITS;
+    assign rsp_merged_flit[p] = rsp_merged_any[p] & rsp_bits;
 
     ha_tx_merge #(
       .WIDTH (DAT_BEAT_W)
@@ -99,7 +110,7 @@ module ha_xbar_out
     );
 
     assign {dat_merged_any[p], dat_merged_data[p]} = dat_merged_beat[p];
-    assign dat_merged_tag[p] = dat_merged_any[p] & TAG_BITS;
+    assign dat_merged_tag[p] = dat_merged_any[p] & tag_bits;
   end
 
 endmodule

@@ -9,7 +9,7 @@ import pathlib
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from database import CannotRun, load  # noqa: E402
+from database import CannotRun, load, run  # noqa: E402
 
 CHANNEL_UM = 12.0
 
@@ -70,8 +70,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except CannotRun as error:
-        print(f"FAIL cannot run: {error}")
-        sys.exit(1)
+    run(main)

@@ -2,14 +2,14 @@
 extra LEFs given."""
 import os
 import pathlib
+import sys
 
 import odb
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from kit import CannotRun, run  # noqa: E402,F401
+
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
-
-
-class CannotRun(Exception):
-    pass
 
 
 def load(path, extra_lefs=()):
@@ -41,3 +41,4 @@ def standard_cells(block):
 
 def has_clock_tree(block):
     return any(inst.getName().startswith("clkbuf_") for inst in block.getInsts())
+

@@ -11,7 +11,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from kit import CannotRun, timer_libraries  # noqa: E402
+from kit import CannotRun, run, timer_libraries  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--top", default="djembe_ha")
@@ -92,8 +92,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except CannotRun as error:
-        print(f"FAIL cannot run: {error}")
-        sys.exit(1)
+    run(main)

@@ -12,7 +12,7 @@ import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from database import CannotRun, has_clock_tree, load, standard_cells  # noqa: E402
+from database import CannotRun, has_clock_tree, load, run, standard_cells  # noqa: E402
 
 HOLD_AREA_PCT = 8.0
 HOLD_BUFFER = re.compile(r"^hold\d+$")
@@ -51,8 +51,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except CannotRun as error:
-        print(f"FAIL cannot run: {error}")
-        sys.exit(1)
+    run(main)

@@ -10,15 +10,14 @@ import pathlib
 import re
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from kit import CannotRun, run  # noqa: E402
+
 IR_DROP_PCT = 3.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("reports", nargs="+", help="report.json of every level's sign-off run")
 args = parser.parse_args()
-
-
-class CannotRun(Exception):
-    pass
 
 
 def drops(path):
@@ -61,8 +60,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except CannotRun as error:
-        print(f"FAIL cannot run: {error}")
-        sys.exit(1)
+    run(main)

@@ -3,6 +3,7 @@ import os
 import pathlib
 import re
 import subprocess
+import sys
 
 LIBRARY_GROUPS = ("AO_{vt}_SS_nldm_211120.lib.gz", "INVBUF_{vt}_SS_nldm_220122.lib.gz", "OA_{vt}_SS_nldm_211120.lib.gz",
                   "SEQ_{vt}_SS_nldm_220123.lib", "SIMPLE_{vt}_SS_nldm_211120.lib.gz")
@@ -12,6 +13,15 @@ CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_[A-Z]+$")
 
 class CannotRun(Exception):
     pass
+
+
+def run(main):
+    """Exit with main's status, and fail a check that cannot run."""
+    try:
+        sys.exit(main())
+    except CannotRun as error:
+        print(f"FAIL cannot run: {error}")
+        sys.exit(1)
 
 
 def platform():

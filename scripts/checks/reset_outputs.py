@@ -15,6 +15,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from kit import CannotRun, clock_gate_model  # noqa: E402
+import kit  # noqa: E402
 
 PORT = re.compile(r"^\s*(input|output)\s+logic\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*,?\s*$", re.M)
 CLOCK_GATE = re.compile(r"\bICGx\w+_ASAP7_75t_[A-Z]+\b")
@@ -169,8 +170,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except CannotRun as error:
-        print(f"FAIL cannot run: {error}")
-        sys.exit(1)
+    kit.run(main)

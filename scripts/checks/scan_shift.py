@@ -13,6 +13,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from kit import CannotRun, write_models  # noqa: E402
+import kit  # noqa: E402
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_[A-Z]+$")
 MODULE = re.compile(r"^module (\S+) \(", re.M)
@@ -247,8 +248,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except CannotRun as error:
-        print(f"FAIL cannot run: {error}")
-        sys.exit(1)
+    kit.run(main)

@@ -14,7 +14,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from kit import CannotRun, liberty_files, platform  # noqa: E402
+from kit import CannotRun, liberty_files, platform, run  # noqa: E402
 
 SKEW_PS = 100.0
 
@@ -94,8 +94,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except CannotRun as error:
-        print(f"FAIL cannot run: {error}")
-        sys.exit(1)
+    run(main)

@@ -11,7 +11,7 @@ import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from database import CannotRun, load, standard_cells  # noqa: E402
+from database import CannotRun, load, run, standard_cells  # noqa: E402
 
 SLVT_SHARE_PCT = 28.0
 THRESHOLD = re.compile(r"_ASAP7_75t_(L|R|SL)$")
@@ -63,8 +63,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except CannotRun as error:
-        print(f"FAIL cannot run: {error}")
-        sys.exit(1)
+    run(main)
