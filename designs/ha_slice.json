@@ -64,7 +64,8 @@
       "+test=apb_reset",
       "+test=link",
       "+test=random +seed=1",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=capacity"
     ]
   },
   "macros": [

@@ -19,7 +19,8 @@ bench_files = sorted(str(path.relative_to(root)) for path in (root / "tb").glob(
 bench_files = [name for name in bench_files if name.endswith("_pkg.sv")] + \
               [name for name in bench_files if not name.endswith("_pkg.sv")]
 runs = ["+test=workload", "+test=conflicts", "+test=allocation", "+test=snoops", "+test=io", "+test=apb",
-        "+test=core_reset", "+test=apb_reset", "+test=link", "+test=random +seed=1", "+test=model_cases"]
+        "+test=core_reset", "+test=apb_reset", "+test=link", "+test=random +seed=1", "+test=model_cases",
+        "+test=capacity"]
 top_files = rtl("djembe_ha")
 slice_files = rtl("ha_slice")
 

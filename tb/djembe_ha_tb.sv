@@ -47,6 +47,8 @@ module djembe_ha_tb;
   logic apb_pslverr;
 
   // scan
+  logic scan_en;
+  logic scan_mode;
   logic [36:0] scan_out;
 
   djembe_ha dut (
@@ -106,8 +108,8 @@ module djembe_ha_tb;
     .apb_prdata         (apb_prdata),
     .apb_pready         (apb_pready),
     .apb_pslverr        (apb_pslverr),
-    .scan_en            (1'b0),
-    .scan_mode          (1'b0),
+    .scan_en            (scan_en),
+    .scan_mode          (scan_mode),
     .scan_in            (37'h0),
     .scan_out           (scan_out)
   );
@@ -173,6 +175,7 @@ module djembe_ha_tb;
   int tx_ret_min;
   int tx_ret_jitter;
   int tx_credit_gap;
+  bit tx_stall [2][3];
 
   // traffic
   int epoch;
@@ -205,6 +208,8 @@ module djembe_ha_tb;
   int retry_backoff;
   int order_gap;
   bit snoop_data_first;
+  int beat_gap;
+  int beat_order;
 
   // memory, i/o target and caches
   int logical_ver [longint];
@@ -430,16 +435,27 @@ module djembe_ha_tb;
     rxq.push_back(it);
   endfunction
 
+  // the two beats of a line may come in either order and apart
+  function automatic int beat_delay(int d, int b, bit reverse);
+    return (b == 1) != reverse ? d + beat_gap : d;
+  endfunction
+
+  function automatic bit beat_reverse();
+    return beat_order == 2 ? bit'($urandom % 2) : beat_order == 1;
+  endfunction
+
   function automatic void send_wrdata(ha_txn t);
     int d;
+    bit r;
     d = 1 + rnd(wrdata_delay_min, wrdata_delay_min + wrdata_delay_jitter);
+    r = beat_reverse();
     if (t.op == REQ_IO_WRITE) begin
       push_item(t.port, CH_DAT, IK_WRDATA, t.id, 128'(make_tag(DAT_WR_DATA, 0, t.die, t.txn, t.slice, t.entry)),
                 io_value(t.line, t.offset, t.wver), d);
     end else begin
       for (int b = 0; b < 2; b++) begin
         push_item(t.port, CH_DAT, IK_WRDATA, t.id, 128'(make_tag(DAT_WR_DATA, b, t.die, t.txn, t.slice, t.entry)),
-                  beat_value(t.line, t.wver, b), d);
+                  beat_value(t.line, t.wver, b), beat_delay(d, b, r));
       end
     end
   endfunction
@@ -455,6 +471,15 @@ module djembe_ha_tb;
     if (t.compack_deferred) begin
       t.compack_deferred = 0;
       send_compack(t);
+    end
+  endfunction
+
+  function automatic void release_memcomp(ha_txn t);
+    t.hold_memcomp = 0;
+    t.last_progress = cycle;
+    if (t.memcomp_deferred) begin
+      t.memcomp_deferred = 0;
+      send_memcomp(t);
     end
   endfunction
 
@@ -578,19 +603,22 @@ module djembe_ha_tb;
     begin
       int dl;
       logic [63:0] rsp;
+      bit r;
       dl = 1 + rnd(snoop_delay_min, snoop_delay_min + snoop_delay_jitter);
       rsp = make_rsp(RSP_SNP_RESP, t.die, t.txn, t.slice, t.entry, dies, dirty);
+      r = beat_reverse();
       if (dirty != 0 && snoop_data_first && $urandom % 2 == 0) begin
         for (int b = 0; b < 2; b++)
           snoop_item(t, p, CH_DAT, IK_SNPDATA, 128'(make_tag(DAT_SNP_RESP_DATA, b, t.die, t.txn, t.slice, t.entry)),
-                     beat_value(t.line, ver, b), dl);
+                     beat_value(t.line, ver, b), beat_delay(dl, b, r));
         snoop_item(t, p, CH_RSP, IK_SNPRESP, 128'(rsp), '0, dl + rnd(0, 2));
       end else begin
         snoop_item(t, p, CH_RSP, IK_SNPRESP, 128'(rsp), '0, dl);
         if (dirty != 0) begin
+          dl = dl + rnd(0, 2);
           for (int b = 0; b < 2; b++)
             snoop_item(t, p, CH_DAT, IK_SNPDATA, 128'(make_tag(DAT_SNP_RESP_DATA, b, t.die, t.txn, t.slice, t.entry)),
-                       beat_value(t.line, ver, b), dl + rnd(0, 2));
+                       beat_value(t.line, ver, b), beat_delay(dl, b, r));
         end
       end
     end
@@ -600,9 +628,14 @@ module djembe_ha_tb;
     return t.snp_mesh_seen == t.snp_mesh_exp && t.snp_d2d_seen == t.snp_d2d_exp && t.answers_due == 0;
   endfunction
 
-  function automatic void schedule_memcomp(ha_txn t);
+  function automatic void send_memcomp(ha_txn t);
     push_item(PORT_MESH, CH_RSP, IK_MEMCOMP, t.id, 128'(make_rsp(RSP_MEM_COMP, t.die, t.txn, t.slice, t.entry, 0, 0)),
               '0, 1 + rnd(mem_delay_min, mem_delay_min + mem_delay_jitter));
+  endfunction
+
+  function automatic void schedule_memcomp(ha_txn t);
+    if (t.hold_memcomp) t.memcomp_deferred = 1;
+    else send_memcomp(t);
   endfunction
 
   function automatic void try_complete_write(ha_txn t);
@@ -696,6 +729,25 @@ module djembe_ha_tb;
     parked.push_back(it);
   endfunction
 
+  // memory and the I/O target answer a read at once, so its data may reach the slice ahead of the Grant
+  function automatic void serve_read(ha_txn t, logic [3:0] op, int slice, int entry);
+    int d;
+    bit r;
+    t.read_served = 1;
+    d = 1 + rnd(mem_delay_min, mem_delay_min + mem_delay_jitter);
+    if (op == REQ_IO_READ) begin
+      t.read_ver = get_io(t.line, t.offset);
+      push_item(PORT_MESH, CH_DAT, IK_MEMDATA, t.id, 128'(make_tag(DAT_MEM_DATA, 0, t.die, t.txn, slice, entry)),
+                io_value(t.line, t.offset, t.read_ver), d);
+    end else begin
+      t.read_ver = get_mem(t.line);
+      r = beat_reverse();
+      for (int b = 0; b < 2; b++)
+        push_item(PORT_MESH, CH_DAT, IK_MEMDATA, t.id, 128'(make_tag(DAT_MEM_DATA, b, t.die, t.txn, slice, entry)),
+                  beat_value(t.line, t.read_ver, b), beat_delay(d, b, r));
+    end
+  endfunction
+
   function automatic void on_tx_req(int p, logic [REQ_W-1:0] bits);
     req_flit_t f;
     ha_txn t;
@@ -708,6 +760,9 @@ module djembe_ha_tb;
     t.last_progress = cycle;
     if (t.state == TS_SENT) begin
       park(t, p, CH_REQ, 128'(bits), '0);
+      if (p == PORT_MESH && ((f.opcode == REQ_MEM_READ && t.op == REQ_READ_LINE) || (f.opcode == REQ_IO_READ && t.op == REQ_IO_READ))
+          && !t.read_served)
+        serve_read(t, f.opcode, f.slice, f.entry);
       return;
     end
     if (!granted_or_early(t, what, f.slice, f.entry)) return;
@@ -742,10 +797,7 @@ module djembe_ha_tb;
         if (f.die_mask != 0) fail($sformatf("MemRead for %s has die mask %b", tdesc(t), f.die_mask));
         first_action(t, "MemRead");
         t.mem_read_seen = 1;
-        t.read_ver = get_mem(t.line);
-        for (int b = 0; b < 2; b++)
-          push_item(PORT_MESH, CH_DAT, IK_MEMDATA, t.id, 128'(make_tag(DAT_MEM_DATA, b, t.die, t.txn, t.slice, t.entry)),
-                    beat_value(t.line, t.read_ver, b), 1 + rnd(mem_delay_min, mem_delay_min + mem_delay_jitter));
+        if (!t.read_served) serve_read(t, REQ_MEM_READ, t.slice, t.entry);
       end
       REQ_MEM_WRITE: begin
         if (p != PORT_MESH) fail($sformatf("MemWrite on d2d for %s", tdesc(t)));
@@ -769,9 +821,7 @@ module djembe_ha_tb;
         if (f.die_mask != 0) fail($sformatf("IoRead for %s has die mask %b", tdesc(t), f.die_mask));
         first_action(t, "IoRead");
         t.io_seen = 1;
-        t.read_ver = get_io(t.line, t.offset);
-        push_item(PORT_MESH, CH_DAT, IK_MEMDATA, t.id, 128'(make_tag(DAT_MEM_DATA, 0, t.die, t.txn, t.slice, t.entry)),
-                  io_value(t.line, t.offset, t.read_ver), 1 + rnd(mem_delay_min, mem_delay_min + mem_delay_jitter));
+        if (!t.read_served) serve_read(t, REQ_IO_READ, t.slice, t.entry);
       end
       REQ_IO_WRITE: begin
         if (p != PORT_MESH || t.op != REQ_IO_WRITE) fail($sformatf("IoWrite on %s for %s", pname(p), tdesc(t)));
@@ -809,7 +859,7 @@ module djembe_ha_tb;
         if (t.op == REQ_READ_LINE) begin
           if (g.beat != t.compdata_beats[0] || t.compdata_beats >= 2)
             fail($sformatf("CompData beat %0d for %s after %0d beats", g.beat, tdesc(t), t.compdata_beats));
-          if (!((t.dirty_data && snoops_answered(t)) || (t.mem_read_seen && t.memdata_sent > int'(g.beat))))
+          if (!((t.dirty_data && snoops_answered(t)) || (t.mem_read_seen && t.memdata_beat_sent[g.beat])))
             fail($sformatf("CompData beat %0d for %s before its data was supplied", g.beat, tdesc(t)));
           first_action(t, "CompData");
           want = beat_value(t.line, get_logical(t.line), g.beat);
@@ -931,6 +981,8 @@ module djembe_ha_tb;
     t.entry = f.entry;
     check_answer_slice(t, f.slice, "Grant");
     if (f.entry >= ENTRIES) fail($sformatf("Grant for %s names entry %0d", tdesc(t), f.entry));
+    if (t.expect_entry >= 0 && f.entry != t.expect_entry)
+      fail($sformatf("Grant for %s names entry %0d, entry %0d expected", tdesc(t), f.entry, t.expect_entry));
     latency = cycle - t.send_cycle;
     if (latency > max_grant_latency) max_grant_latency = latency;
     if (t.max_latency > 0 && latency > t.max_latency)
@@ -1065,7 +1117,10 @@ module djembe_ha_tb;
         note_retire_ready(t);
         if (retire_ready(t)) finish_txn(t);
       end
-      IK_MEMDATA: t.memdata_sent++;
+      IK_MEMDATA: begin
+        t.memdata_sent++;
+        t.memdata_beat_sent[it.flit[4]] = 1;
+      end
       IK_MEMCOMP: begin
         t.memcomp_sent = 1;
         note_retire_ready(t);
@@ -1290,7 +1345,7 @@ module djembe_ha_tb;
         pulse[ch] = 0;
         if (stale_spray) begin
           pulse[ch] = 1;
-        end else if (up[p]) begin
+        end else if (up[p] && !tx_stall[p][ch]) begin
           pulse[ch] = take_credit_return(p, ch);
           if (pulse[ch]) txg[p][ch]++;
         end
@@ -1392,7 +1447,7 @@ module djembe_ha_tb;
       foreach (active[i]) begin
         ha_txn t;
         t = active[i];
-        if (!t.hold_compack && !t.hold_wrdata && !t.hold_snoop && cycle - t.last_progress > 4 * grant_wait_limit()) begin
+        if (!t.hold_compack && !t.hold_wrdata && !t.hold_snoop && !t.hold_memcomp && cycle - t.last_progress > 4 * grant_wait_limit()) begin
           fail($sformatf("%s stuck since cycle %0d (snoops %0d%0d/%0d%0d due %0d, memread %0d memwrite %0d beats %0d, compdata %0d, wrdata %0d, memcomp %0d)",
                          tdesc(t), t.last_progress, t.snp_mesh_exp, t.snp_d2d_exp, t.snp_mesh_seen, t.snp_d2d_seen,
                          t.answers_due, t.mem_read_seen, t.mem_write_seen, t.mem_beats, t.compdata_beats,
@@ -1661,9 +1716,13 @@ module djembe_ha_tb;
     end
   endfunction
 
-  // every open transaction is given up; only the ports in the mask stop
+  // every open transaction is given up, and only the ports in the mask stop. The lines of abandoned
+  // transactions are left out of the memory check, because their data may be lost.
   function automatic void abandon_all(int ports = 3);
-    foreach (by_key[k]) abandoned[k] = 1;
+    foreach (by_key[k]) begin
+      abandoned[k] = 1;
+      touched.delete(lkey(by_key[k].line));
+    end
     parked.delete();
     pend.delete();
     active.delete();
@@ -2745,12 +2804,43 @@ module djembe_ha_tb;
     cycles(2);
     stale_spray = 0;
     link_up_both();
+
+    // the last configuration write before the reset set the enable, and the reset clears it in every slice
+    begin
+      ha_txn batch [$];
+      for (int s = 0; s < SLICES; s++) batch.push_back(refused_txn(s % 2 == 0 ? 0 : 2, REQ_READ_LINE, s));
+      wait_all_answered(batch);
+    end
     configure(1, 1);
     pools_new(10, 6, 3);
     run_traffic(400, 80, 32);
     wait_quiet();
     check_counters();
     check_memory();
+
+    // an APB write in its access phase when a short core reset falls is refused and never executed
+    @(negedge pclk);
+    fork
+      apb_xfer(1, A_CONTROL, 1, 1);
+      begin
+        #13;
+        assert_core_reset();
+        #3.75;
+        release_core_reset();
+      end
+    join
+    if (apb_last_ok && !apb_last_err) fail("APB write in flight at a short core reset completed without pslverr");
+    cycles(80);
+    rd_model(A_CONTROL);
+    link_up_both();
+    begin
+      ha_txn batch [$];
+      for (int s = 0; s < SLICES; s++) batch.push_back(refused_txn(s % 2 == 0 ? 0 : 3, REQ_READ_LINE, s));
+      wait_all_answered(batch);
+    end
+    configure(1, 1);
+    probe(2, REQ_READ_LINE, 3, 1);
+    check_status(1);
   endtask
 
   task automatic test_apb_reset();
@@ -2896,6 +2986,23 @@ module djembe_ha_tb;
     wait_quiet();
     check_counters();
     check_memory();
+
+    // in scan mode core_rst_n bypasses its synchronizer, so the first clock edge resets the ports
+    scan_mode = 1;
+    scan_en = 1;
+    assert_core_reset();
+    cycles(1);
+    if (link_up[PORT_MESH] || link_up[PORT_D2D])
+      fail($sformatf("link_up %0d %0d one cycle after core_rst_n fell in scan mode", link_up[PORT_MESH], link_up[PORT_D2D]));
+    cycles(2);
+    scan_en = 0;
+    scan_mode = 0;
+    cycles(10);
+    release_core_reset();
+    link_up_both();
+    configure(0, 1);
+    probe(1, REQ_READ_LINE, 5, 1);
+    check_status(1);
   endtask
 
   task automatic test_random();
@@ -3277,6 +3384,329 @@ module djembe_ha_tb;
   endtask
 
 
+  // ------------------------------------------------------------------
+  // full slices, arbitration, back-pressure and reservations
+
+  // a request kept live by holding its last answer (CompAck or MemComp)
+  function automatic ha_txn kept_txn(int die, logic [3:0] op, logic [LINE_W-1:0] line, bit snoop);
+    ha_txn t;
+    t = new_txn(die, op, line, snoop);
+    t.expect_grant = 1;
+    if (op == REQ_READ_LINE || op == REQ_IO_READ) t.hold_compack = 1;
+    else t.hold_memcomp = 1;
+    return t;
+  endfunction
+
+  function automatic ha_txn refused_txn(int die, logic [3:0] op, int slice);
+    ha_txn t;
+    t = new_txn(die, op, new_line(slice, op == REQ_IO_READ || op == REQ_IO_WRITE ? 2 : 1), 0);
+    t.expect_grant = 0;
+    t.give_up = 1;
+    return t;
+  endfunction
+
+  function automatic void release_holds(ha_txn t);
+    release_compack(t);
+    release_memcomp(t);
+    release_wrdata(t);
+    if (t.hold_snoop) release_snoops(t);
+  endfunction
+
+  task automatic wait_all_answered(ha_txn list [$], int limit = 1200);
+    int start;
+    bit open;
+    start = cycle;
+    do begin
+      open = 0;
+      foreach (list[i]) if (list[i].state == TS_NEW || list[i].state == TS_SENT) open = 1;
+      if (open) cycles(1);
+    end while (open && cycle - start < limit);
+    foreach (list[i])
+      if (list[i].state == TS_NEW || list[i].state == TS_SENT) fail($sformatf("%s not answered in %0d cycles", tdesc(list[i]), limit));
+  endtask
+
+  // every kept request has reached the answer that it holds back
+  task automatic wait_held(ha_txn list [$], int limit = 1600);
+    int start;
+    bit open;
+    start = cycle;
+    do begin
+      open = 0;
+      foreach (list[i])
+        if ((list[i].hold_compack && !list[i].compack_deferred) || (list[i].hold_memcomp && !list[i].memcomp_deferred)) open = 1;
+      if (open) cycles(1);
+    end while (open && cycle - start < limit);
+    if (open) fail($sformatf("kept requests did not reach their held answer in %0d cycles", limit));
+  endtask
+
+  task automatic release_list(ref ha_txn list [$]);
+    foreach (list[i]) release_holds(list[i]);
+    list.delete();
+    wait_quiet();
+  endtask
+
+  // every slice filled to its last entry with one kind of flow; chains come in order on the die-to-die port,
+  // so entry k + 1 is linked behind entry k
+  task automatic fill_flows(int flow, ref ha_txn list [$]);
+    ha_txn batch [$];
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        logic [LINE_W-1:0] l;
+        int d;
+        ha_txn t;
+        case (flow)
+          0: begin
+            int dirty;
+            dirty = (i + s) % 4;
+            d = (dirty + 1 + (i / 4) % 3) % 4;
+            l = new_line(s, 0);
+            make_dirty(l, dirty);
+            t = kept_txn(d, REQ_READ_LINE, l, 1);
+          end
+          1, 2: begin
+            if (i % 2 == flow - 1 || i == 0) begin
+              l = new_line(s, 0);
+              t = kept_txn(1 + i % 3, REQ_READ_LINE, l, 1);
+            end else begin
+              t = new_txn(1 + i % 3, REQ_WRITE_LINE, batch[batch.size() - 1].line, 1);
+              t.expect_grant = 1;
+            end
+          end
+          3: begin
+            d = (i + s) % 4;
+            t = kept_txn(d, i % 2 == 0 ? REQ_IO_READ : REQ_IO_WRITE, new_line(s, 2), i % 3 == 0);
+          end
+          default: begin
+            d = (i + s) % 4;
+            l = new_line(s, 1);
+            if (i % 2 == 0) begin
+              t = kept_txn(d, REQ_WRITE_LINE, l, 0);
+            end else begin
+              make_dirty(l, d);
+              t = kept_txn(d, REQ_WRITE_BACK, l, 0);
+            end
+          end
+        endcase
+        batch.push_back(t);
+        list.push_back(t);
+      end
+    end
+    wait_all_answered(batch, 1600);
+    wait_held(batch);
+  endtask
+
+  // requests of every die to every full slice get Retry
+  task automatic refuse_all(logic [3:0] op);
+    ha_txn batch [$];
+    for (int s = 0; s < SLICES; s++) for (int d = 0; d < 4; d++) batch.push_back(refused_txn(d, op, s));
+    wait_all_answered(batch);
+  endtask
+
+  task automatic test_capacity();
+    ha_txn kept [$];
+    ha_txn batch [$];
+    logic [3:0] try_op [5] = '{REQ_READ_LINE, REQ_READ_LINE, REQ_WRITE_LINE, REQ_IO_READ, REQ_WRITE_LINE};
+    set_timing_fast();
+    retry_backoff = 200;
+    power_on(0);
+    exp_hold_count = 0;
+
+    // every entry of every slice with each flow, split and reversed beats, then full occupancy
+    beat_gap = 6;
+    for (int flow = 0; flow < 5; flow++) begin
+      beat_order = flow == 4 ? 1 : 2;
+      fill_flows(flow, kept);
+      refuse_all(try_op[flow]);
+      release_list(kept);
+    end
+    beat_gap = 0;
+    beat_order = 0;
+    check_memory();
+
+    // die arbitration: after a decision for die 3 the pointer is at die 0, so the mesh request of die 0
+    // goes ahead of the die-to-die request of die 1; then die 3 goes ahead of die 0
+    for (int s = 0; s < SLICES; s++) begin
+      ha_txn a;
+      ha_txn m;
+      ha_txn d;
+      a = kept_txn(3, REQ_READ_LINE, new_line(s, 1), 0);
+      a.expect_entry = 0;
+      kept.push_back(a);
+      wait_answered(a);
+      cycles(4);
+      m = kept_txn(0, REQ_READ_LINE, new_line(s, 1), 0);
+      d = kept_txn(1, REQ_READ_LINE, new_line(s, 1), 0);
+      m.expect_entry = 1;
+      d.expect_entry = 2;
+      kept.push_back(m);
+      kept.push_back(d);
+      wait_answered(m);
+      wait_answered(d);
+      if (m.first_send != d.first_send) fail($sformatf("%s and %s were not sent in one cycle", tdesc(m), tdesc(d)));
+      cycles(4);
+      d = kept_txn(3, REQ_READ_LINE, new_line(s, 1), 0);
+      m = kept_txn(0, REQ_READ_LINE, new_line(s, 1), 0);
+      d.expect_entry = 3;
+      m.expect_entry = 4;
+      kept.push_back(m);
+      kept.push_back(d);
+      wait_answered(m);
+      wait_answered(d);
+      if (m.first_send != d.first_send) fail($sformatf("%s and %s were not sent in one cycle", tdesc(m), tdesc(d)));
+      release_list(kept);
+    end
+
+    // write data from both ports into one slice at once fills its receive rings and the ports' queues
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 24; i++) begin
+        ha_txn t;
+        t = new_txn(i % 2 == 0 ? 0 : 1 + i % 3, REQ_WRITE_LINE, new_line(s, 1), 0);
+        t.expect_grant = 1;
+        t.hold_wrdata = 1;
+        batch.push_back(t);
+      end
+      wait_all_answered(batch);
+      cycles(4);
+      foreach (batch[i]) release_wrdata(batch[i]);
+      batch.delete();
+      wait_quiet();
+    end
+
+    // CompData of both ports queued in one slice while the peers return no data credits
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 16; i++) batch.push_back(new_txn(i % 2 == 0 ? 0 : 1 + i % 3, REQ_READ_LINE, new_line(s, 1), 0));
+      tx_stall[PORT_MESH][CH_DAT] = 1;
+      tx_stall[PORT_D2D][CH_DAT] = 1;
+      cycles(80);
+      tx_stall[PORT_MESH][CH_DAT] = 0;
+      tx_stall[PORT_D2D][CH_DAT] = 0;
+      batch.delete();
+      wait_quiet();
+    end
+
+    // a Grant held in its slice keeps back the entry's CompData, here on the last entry of every slice
+    for (int s = 0; s < SLICES; s++) for (int i = 0; i < ENTRIES - 1; i++)
+      kept.push_back(kept_txn(i % 4, REQ_READ_LINE, new_line(s, 1), 0));
+    wait_all_answered(kept, 1600);
+    wait_held(kept);
+    set_enable(0);
+    for (int p = 0; p < 2; p++) tx_stall[p][CH_RSP] = 1;
+    for (int i = 0; i < 5; i++) begin
+      batch.push_back(refused_txn(0, REQ_READ_LINE, i));
+      batch.push_back(refused_txn(1 + i % 3, REQ_READ_LINE, i));
+    end
+    for (int i = 0; i < 100 && (txg[PORT_MESH][CH_RSP] != 0 || txg[PORT_D2D][CH_RSP] != 0); i++) cycles(1);
+    if (txg[PORT_MESH][CH_RSP] != 0 || txg[PORT_D2D][CH_RSP] != 0) fail("response credits not used up");
+    set_enable(1);
+    for (int s = 0; s < SLICES; s++) begin
+      ha_txn t;
+      t = kept_txn(s % 4, REQ_READ_LINE, new_line(s, 1), 0);
+      t.expect_entry = ENTRIES - 1;
+      kept.push_back(t);
+    end
+    cycles(100);
+    for (int p = 0; p < 2; p++) tx_stall[p][CH_RSP] = 0;
+    wait_all_answered(batch);
+    batch.delete();
+    release_list(kept);
+
+    // a retirement and a grant of one pair in one cycle, with the pair at its minimum, keep the shared pool
+    set_enable(0);
+    wr(A_RESERVE_MIN + 4 * 1, 2);
+    set_enable(1);
+    for (int s = 0; s < SLICES; s++) for (int i = 0; i < 2; i++) kept.push_back(kept_txn(1, REQ_READ_LINE, new_line(s, 1), 0));
+    wait_all_answered(kept);
+    wait_held(kept);
+    for (int k = -6; k <= 6; k++) begin
+      ha_txn older [$];
+      for (int s = 0; s < SLICES; s++) older.push_back(kept[s * 2 + (k + 6) % 2]);
+      if (k >= 0) begin
+        foreach (older[i]) release_compack(older[i]);
+        cycles(k);
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        ha_txn t;
+        t = kept_txn(1, REQ_READ_LINE, new_line(s, 1), 0);
+        kept[s * 2 + (k + 6) % 2] = t;
+        batch.push_back(t);
+      end
+      if (k < 0) begin
+        cycles(-k);
+        foreach (older[i]) release_compack(older[i]);
+      end
+      wait_all_answered(batch);
+      wait_held(batch);
+      batch.delete();
+      cycles(20);
+    end
+    release_list(kept);
+    for (int s = 0; s < SLICES; s++) for (int i = 0; i < ENTRIES - 2; i++) kept.push_back(kept_txn(2, REQ_READ_LINE, new_line(s, 1), 0));
+    wait_all_answered(kept, 1600);
+    for (int s = 0; s < SLICES; s++) batch.push_back(refused_txn(2, REQ_READ_LINE, s));
+    wait_all_answered(batch);
+    batch.delete();
+    for (int s = 0; s < SLICES; s++) kept.push_back(kept_txn(1, REQ_READ_LINE, new_line(s, 1), 0));
+    wait_all_answered(kept);
+    release_list(kept);
+
+    // a hold on the entry that freed, taken only by the starving pair
+    set_enable(0);
+    wr(A_RESERVE_MIN + 4 * 1, 0);
+    wr(A_STARVE + 4 * 2, 2);
+    wr(A_STARVE + 4 * 3, 255);
+    wr(A_HOLD_TIMEOUT, 2000);
+    set_enable(1);
+    for (int s = 0; s < SLICES; s++) for (int i = 0; i < ENTRIES; i++) kept.push_back(kept_txn(0, REQ_READ_LINE, new_line(s, 1), 0));
+    wait_all_answered(kept, 1600);
+    wait_held(kept);
+    for (int s = 0; s < SLICES; s++) for (int i = 0; i < 3; i++) batch.push_back(refused_txn(2, REQ_READ_LINE, s));
+    wait_all_answered(batch);
+    batch.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      int e;
+      e = (23 + 3 * s) % ENTRIES;
+      for (int i = 0; i < kept.size(); i++) begin
+        if (kept[i].slice == s && kept[i].entry == e) begin
+          release_compack(kept[i]);
+          kept.delete(i);
+          break;
+        end
+      end
+    end
+    cycles(30);
+    exp_hold_count += SLICES;
+    for (int s = 0; s < SLICES; s++) batch.push_back(refused_txn(0, REQ_READ_LINE, s));
+    wait_all_answered(batch);
+    batch.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      ha_txn t;
+      t = kept_txn(2, REQ_READ_LINE, new_line(s, 1), 0);
+      t.expect_entry = (23 + 3 * s) % ENTRIES;
+      kept.push_back(t);
+    end
+    wait_all_answered(kept);
+
+    // a threshold of 255 never starves, so a freed entry goes to the shared pool
+    for (int i = 0; i < 270; i++) batch.push_back(refused_txn(3, REQ_READ_LINE, 6));
+    wait_all_answered(batch, 2000);
+    batch.delete();
+    for (int i = 0; i < kept.size(); i++) begin
+      if (kept[i].slice == 6 && kept[i].die == 0) begin
+        release_compack(kept[i]);
+        kept.delete(i);
+        break;
+      end
+    end
+    cycles(30);
+    kept.push_back(kept_txn(1, REQ_READ_LINE, new_line(6, 1), 0));
+    wait_all_answered(kept);
+    release_list(kept);
+    check_counters();
+    check_memory();
+    check_status(1);
+  endtask
+
+
   // the sequencing helpers run in one service process, so that each is compiled once
   localparam int SV_WR = 1;
   localparam int SV_WR_ERR = 2;
@@ -3473,13 +3903,15 @@ module djembe_ha_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     unread_junk = test != "workload";
     void'($urandom(seed));
-    max_cycles = 20000;
+    max_cycles = test == "capacity" ? 40000 : 20000;
     exp_hold_count = -1;
     tx_credit_gap = 1;
     retry_backoff = 4;
     grant_log_slice = -1;
     core_rst_n = 0;
     presetn = 0;
+    scan_en = 0;
+    scan_mode = 0;
     apb_psel = 0;
     apb_penable = 0;
     apb_pwrite = 0;
@@ -3514,6 +3946,7 @@ module djembe_ha_tb;
       "link": test_link();
       "random": test_random();
       "model_cases": test_model();
+      "capacity": test_capacity();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finished = 1;
