@@ -154,12 +154,17 @@ module djembe_ha_tb;
   int rst_release_cycle;
   realtime rst_release_time;
   bit peer_want [2];
+  bit peer_follow [2];
+  int peer_wait [2];
+  int first_low_wait [2];
+  int pre_credit [2][3];
   bit peer_drv [2];
   int peer_low_last [2];
   int peer_high_since [2];
   bit lu_q [2];
   bit up [2];
   int up_cycle [2];
+  int link_rise_cycle [2];
   bit dead [2];
   int dead_cycle [2];
   bit error_expected [2];
@@ -171,6 +176,7 @@ module djembe_ha_tb;
   int rxc [2][3];
   int txg [2][3];
   credit_t txret [$];
+  credit_t txheld [$];
   int tx_adv [2][3];
   int tx_ret_min;
   int tx_ret_jitter;
@@ -328,10 +334,14 @@ module djembe_ha_tb;
     touched[lkey(line)] = 1;
   endfunction
 
+  function automatic bit is_read(ha_txn t);
+    return t.op == REQ_READ_LINE || t.op == REQ_READ_UNIQUE;
+  endfunction
+
   function automatic int pair_of(ha_txn t);
     int cls;
     case (t.op)
-      REQ_READ_LINE: cls = 0;
+      REQ_READ_LINE, REQ_READ_UNIQUE: cls = 0;
       REQ_WRITE_LINE: cls = 1;
       REQ_WRITE_BACK: cls = 2;
       default: cls = 3;
@@ -392,7 +402,7 @@ module djembe_ha_tb;
 
   function automatic bit retire_ready(ha_txn t);
     case (t.op)
-      REQ_READ_LINE: return t.compack_sent && (!t.dirty_data || t.memcomp_sent);
+      REQ_READ_LINE, REQ_READ_UNIQUE: return t.compack_sent && (!t.dirty_data || t.memcomp_sent);
       REQ_WRITE_LINE: return t.memcomp_sent;
       REQ_WRITE_BACK: return t.stale ? (t.wrdata_sent == 2) : t.memcomp_sent;
       REQ_IO_READ: return t.compack_sent;
@@ -645,7 +655,7 @@ module djembe_ha_tb;
     need = t.op == REQ_IO_WRITE ? 1 : 2;
     if (!(t.mem_write_seen || t.io_seen) || t.mem_beats < need) return;
     case (t.op)
-      REQ_READ_LINE: begin
+      REQ_READ_LINE, REQ_READ_UNIQUE: begin
         if (t.snoop_ver != get_logical(t.line))
           fail($sformatf("%s writes snooped version %0d, latest is %0d", tdesc(t), t.snoop_ver, get_logical(t.line)));
         mem_ver[k] = t.snoop_ver;
@@ -760,7 +770,7 @@ module djembe_ha_tb;
     t.last_progress = cycle;
     if (t.state == TS_SENT) begin
       park(t, p, CH_REQ, 128'(bits), '0);
-      if (p == PORT_MESH && ((f.opcode == REQ_MEM_READ && t.op == REQ_READ_LINE) || (f.opcode == REQ_IO_READ && t.op == REQ_IO_READ))
+      if (p == PORT_MESH && ((f.opcode == REQ_MEM_READ && is_read(t)) || (f.opcode == REQ_IO_READ && t.op == REQ_IO_READ))
           && !t.read_served)
         serve_read(t, f.opcode, f.slice, f.entry);
       return;
@@ -772,7 +782,7 @@ module djembe_ha_tb;
     case (f.opcode)
       REQ_SNP_SHARED, REQ_SNP_INVALID: begin
         logic [3:0] want;
-        want = t.op == REQ_READ_LINE ? REQ_SNP_SHARED : REQ_WRITE_LINE == t.op ? REQ_SNP_INVALID : 4'hF;
+        want = t.op == REQ_READ_LINE ? REQ_SNP_SHARED : t.op == REQ_WRITE_LINE || t.op == REQ_READ_UNIQUE ? REQ_SNP_INVALID : 4'hF;
         if (f.opcode != want) fail($sformatf("snoop op %0d for %s", f.opcode, tdesc(t)));
         if (p == PORT_MESH) begin
           if (!t.snp_mesh_exp) fail($sformatf("mesh snoop for %s, which must not snoop the local die", tdesc(t)));
@@ -790,7 +800,7 @@ module djembe_ha_tb;
         answer_snoop(t, p, f.opcode);
       end
       REQ_MEM_READ: begin
-        if (p != PORT_MESH || t.op != REQ_READ_LINE) fail($sformatf("MemRead on %s for %s", pname(p), tdesc(t)));
+        if (p != PORT_MESH || !is_read(t)) fail($sformatf("MemRead on %s for %s", pname(p), tdesc(t)));
         else if (!snoops_answered(t)) fail($sformatf("MemRead for %s before every snoop answer", tdesc(t)));
         else if (t.dirty_data) fail($sformatf("MemRead for %s although a snoop supplied data", tdesc(t)));
         else if (t.mem_read_seen) fail($sformatf("second MemRead for %s", tdesc(t)));
@@ -804,7 +814,7 @@ module djembe_ha_tb;
         if (f.die_mask != 0) fail($sformatf("MemWrite for %s has die mask %b", tdesc(t), f.die_mask));
         if (t.mem_write_seen) fail($sformatf("second MemWrite for %s", tdesc(t)));
         case (t.op)
-          REQ_READ_LINE: if (!t.dirty_data || !snoops_answered(t))
+          REQ_READ_LINE, REQ_READ_UNIQUE: if (!t.dirty_data || !snoops_answered(t))
             fail($sformatf("MemWrite for %s without snooped data", tdesc(t)));
           REQ_WRITE_LINE: if (t.wrdata_sent < 2 || !snoops_answered(t))
             fail($sformatf("MemWrite for %s before its data and snoop answers", tdesc(t)));
@@ -856,7 +866,7 @@ module djembe_ha_tb;
     case (g.opcode)
       DAT_COMP_DATA: begin
         if (p != t.port) fail($sformatf("CompData for %s on %s", tdesc(t), pname(p)));
-        if (t.op == REQ_READ_LINE) begin
+        if (is_read(t)) begin
           if (g.beat != t.compdata_beats[0] || t.compdata_beats >= 2)
             fail($sformatf("CompData beat %0d for %s after %0d beats", g.beat, tdesc(t), t.compdata_beats));
           if (!((t.dirty_data && snoops_answered(t)) || (t.mem_read_seen && t.memdata_beat_sent[g.beat])))
@@ -889,7 +899,7 @@ module djembe_ha_tb;
         if (t.mem_beat_seen[g.beat]) fail($sformatf("MemWrData beat %0d for %s twice", g.beat, tdesc(t)));
         t.mem_beat_seen[g.beat] = 1;
         case (t.op)
-          REQ_READ_LINE: begin
+          REQ_READ_LINE, REQ_READ_UNIQUE: begin
             if (!t.dirty_data || !snoops_answered(t)) fail($sformatf("MemWrData for %s without snooped data", tdesc(t)));
             want = beat_value(t.line, t.snoop_ver, g.beat);
           end
@@ -1124,7 +1134,7 @@ module djembe_ha_tb;
       IK_MEMCOMP: begin
         t.memcomp_sent = 1;
         note_retire_ready(t);
-        if (t.op == REQ_READ_LINE && retire_ready(t)) finish_txn(t);
+        if (is_read(t) && retire_ready(t)) finish_txn(t);
       end
       IK_SNPRESP, IK_SNPDATA: t.answers_due--;
       default: ;
@@ -1213,8 +1223,11 @@ module djembe_ha_tb;
       txg[p][ch] = 0;
     end
     drop_port_queues(p);
+    for (int i = txheld.size() - 1; i >= 0; i--) if (txheld[i].chan / 3 == p) txheld.delete(i);
   endfunction
 
+  // PORT_link_up rises the cycle after the first cycle out of reset in which the port sees PORT_peer_up low,
+  // and falls within 2 cycles of a core reset or the cycle after the peer falls in state up
   function automatic void check_link(int p, bit lu);
     if (!armed) begin
       lu_q[p] = lu;
@@ -1222,30 +1235,22 @@ module djembe_ha_tb;
     end
     if (rst_active && cycle >= rst_assert_cycle + 4 && lu) fail($sformatf("%s_link_up high during core reset", pname(p)));
     if (lu && !lu_q[p]) begin
-      if (rst_active || dead[p] || !peer_drv[p] || peer_low_last[p] < rst_release_cycle || cycle < peer_high_since[p] + 1)
-        fail($sformatf("%s_link_up rose without peer_up seen low then high after reset", pname(p)));
-      up[p] = !dead[p] && peer_drv[p];
-      up_cycle[p] = cycle;
-      init_credit_check[p] = cycle + 6;
-      for (int ch = 0; ch < 3; ch++) begin
-        credits_since_up[p][ch] = 0;
-        txg[p][ch] = 0;
-        for (int i = 0; i < tx_adv[p][ch]; i++) give_credit_later(p, ch, cycle + 1 + i * tx_credit_gap);
-      end
+      if (rst_active || dead[p] || peer_low_last[p] != cycle - 1 || cycle < rst_release_cycle + 2)
+        fail($sformatf("%s_link_up rose without peer_up seen low in the cycle before, after the reset", pname(p)));
+      link_rise_cycle[p] = cycle;
     end
-    if (!lu && !rst_active && !dead[p] && peer_drv[p] && peer_low_last[p] >= rst_release_cycle + 6 &&
-        cycle >= peer_high_since[p] + 2)
-      fail($sformatf("%s_link_up still low %0d cycles after peer_up rose", pname(p), cycle - peer_high_since[p]));
-    if (lu && dead[p] && cycle >= dead_cycle[p] + 2)
+    if (!lu && !rst_active && !dead[p] && first_low_wait[p] != 0 && cycle >= first_low_wait[p] + 1)
+      fail($sformatf("%s_link_up still low %0d cycles after peer_up was seen low", pname(p), cycle - first_low_wait[p]));
+    if (lu && dead[p] && cycle >= dead_cycle[p] + 1)
       fail($sformatf("%s_link_up still high %0d cycles after peer_up fell", pname(p), cycle - dead_cycle[p]));
-    if (!lu && lu_q[p] && up[p]) begin
-      fail($sformatf("%s_link_up fell while peer_up stayed high", pname(p)));
+    if (!lu && lu_q[p] && !rst_active && !dead[p]) begin
+      fail($sformatf("%s_link_up fell without a reset or a peer fall", pname(p)));
       port_down(p);
     end
     if (init_credit_check[p] != 0 && cycle == init_credit_check[p] && up[p]) begin
       for (int ch = 0; ch < 3; ch++)
-        if (credits_since_up[p][ch] < 4)
-          fail($sformatf("%s receive channel %0d returned %0d credits in the 6 cycles after link-up", pname(p), ch,
+        if (credits_since_up[p][ch] != 4)
+          fail($sformatf("%s receive channel %0d returned %0d credits in cycles u+2 to u+5 after coming up", pname(p), ch,
                          credits_since_up[p][ch]));
     end
     lu_q[p] = lu;
@@ -1257,15 +1262,15 @@ module djembe_ha_tb;
       fail($sformatf("%s receive channel %0d returns a credit during core reset", pname(p), ch));
       return;
     end
-    if (!lu && !lu_q[p]) begin
-      fail($sformatf("%s receive channel %0d returns a credit while the link is down", pname(p), ch));
-      return;
-    end
-    if (dead[p] && cycle >= dead_cycle[p] + 2) begin
+    if (dead[p] && cycle >= dead_cycle[p] + 1) begin
       fail($sformatf("%s receive channel %0d returns a credit after peer_up fell", pname(p), ch));
       return;
     end
-    if (!up[p]) return;
+    if (rst_active || dead[p]) return;
+    if (!up[p] || cycle < up_cycle[p] + 2) begin
+      fail($sformatf("%s receive channel %0d returns a credit before cycle u+2 of the port coming up", pname(p), ch));
+      return;
+    end
     rxc[p][ch]++;
     credits_since_up[p][ch]++;
     if (rxc[p][ch] > 4) fail($sformatf("%s receive channel %0d: %0d credits held, only 4 advertised", pname(p), ch, rxc[p][ch]));
@@ -1290,6 +1295,15 @@ module djembe_ha_tb;
     if (txg[p][ch] <= 0) begin
       fail($sformatf("%s %s valid without a credit", pname(p), what));
       return 0;
+    end
+    for (int i = 0; i < txheld.size(); i++) begin
+      if (txheld[i].chan == p * 3 + ch) begin
+        if (txheld[i].ready > cycle - 4)
+          fail($sformatf("%s %s valid %0d cycles after the pulse of its credit, 4 at least", pname(p), what,
+                         cycle - txheld[i].ready));
+        txheld.delete(i);
+        break;
+      end
     end
     txg[p][ch]--;
     give_credit_later(p, ch, cycle + tx_ret_min + rnd(0, tx_ret_jitter));
@@ -1322,11 +1336,19 @@ module djembe_ha_tb;
     if (meas_on) meas_cycles++;
 
 
-    // peer_up
+    // peer_up: a following peer lowers it while it sees PORT_link_up low and raises it after seeing it high
     for (int p = 0; p < 2; p++) begin
+      if (peer_follow[p] && !dead[p]) begin
+        if (!lu[p]) begin
+          peer_want[p] = 0;
+        end else if (!peer_want[p]) begin
+          if (peer_wait[p] > 0) peer_wait[p]--;
+          else peer_want[p] = 1;
+        end
+      end
       if (peer_want[p] != peer_drv[p]) begin
         if (peer_want[p]) peer_high_since[p] = cycle;
-        else if (!rst_active && (up[p] || lu[p])) begin
+        else if (!rst_active && up[p]) begin
           dead[p] = 1;
           dead_cycle[p] = cycle;
           error_expected[p] = 1;
@@ -1334,8 +1356,24 @@ module djembe_ha_tb;
         end
         peer_drv[p] = peer_want[p];
       end
-      if (!peer_drv[p]) peer_low_last[p] = cycle;
+      if (!peer_drv[p]) begin
+        peer_low_last[p] = cycle;
+        if (!rst_active && first_low_wait[p] == 0 && cycle >= rst_release_cycle + 3) first_low_wait[p] = cycle;
+      end
       peer_up[p] = peer_drv[p];
+
+      // up from the first cycle in which both are high; the peer's credits count from that cycle
+      if (!up[p] && !dead[p] && !rst_active && lu[p] && peer_drv[p]) begin
+        up[p] = 1;
+        up_cycle[p] = cycle;
+        init_credit_check[p] = cycle + 6;
+        for (int ch = 0; ch < 3; ch++) begin
+          credits_since_up[p][ch] = 0;
+          txg[p][ch] = 0;
+          pre_credit[p][ch] = 0;
+          for (int i = 0; i < tx_adv[p][ch]; i++) give_credit_later(p, ch, cycle + i * tx_credit_gap);
+        end
+      end
     end
 
     // transmit credits back to the design
@@ -1347,7 +1385,17 @@ module djembe_ha_tb;
           pulse[ch] = 1;
         end else if (up[p] && !tx_stall[p][ch]) begin
           pulse[ch] = take_credit_return(p, ch);
-          if (pulse[ch]) txg[p][ch]++;
+          if (pulse[ch]) begin
+            credit_t c;
+            c.chan = p * 3 + ch;
+            c.ready = cycle;
+            txheld.push_back(c);
+            txg[p][ch]++;
+          end
+        end else if (!up[p] && pre_credit[p][ch] > 0) begin
+          // credits before the port is up are ignored by the block
+          pulse[ch] = 1;
+          pre_credit[p][ch]--;
         end
       end
       tx_req_credit[p] = pulse[CH_REQ];
@@ -1376,7 +1424,7 @@ module djembe_ha_tb;
             begin
               t.port = p;
               t.state = TS_SENT;
-              if (t.attr[ATTR_SNOOP] && (t.op == REQ_READ_LINE || t.op == REQ_WRITE_LINE)) begin
+              if (t.attr[ATTR_SNOOP] && (is_read(t) || t.op == REQ_WRITE_LINE)) begin
                 t.snp_mesh_exp = t.die != local_die;
                 t.d2d_mask = 4'hF & ~4'(1 << local_die) & ~4'(1 << t.die);
                 t.snp_d2d_exp = t.d2d_mask != 0;
@@ -1761,6 +1809,7 @@ module djembe_ha_tb;
     core_rst_n = 1;
     rst_active = 0;
     rst_release_cycle = cycle;
+    for (int p = 0; p < 2; p++) first_low_wait[p] = 0;
   endtask
 
   task automatic wait_link(int p);
@@ -1768,13 +1817,12 @@ module djembe_ha_tb;
     if (!up[p]) fail($sformatf("%s link not up", pname(p)));
   endtask
 
-  // peer_up low after the core reset, then high, then the links come up
-  task automatic link_up_both();
-    peer_want[0] = 0;
-    peer_want[1] = 0;
-    cycles(8);
-    peer_want[0] = 1;
-    peer_want[1] = 1;
+  // the peers follow PORT_link_up, so both ports come up
+  task automatic link_up_both(int wait_mesh = 0, int wait_d2d = 0);
+    peer_wait[PORT_MESH] = wait_mesh;
+    peer_wait[PORT_D2D] = wait_d2d;
+    peer_follow[0] = 1;
+    peer_follow[1] = 1;
     wait_link(0);
     wait_link(1);
     cycles(8);
@@ -1902,11 +1950,11 @@ module djembe_ha_tb;
 
   function automatic void junk_request(int p, int die);
     item_t it;
-    logic [3:0] ops [9] = '{4'd0, 4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11, 4'd12, 4'd15};
+    logic [3:0] ops [10] = '{4'd0, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15};
     it.ready = cycle;
     it.kind = IK_JUNK;
     it.id = 0;
-    it.flit = make_req(ops[rnd(0, 8)], die, 4095, 46'({$urandom, $urandom}), 6'($urandom), 8'($urandom));
+    it.flit = make_req(ops[rnd(0, 9)], die, 4095, 46'({$urandom, $urandom}), 6'($urandom), 8'($urandom));
     it.data = '0;
     it.chan = p;
     junkq.push_back(it);
@@ -2040,7 +2088,7 @@ module djembe_ha_tb;
     int order [$];
     ha_txn kept [$];
     set_timing_fast();
-    for (int p = 0; p < 2; p++) for (int ch = 0; ch < 3; ch++) tx_adv[p][ch] = 8;
+    for (int p = 0; p < 2; p++) for (int ch = 0; ch < 3; ch++) tx_adv[p][ch] = 5;
     power_on(0);
 
     // every class from both ports, uncontended
@@ -2337,19 +2385,20 @@ module djembe_ha_tb;
     release_all(kept);
     check_counters();
 
-    // minimums summing past the entries are refused
+    // minimums summing past ENTRIES - 1 are refused, so one entry stays shared
     set_enable(0);
     for (int p = 0; p < PAIRS; p++) begin
-      if (2 * (p + 1) <= ENTRIES) wr(A_RESERVE_MIN + 4 * p, 2);
+      if (2 * (p + 1) <= ENTRIES - 1) wr(A_RESERVE_MIN + 4 * p, 2);
       else wr_err(A_RESERVE_MIN + 4 * p, 2);
     end
+    wr(A_RESERVE_MIN + 4 * 15, ENTRIES - 1 - 30);
     wr_err(A_RESERVE_MIN + 4 * 5, 3);
     wr_err(A_RESERVE_MIN + 4 * 0, 63);
     rd(A_RESERVE_MIN + 4 * 5, 2);
     rd(A_RESERVE_MIN + 4 * 0, 2);
     for (int p = 0; p < PAIRS; p++) rd_model(A_RESERVE_MIN + 4 * p);
     set_enable(1);
-    fill(2, 2, 0, kept);
+    fill(2, 3, 0, kept);
     try_one(0, 2, 0, kept);
     fill(2, 2, 1, kept);
     try_one(1, 2, 0, kept);
@@ -2358,7 +2407,8 @@ module djembe_ha_tb;
     wr_err(A_RESERVE_MIN + 4 * 5, 0);
     release_all(kept);
     for (int p = 0; p < PAIRS; p++) wr(A_RESERVE_MIN + 4 * p, p == 7 ? 3 : 0);
-    wr(A_RESERVE_MIN + 4 * 7, ENTRIES);
+    wr_err(A_RESERVE_MIN + 4 * 7, ENTRIES);
+    wr(A_RESERVE_MIN + 4 * 7, ENTRIES - 1);
 
     wr_err(A_RESERVE_MIN + 4 * 8, 1);
     wr(A_RESERVE_MIN + 4 * 7, 0);
@@ -2738,6 +2788,8 @@ module djembe_ha_tb;
     apb_xfer(1, A_HOLD_TIMEOUT, 77, 1);
     if (apb_last_ok && !apb_last_err) fail("APB write in flight at core reset completed without pslverr");
     cycles(4);
+    peer_follow[0] = 0;
+    peer_follow[1] = 0;
     peer_want[0] = 0;
     peer_want[1] = 0;
     stale_spray = 1;
@@ -2768,18 +2820,15 @@ module djembe_ha_tb;
 
     // peer_up stayed high since before the reset ended, so the links stay down until it is seen low
     cycles(30);
-    if (up[0] || up[1]) fail("link came up without peer_up seen low after the reset");
+    if (up[0] || up[1] || link_up[0] || link_up[1]) fail("link came up without peer_up seen low after the reset");
     for (int p = 0; p < 2; p++) for (int ch = 0; ch < 3; ch++) tx_adv[p][ch] = 1;
     pools_new(10, 6, 3);
     first.push_back(new_txn(1, REQ_READ_LINE, priv_pool[0], 0));
     first.push_back(new_txn(0, REQ_WRITE_LINE, priv_pool[1], 0));
     first.push_back(new_txn(1, REQ_IO_WRITE, io_pool[0], 0));
     first.push_back(new_txn(2, REQ_READ_LINE, coh_pool[0], 1));
-    peer_want[0] = 0;
-    peer_want[1] = 0;
-    cycles(1);
-    peer_want[0] = 1;
-    peer_want[1] = 1;
+    peer_follow[0] = 1;
+    peer_follow[1] = 1;
     wait_link(0);
     wait_link(1);
     cycles(6);
@@ -2911,10 +2960,13 @@ module djembe_ha_tb;
 
   task automatic test_link();
     logic [31:0] v;
+    int r;
     set_timing_random();
     model_defaults();
 
-    // peer_up high through and after the reset: no link until it has been seen low
+    // peer_up high through and after the reset: no link until the port has seen it low
+    peer_follow[0] = 0;
+    peer_follow[1] = 0;
     peer_want[0] = 1;
     peer_want[1] = 1;
     core_rst_n = 0;
@@ -2927,25 +2979,46 @@ module djembe_ha_tb;
     presetn = 1;
     release_core_reset();
     cycles(40);
-    if (up[0] || up[1]) fail("link up without peer_up seen low");
+    if (up[0] || up[1] || link_up[0] || link_up[1]) fail("link_up without peer_up seen low");
     check_status(1);
-    peer_want[PORT_MESH] = 0;
-    cycles(1);
-    peer_want[PORT_MESH] = 1;
+
+    // mesh: the peer raises peer_up in the first cycle of state ready, and the port is up from that cycle
+    peer_wait[PORT_MESH] = 0;
+    peer_follow[PORT_MESH] = 1;
     wait_link(PORT_MESH);
-    cycles(20);
-    if (up[PORT_D2D]) fail("d2d link up without its peer_up seen low");
+    if (up_cycle[PORT_MESH] != link_rise_cycle[PORT_MESH])
+      fail($sformatf("mesh up in cycle %0d, link_up rose in %0d", up_cycle[PORT_MESH], link_rise_cycle[PORT_MESH]));
+
+    // d2d: credit pulses in state ready are ignored, so only the 2 advertised after peer_up rises carry Grants
     peer_want[PORT_D2D] = 0;
-    cycles(3);
+    for (int i = 0; i < 20 && !lu_q[PORT_D2D]; i++) cycles(1);
+    if (!lu_q[PORT_D2D]) fail("d2d_link_up did not rise after peer_up fell");
+    for (int ch = 0; ch < 3; ch++) pre_credit[PORT_D2D][ch] = 3;
+    cycles(6);
+    tx_adv[PORT_D2D][CH_RSP] = 2;
     peer_want[PORT_D2D] = 1;
     wait_link(PORT_D2D);
-    cycles(8);
-    check_status(1);
+    cycles(1);
+    tx_stall[PORT_D2D][CH_RSP] = 1;
     configure(0, 1);
+    begin
+      ha_txn batch [$];
+      int n;
+      for (int i = 0; i < 4; i++) batch.push_back(new_txn(1 + i % 3, REQ_READ_LINE, new_line(i, 1), 0));
+      cycles(100);
+      n = 0;
+      foreach (batch[i]) if (batch[i].state != TS_NEW && batch[i].state != TS_SENT) n++;
+      if (n > 2) fail($sformatf("%0d Grants on d2d with 2 credits", n));
+      tx_stall[PORT_D2D][CH_RSP] = 0;
+      wait_quiet();
+    end
+    tx_adv[PORT_D2D][CH_RSP] = 4;
+    check_status(1);
     pools_new(10, 6, 3);
     run_traffic(300, 70, 24);
 
-    // the d2d peer goes down in mid-traffic
+    // the d2d peer goes down in mid-traffic, and raising peer_up again does not bring the port back
+    peer_follow[PORT_D2D] = 0;
     peer_want[PORT_D2D] = 0;
     cycles(2);
     abandon_all(1 << PORT_D2D);
@@ -2965,6 +3038,7 @@ module djembe_ha_tb;
     if (v[31:1] != status_expect(0) >> 1) fail($sformatf("STATUS %h after clearing the d2d error, expected %h", v, status_expect(0)));
 
     // then the mesh peer
+    peer_follow[PORT_MESH] = 0;
     peer_want[PORT_MESH] = 0;
     cycles(4);
     abandon_all(1 << PORT_MESH);
@@ -2974,11 +3048,20 @@ module djembe_ha_tb;
     peer_want[PORT_MESH] = 1;
     cycles(20);
 
-    // a core reset recovers both
+    // a core reset recovers both. With peer_up low, link_up rises at the third rising edge after the reset
+    // (the fourth when the synchronizer misses the first), and the peers follow some cycles later
     assert_core_reset();
+    peer_want[0] = 0;
+    peer_want[1] = 0;
     cycles(10);
     release_core_reset();
-    link_up_both();
+    for (int i = 1; i <= 4; i++) begin
+      cycles(1);
+      for (int p = 0; p < 2; p++)
+        if ((i < 3 && link_up[p]) || (i == 4 && !link_up[p]))
+          fail($sformatf("%s_link_up %0d at the rising edge %0d after core_rst_n rose", pname(p), link_up[p], i));
+    end
+    link_up_both(7, 3);
     check_status(1);
     configure(0, 1);
     pools_new(10, 6, 3);
@@ -3205,17 +3288,40 @@ module djembe_ha_tb;
     check_memory();
   endtask
 
-  // minimums that sum past ENTRIES are refused
+  // minimums that sum past ENTRIES - 1 are refused, and the entry left outside them serves a starving pair
   task automatic case_minimum_overflow();
+    ha_txn kept [$];
+    ha_txn w;
     case_start("minimum_overflow");
+    exp_hold_count = 0;
     set_enable(0);
     wr(A_RESERVE_MIN + 4 * 0, ENTRIES - 1);
-    wr_err(A_RESERVE_MIN + 4 * 1, 2);
+    wr_err(A_RESERVE_MIN + 4 * 1, 1);
     rd(A_RESERVE_MIN + 4 * 1, 0);
+    wr_err(A_RESERVE_MIN + 4 * 0, ENTRIES);
     rd(A_RESERVE_MIN + 4 * 0, ENTRIES - 1);
+    wr(A_RESERVE_MIN + 4 * 0, ENTRIES - 2);
     wr(A_RESERVE_MIN + 4 * 1, 1);
+    wr(A_STARVE + 4 * 5, 0);
+    set_enable(1);
+
+    // pair 0 holds its reservation and the shared entry, pair 1 its own
+    fill(2, ENTRIES - 1, 0, kept);
+    fill(2, 1, 1, kept);
+    w = refused_txn(1, REQ_WRITE_LINE, 2);
+    wait_answered(w);
+    release_die(0, kept);
+    exp_hold_count++;
+    rd(A_HOLD_COUNT, 1);
+    w = new_txn(1, REQ_WRITE_LINE, new_line(2, 1), 0);
+    w.expect_grant = 1;
+    wait_done(w);
+    release_all(kept);
+    set_enable(0);
     wr(A_RESERVE_MIN + 4 * 0, 0);
     wr(A_RESERVE_MIN + 4 * 1, 0);
+    wr(A_STARVE + 4 * 5, 15);
+    set_enable(1);
   endtask
 
   // a snoop answer and the next allocation in one cycle; the payload word of the new entry stays intact
@@ -3392,7 +3498,7 @@ module djembe_ha_tb;
     ha_txn t;
     t = new_txn(die, op, line, snoop);
     t.expect_grant = 1;
-    if (op == REQ_READ_LINE || op == REQ_IO_READ) t.hold_compack = 1;
+    if (op == REQ_READ_LINE || op == REQ_READ_UNIQUE || op == REQ_IO_READ) t.hold_compack = 1;
     else t.hold_memcomp = 1;
     return t;
   endfunction
@@ -3445,11 +3551,14 @@ module djembe_ha_tb;
     wait_quiet();
   endtask
 
-  // every slice filled to its last entry with one kind of flow; chains come in order on the die-to-die port,
-  // so entry k + 1 is linked behind entry k
+  // every slice filled to its last entry with one kind of flow. Chains come in order on the die-to-die
+  // port: in flows 1 and 2 entry k + 1 is linked behind entry k, which the compare finds in the cycle after
+  // its grant, and in flows 5 and 6 a request is linked behind an owner granted at least 3 cycles earlier,
+  // which the compare finds in the owner's line register
   task automatic fill_flows(int flow, ref ha_txn list [$]);
     ha_txn batch [$];
     for (int s = 0; s < SLICES; s++) begin
+      ha_txn row [$];
       for (int i = 0; i < ENTRIES; i++) begin
         logic [LINE_W-1:0] l;
         int d;
@@ -3476,6 +3585,16 @@ module djembe_ha_tb;
             d = (i + s) % 4;
             t = kept_txn(d, i % 2 == 0 ? REQ_IO_READ : REQ_IO_WRITE, new_line(s, 2), i % 3 == 0);
           end
+          5, 6: begin
+            if (i < flow - 2 || i % 2 == flow - 5) begin
+              t = kept_txn(1 + i % 3, REQ_READ_LINE, new_line(s, 0), 1);
+            end else begin
+              ha_txn o;
+              o = row[i - 3];
+              t = new_txn(o.die % 3 + 1, REQ_WRITE_LINE, o.line, 1);
+              t.expect_grant = 1;
+            end
+          end
           default: begin
             d = (i + s) % 4;
             l = new_line(s, 1);
@@ -3487,6 +3606,7 @@ module djembe_ha_tb;
             end
           end
         endcase
+        row.push_back(t);
         batch.push_back(t);
         list.push_back(t);
       end
@@ -3505,7 +3625,8 @@ module djembe_ha_tb;
   task automatic test_capacity();
     ha_txn kept [$];
     ha_txn batch [$];
-    logic [3:0] try_op [5] = '{REQ_READ_LINE, REQ_READ_LINE, REQ_WRITE_LINE, REQ_IO_READ, REQ_WRITE_LINE};
+    logic [3:0] try_op [7] = '{REQ_READ_LINE, REQ_READ_LINE, REQ_WRITE_LINE, REQ_IO_READ, REQ_WRITE_LINE, REQ_READ_UNIQUE,
+                               REQ_IO_WRITE};
     set_timing_fast();
     retry_backoff = 200;
     power_on(0);
@@ -3513,7 +3634,7 @@ module djembe_ha_tb;
 
     // every entry of every slice with each flow, split and reversed beats, then full occupancy
     beat_gap = 6;
-    for (int flow = 0; flow < 5; flow++) begin
+    for (int flow = 0; flow < 7; flow++) begin
       beat_order = flow == 4 ? 1 : 2;
       fill_flows(flow, kept);
       refuse_all(try_op[flow]);
@@ -3701,9 +3822,51 @@ module djembe_ha_tb;
     kept.push_back(kept_txn(1, REQ_READ_LINE, new_line(6, 1), 0));
     wait_all_answered(kept);
     release_list(kept);
+
+    // every pair starves in turn with a threshold of 0 and takes the entry held for it
+    set_enable(0);
+    for (int p = 0; p < PAIRS; p++) wr(A_STARVE + 4 * p, 0);
+    set_enable(1);
+    starve_each(0, 1, kept);
+    starve_each(1, 0, kept);
     check_counters();
     check_memory();
     check_status(1);
+  endtask
+
+  function automatic ha_txn pair_txn(int p, int slice, bit kept);
+    logic [3:0] ops [4] = '{REQ_READ_LINE, REQ_WRITE_LINE, REQ_WRITE_BACK, REQ_IO_READ};
+    logic [LINE_W-1:0] l;
+    ha_txn t;
+    l = new_line(slice, p / 4 == 3 ? 2 : 1);
+    if (p / 4 == 2) make_dirty(l, p % 4);
+    if (kept) return kept_txn(p % 4, ops[p / 4], l, 0);
+    t = new_txn(p % 4, ops[p / 4], l, 0);
+    t.expect_grant = 0;
+    t.give_up = 1;
+    return t;
+  endfunction
+
+  // one slice full with a pair, then each other pair retried, held for and granted the freed entry
+  task automatic starve_each(int slice, int fill_pair, ref ha_txn kept [$]);
+    for (int i = 0; i < ENTRIES; i++) kept.push_back(pair_txn(fill_pair, slice, 1));
+    wait_all_answered(kept, 1600);
+    wait_held(kept);
+    for (int p = 0; p < PAIRS; p++) begin
+      ha_txn t;
+      if (p == fill_pair) continue;
+      t = pair_txn(p, slice, 0);
+      wait_answered(t);
+      release_holds(kept[0]);
+      kept.delete(0);
+      cycles(30);
+      exp_hold_count++;
+      t = pair_txn(p, slice, 1);
+      kept.push_back(t);
+      wait_answered(t);
+      wait_held(kept);
+    end
+    release_list(kept);
   endtask
 
 

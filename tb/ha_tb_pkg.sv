@@ -162,6 +162,7 @@ package ha_tb_pkg;
   function automatic string op_name(logic [3:0] op);
     case (op)
       REQ_READ_LINE: return "ReadLine";
+      REQ_READ_UNIQUE: return "ReadUnique";
       REQ_WRITE_LINE: return "WriteLine";
       REQ_WRITE_BACK: return "WriteBack";
       REQ_IO_READ: return "IoRead";
