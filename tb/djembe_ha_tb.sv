@@ -609,6 +609,19 @@ module djembe_ha_tb;
       t.snoop_ver = ver;
       dirty_die[k] = -1;
     end
+
+    // a test may make both ports answer dirty, each with its own version; the later beats are kept
+    if (t.forced_ver[p] != 0) begin
+      for (int i = 0; i < 4; i++) begin
+        if (dies[i]) begin
+          dirty = 4'(1 << i);
+          break;
+        end
+      end
+      ver = t.forced_ver[p];
+      t.dirty_data = 1;
+      t.snoop_ver = get_logical(t.line);
+    end
     t.answers_due += dirty != 0 ? 3 : 1;
     begin
       int dl;
@@ -617,7 +630,12 @@ module djembe_ha_tb;
       dl = 1 + rnd(snoop_delay_min, snoop_delay_min + snoop_delay_jitter);
       rsp = make_rsp(RSP_SNP_RESP, t.die, t.txn, t.slice, t.entry, dies, dirty);
       r = beat_reverse();
-      if (dirty != 0 && snoop_data_first && $urandom % 2 == 0) begin
+      if (t.forced_ver[p] != 0) begin
+        for (int b = 0; b < 2; b++)
+          snoop_item(t, p, CH_DAT, IK_SNPDATA, 128'(make_tag(DAT_SNP_RESP_DATA, b, t.die, t.txn, t.slice, t.entry)),
+                     beat_value(t.line, ver, b), dl + t.forced_delay[p]);
+        snoop_item(t, p, CH_RSP, IK_SNPRESP, 128'(rsp), '0, dl);
+      end else if (dirty != 0 && snoop_data_first && $urandom % 2 == 0) begin
         for (int b = 0; b < 2; b++)
           snoop_item(t, p, CH_DAT, IK_SNPDATA, 128'(make_tag(DAT_SNP_RESP_DATA, b, t.die, t.txn, t.slice, t.entry)),
                      beat_value(t.line, ver, b), beat_delay(dl, b, r));
@@ -1735,6 +1753,22 @@ module djembe_ha_tb;
     rd_do(A_CONFLICT_COUNT, 0);
     rd_do(A_HOLD_COUNT, 0);
   endtask
+
+  // apb_pready and apb_pslverr only in the cycle that completes a transfer, and apb_prdata held between
+  logic [31:0] prdata_kept;
+  bit pready_last;
+  always @(posedge pclk) begin
+    if (armed && presetn && presetn_quiet == 0) begin
+      if (apb_pslverr && !apb_pready) fail("apb_pslverr without apb_pready");
+      if (apb_pready && !(apb_psel && apb_penable)) fail("apb_pready outside an access phase");
+      if (apb_pready && pready_last) fail("apb_pready in two cycles in a row");
+      if (!apb_pready && apb_prdata != prdata_kept)
+        fail($sformatf("apb_prdata %h between transfers, the last completed transfer gave %h", apb_prdata, prdata_kept));
+    end
+    if (!presetn) prdata_kept = 0;
+    else if (apb_pready) prdata_kept = apb_prdata;
+    pready_last = apb_pready;
+  end
 
   // apb outputs are quiet while presetn is low and for 2 pclk cycles after it rises
   int presetn_quiet;
@@ -3471,6 +3505,213 @@ module djembe_ha_tb;
     check_memory();
   endtask
 
+
+  // a WriteBack retried for want of an entry is never sent again once its die has answered the snoop
+  task automatic case_writeback_retried_when_full();
+    ha_txn kept [$];
+    ha_txn w;
+    ha_txn b;
+    ha_txn t;
+    logic [LINE_W-1:0] x;
+    case_start("writeback_retried_when_full");
+    x = new_line(2, 0);
+    make_dirty(x, 1);
+    fill(2, ENTRIES - 1, 0, kept);
+    w = new_txn(2, REQ_WRITE_LINE, x, 1);
+    w.expect_grant = 1;
+    w.hold_snoop = 1;
+    wait_snoops_out(w);
+    if (w.d2d_mask != 4'b1010) fail($sformatf("%s snoops dies %b on d2d, 1 and 3 expected", tdesc(w), w.d2d_mask));
+    b = evict_answered(w, 1, x);
+    b.expect_grant = 0;
+    for (int i = 0; i < 300 && b.state != TS_DROPPED; i++) cycles(1);
+    if (b.state != TS_DROPPED) fail($sformatf("%s was not retried", tdesc(b)));
+    release_snoops(w);
+    wait_done(w);
+    if (!w.mem_write_seen) fail($sformatf("%s did not write memory", tdesc(w)));
+    release_all(kept);
+    t = new_txn(3, REQ_READ_LINE, x, 1);
+    wait_done(t);
+    check_memory();
+  endtask
+
+  // a ReadLine that wrote snooped data stays live until its MemComp, after its CompAck
+  task automatic case_retire_after_memcomp();
+    ha_txn kept [$];
+    ha_txn r;
+    ha_txn f;
+    ha_txn e;
+    logic [LINE_W-1:0] x;
+    case_start("retire_after_memcomp");
+    x = new_line(2, 0);
+    make_dirty(x, 1);
+    r = new_txn(2, REQ_READ_LINE, x, 1);
+    r.expect_grant = 1;
+    r.hold_memcomp = 1;
+    for (int i = 0; i < 300 && !(r.compack_sent && r.memcomp_deferred); i++) cycles(1);
+    if (!r.compack_sent || !r.memcomp_deferred) fail($sformatf("%s did not reach its MemComp", tdesc(r)));
+    fill(2, ENTRIES - 2, 0, kept);
+    f = new_txn(3, REQ_READ_LINE, x, 1);
+    f.expect_grant = 1;
+    wait_answered(f);
+    e = refused_txn(0, REQ_READ_LINE, 2);
+    wait_answered(e);
+    cycles(60);
+    if (f.acting) fail($sformatf("%s acted before the MemComp of %s", tdesc(f), tdesc(r)));
+    e = refused_txn(1, REQ_READ_LINE, 2);
+    wait_answered(e);
+    release_memcomp(r);
+    wait_done(f);
+    release_all(kept);
+    check_memory();
+  endtask
+
+  // a stale WriteBack that became owner before its data waits for both beats, and its entry is not reused
+  task automatic case_stale_writeback_before_data();
+    ha_txn kept [$];
+    ha_txn w;
+    ha_txn b;
+    ha_txn e;
+    ha_txn y;
+    logic [LINE_W-1:0] x;
+    case_start("stale_writeback_before_data");
+    x = new_line(2, 0);
+    make_dirty(x, 1);
+    w = new_txn(2, REQ_WRITE_LINE, x, 1);
+    w.hold_snoop = 1;
+    wait_snoops_out(w);
+    b = evict_answered(w, 1, x);
+    b.expect_grant = 1;
+    b.hold_wrdata = 1;
+    wait_answered(b);
+    release_snoops(w);
+    wait_done(w);
+    fill(2, ENTRIES - 1, 0, kept);
+    e = refused_txn(0, REQ_READ_LINE, 2);
+    wait_answered(e);
+    cycles(100);
+    if (b.comp_seen) fail($sformatf("%s completed before its data", tdesc(b)));
+    release_wrdata(b);
+    wait_done(b);
+    if (b.mem_write_seen) fail($sformatf("stale %s wrote memory", tdesc(b)));
+    y = new_txn(0, REQ_WRITE_LINE, new_line(2, 1), 0);
+    y.expect_grant = 1;
+    y.expect_entry = b.entry;
+    wait_done(y);
+    release_all(kept);
+    check_memory();
+  endtask
+
+  // both ports answer dirty, the die-to-die beats later, and the later beats are the line
+  task automatic case_both_ports_dirty();
+    ha_txn r;
+    logic [LINE_W-1:0] x;
+    case_start("both_ports_dirty");
+    x = new_line(2, 0);
+    make_dirty(x, 0);
+    dirty_die[lkey(x)] = -1;
+    r = new_txn(2, REQ_READ_LINE, x, 1);
+    r.forced_ver[PORT_MESH] = get_logical(x);
+    make_dirty(x, 1);
+    dirty_die[lkey(x)] = -1;
+    r.forced_ver[PORT_D2D] = get_logical(x);
+    r.forced_delay[PORT_D2D] = 40;
+    wait_done(r);
+    if (!r.mem_write_seen || r.mem_read_seen || r.compdata_beats != 2)
+      fail($sformatf("%s did not write and return the snooped line", tdesc(r)));
+    check_memory();
+  endtask
+
+  // ReadUnique snoops with SnpInvalid, returns the line, and only its holder modifies the line
+  task automatic case_read_unique();
+    ha_txn kept [$];
+    ha_txn t;
+    ha_txn u;
+    ha_txn w;
+    ha_txn b;
+    logic [LINE_W-1:0] x;
+    case_start("read_unique");
+
+    // a modified copy on die 2, none anywhere, and no snoop attribute
+    x = new_line(2, 0);
+    make_dirty(x, 2);
+    t = new_txn(1, REQ_READ_UNIQUE, x, 1);
+    wait_done(t);
+    if (!t.dirty_data || !t.mem_write_seen || t.d2d_mask != 4'b1100 || !t.snp_mesh_seen)
+      fail($sformatf("%s did not take die 2's line with SnpInvalid", tdesc(t)));
+    t = new_txn(1, REQ_READ_UNIQUE, new_line(2, 0), 1);
+    wait_done(t);
+    if (!t.mem_read_seen || t.mem_write_seen) fail($sformatf("%s did not read memory", tdesc(t)));
+    t = new_txn(3, REQ_READ_UNIQUE, new_line(5, 0), 0);
+    wait_done(t);
+    if (t.snp_mesh_seen || t.snp_d2d_seen || !t.mem_read_seen) fail($sformatf("%s snooped without the attribute", tdesc(t)));
+
+    // stores in turn: die 1, then die 2, which writes the line back
+    x = new_line(3, 0);
+    t = new_txn(1, REQ_READ_UNIQUE, x, 1);
+    wait_done(t);
+    make_dirty(x, 1);
+    t = new_txn(2, REQ_READ_UNIQUE, x, 1);
+    wait_done(t);
+    if (!t.dirty_data) fail($sformatf("%s did not take die 1's stored line", tdesc(t)));
+    make_dirty(x, 2);
+    b = new_txn(2, REQ_WRITE_BACK, x, 0);
+    b.expect_grant = 1;
+    wait_done(b);
+    if (!b.mem_write_seen) fail($sformatf("%s did not write memory", tdesc(b)));
+
+    // the holder's own WriteBack linked behind its ReadUnique is not stale
+    x = new_line(2, 0);
+    w = new_txn(2, REQ_WRITE_LINE, x, 1);
+    w.hold_wrdata = 1;
+    wait_snoops_out(w);
+    u = new_txn(1, REQ_READ_UNIQUE, x, 1);
+    u.expect_grant = 1;
+    u.hold_compack = 1;
+    wait_answered(u);
+    release_wrdata(w);
+    for (int i = 0; i < 300 && !u.compack_deferred; i++) cycles(1);
+    if (!u.compack_deferred) fail($sformatf("%s did not return data", tdesc(u)));
+    make_dirty(x, 1);
+    b = new_txn(1, REQ_WRITE_BACK, x, 0);
+    b.expect_grant = 1;
+    wait_answered(b);
+    cycles(4);
+    release_compack(u);
+    wait_done(b);
+    if (!b.mem_write_seen) fail($sformatf("%s after its own ReadUnique did not write memory", tdesc(b)));
+
+    // ReadUnique is of the read class and keeps its die's reservation
+    set_enable(0);
+    wr(A_RESERVE_MIN + 4 * 1, 2);
+    set_enable(1);
+    fill(2, ENTRIES - 2, 0, kept);
+    for (int i = 0; i < 2; i++) begin
+      t = new_txn(1, REQ_READ_UNIQUE, new_line(2, 1), 0);
+      t.expect_grant = 1;
+      t.hold_compack = 1;
+      kept.push_back(t);
+      wait_answered(t);
+    end
+    t = refused_txn(1, REQ_READ_UNIQUE, 2);
+    wait_answered(t);
+    release_all(kept);
+    set_enable(0);
+    wr(A_RESERVE_MIN + 4 * 1, 0);
+    set_enable(1);
+
+    // the snoop attribute of WriteBack and I/O requests is carried but never snoops
+    x = new_line(4, 0);
+    make_dirty(x, 3);
+    b = new_txn(3, REQ_WRITE_BACK, x, 1);
+    wait_done(b);
+    t = new_txn(2, REQ_IO_WRITE, new_line(4, 2), 1);
+    wait_done(t);
+    t = new_txn(0, REQ_IO_READ, new_line(4, 2), 1);
+    wait_done(t);
+    check_memory();
+  endtask
+
   task automatic test_model();
     set_timing_fast();
     power_on(0);
@@ -3486,6 +3727,11 @@ module djembe_ha_tb;
     case_write_line_behind_writeback();
     case_write_line_snoop_data();
     case_stale_writeback(1);
+    case_writeback_retried_when_full();
+    case_retire_after_memcomp();
+    case_stale_writeback_before_data();
+    case_both_ports_dirty();
+    case_read_unique();
     check_status(1);
   endtask
 
@@ -3643,6 +3889,23 @@ module djembe_ha_tb;
     beat_gap = 0;
     beat_order = 0;
     check_memory();
+
+    // after those rounds every pair still gets its reserved entry in a slice whose shared pool is taken
+    set_enable(0);
+    for (int p = 0; p < PAIRS; p++) wr(A_RESERVE_MIN + 4 * p, 1);
+    set_enable(1);
+    for (int s = 0; s < SLICES; s++) for (int i = 0; i < ENTRIES - PAIRS + 1; i++) kept.push_back(pair_txn(0, s, 1));
+    wait_all_answered(kept, 1600);
+    for (int s = 0; s < SLICES; s++) for (int p = 1; p < PAIRS; p++) kept.push_back(pair_txn(p, s, 1));
+    wait_all_answered(kept, 1600);
+    for (int s = 0; s < SLICES; s++) batch.push_back(refused_txn(s % 4, REQ_READ_LINE, s));
+    wait_all_answered(batch);
+    batch.delete();
+    wait_held(kept);
+    release_list(kept);
+    set_enable(0);
+    for (int p = 0; p < PAIRS; p++) wr(A_RESERVE_MIN + 4 * p, 0);
+    set_enable(1);
 
     // die arbitration: after a decision for die 3 the pointer is at die 0, so the mesh request of die 0
     // goes ahead of the die-to-die request of die 1; then die 3 goes ahead of die 0

@@ -61,6 +61,8 @@ package ha_tb_pkg;
     int answers_due;
     bit dirty_data;
     int snoop_ver;
+    int forced_ver[2];
+    int forced_delay[2];
     bit hold_snoop;
     int held_snoops[$];
     bit mem_read_seen;
