@@ -112,7 +112,7 @@ Invariants
 rule                                               broken by
 =================================================  ==================================================
 occupancy counters match the live entries          a lost or doubled counter update
-minimums sum to at most ``ENTRIES``                a configuration the register block must refuse
+minimums sum to at most ``ENTRIES`` - 1            a configuration the register block must refuse
 a held entry is free                               a grant of the held entry to another pair
 a hold leaves the shared pool at 0 or more         a hold on an entry owed to a reservation (DR-9)
 free less unused less held is 0 or more            a grant with no free entry that is not held
@@ -162,11 +162,70 @@ with those retirements counted as done.
 Each cycle
 ~~~~~~~~~~
 
-* ``valid`` only while the sender holds a credit, at most one credit pulse a cycle, never more than 4
-  credits out on a receive channel, and no transfer while ``PORT_link_up`` or ``PORT_peer_up`` is low.
+* ``valid`` only while the sender holds a credit, and a transmit ``valid`` at least 4 cycles after the
+  credit pulse that it uses. At most one credit pulse a cycle, never more than 4 credits out on a receive
+  channel, and no transfer while ``PORT_link_up`` or ``PORT_peer_up`` is low.
+* ``PORT_link_up`` rises in the cycle after the first cycle out of reset in which ``PORT_peer_up`` is
+  low, and falls in the cycle after the peer falls in state up. The 4 receive credits come in cycles
+  ``u + 2`` to ``u + 5``, where ``u`` is the first cycle with both high.
 * No control output unknown after reset, and no transfer accepted during a reset.
 * At most 8 cycles from a request at a pin to its ``Grant`` or ``Retry`` at a pin when uncontended.
-* Each APB transfer: ``apb_pslverr`` and read data as ``RegisterBlock`` gives them.
+* Each APB transfer: ``apb_pslverr`` and read data as ``RegisterBlock`` gives them. ``apb_pready`` and
+  ``apb_pslverr`` are 1 only in the completing cycle, and ``apb_prdata`` keeps the last completed value.
+
+Environment
+~~~~~~~~~~~
+
+The testbench's peers follow the rules of DJEMBE-HA ports and registers, section Links. A peer lowers
+``PORT_peer_up`` while it sees ``PORT_link_up`` low, raises it after seeing it high (at once or after
+a set number of cycles), and advertises its credits from that cycle. Memory answers a ``MemRead`` or
+``IoRead`` as soon as it reaches the pins, so its data can wait in the slice for the entry's ``Grant``.
+The dies keep the requester rules. Where the specification leaves the timing free, the testbench
+varies it: the two beats of a line come in either order and up to 6 cycles apart, snooped data may
+come ahead of its ``SnpResp``, and a test may hold back any answer (``CompAck``, ``MemComp``, ``WrData``,
+snoop answers) or stop returning the credits of one channel. A core reset abandons every open
+transaction, and the lines of those transactions leave the memory check.
+
+Runs
+~~~~
+
+The runs are listed in ``designs/djembe_ha.json``, and the slice's configuration uses the same
+testbench with every copy of ``ha_slice`` under test.
+
+================  =====================================================================================
+run               contents
+================  =====================================================================================
+``workload``      every class from both ports uncontended, the ports' data rates with 5 transmit credits
+                  returned one cycle after each flit (``port_gbps``), and one allocation a cycle into
+                  one slice while eight entries collect snoop answers (``alloc_per_cycle``)
+``conflicts``     chains of six on one line, the same line from both ports in one cycle, a request
+                  around its owner's retirement, random chains over a few lines
+``allocation``    retry at full occupancy, reservations, starvation and the hold with its time-out, a hold
+                  never taken from a reservation, the enable clear, minimum sums, every slice and die
+``snoops``        every requester with and without the snoop attribute, dirty local and remote dies,
+                  stale and retried ``WriteBack``, random snoop traffic
+``io``            ``IoRead`` and ``IoWrite`` from every die, undefined request opcodes, mixed I/O traffic
+``apb``           reset values, unmapped addresses, field widths, write refusals, counters, a hold
+                  stranded by the enable clear, reconfiguration in mid-traffic
+``core_reset``    core reset in mid-traffic with an APB access in flight, flits and credits while the
+                  link is down, the enable cleared in every slice by the reset, an APB write in its
+                  access phase when a 3-cycle core reset falls
+``apb_reset``     ``presetn`` during a read and a write and while idle, an access in the first cycle after it
+``link``          ``PORT_peer_up`` high through the reset, a peer that follows at once or later, credit
+                  pulses ignored before the port is up, each peer falling in mid-traffic, ``PORT_link_up``
+                  at the third rising edge after the reset, the scan-mode reset bypass
+``random``        2,400 cycles of mixed traffic with random minimums, thresholds, hash masks and credits
+``model_cases``   the Murphi counterexamples, and the directed cases of the second protocol review:
+                  a retried ``WriteBack`` at a full slice, retirement after ``MemComp``, a stale
+                  ``WriteBack`` before its data, two dirty ports, ``ReadUnique`` flows, stores in turn,
+                  a holder's ``WriteBack`` behind its ``ReadUnique``, minimums up to ``ENTRIES`` - 1
+``capacity``      every entry of every slice with seven kinds of flow (dirty snoops, chains compared in
+                  the cycle after the owner's grant and from its line register, I/O, writes and
+                  write-backs with reversed beats), a retry of every die at full occupancy, every pair's
+                  reservation afterwards, die arbitration, data back-pressure in both directions, a
+                  ``Grant`` held ahead of its ``CompData``, a retirement and a grant of one pair in one
+                  cycle, a hold on a chosen entry, a threshold of 255, a hold for every pair
+================  =====================================================================================
 
 What the model leaves out
 -------------------------
@@ -212,8 +271,13 @@ design did before the fix, and a die whose write-back buffer keeps answering wit
 ``SnpInvalid`` is run on a subclass of ``Environment``. The tests check that each failure is seen.
 Sizes in the tests are taken from ``ENTRIES`` as the package gives it, so a change of the tracker size
 needs no edit of the tests.
-``test_invariant_checker_rejects_bad_state`` plants a hold on a reserved entry and a minimum sum past
-``ENTRIES`` and expects the invariant checker to refuse both. The ordinary flows, the flit layouts, the
+``test_invariant_checker_rejects_bad_state`` plants a hold on a reserved entry and a minimum sum that
+leaves no entry outside the reservations, and expects the invariant checker to refuse both. Further
+tests cover retirement only when nothing is owed (a ``ReadLine`` waiting for its ``MemComp`` after its
+``CompAck``, a stale ``WriteBack`` waiting for its data, the beats of two dirty ports), the
+``ReadUnique`` flow, stores in turn through ``ReadUnique``, a holder's ``WriteBack`` behind its own
+``ReadUnique``, the snoop attribute outside the line requests, and a starving pair served by the
+shared entry. The ordinary flows, the flit layouts, the
 hash, die arbitration and the register block have their own tests, and
 ``test_random_traffic_drains`` runs 1,500 cycles of mixed requests to 12 lines with reservations,
 starvation holds and retries, checking the invariants and the requester rules every cycle and that

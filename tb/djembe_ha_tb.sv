@@ -425,6 +425,15 @@ module djembe_ha_tb;
     if (by_key.exists(t.die * 4096 + t.txn) && by_key[t.die * 4096 + t.txn] == t) by_key.delete(t.die * 4096 + t.txn);
     if (t.op == REQ_WRITE_BACK && get_dirty(t.line) == t.die) dirty_die[k] = -1;
     outstanding--;
+
+    // the holder of a ReadUnique may store into the line once no other request of the line is open
+    if (t.op == REQ_READ_UNIQUE && t.store && get_dirty(t.line) < 0) begin
+      bit open;
+      open = 0;
+      foreach (pend[i]) if (pend[i].line == t.line) open = 1;
+      foreach (active[i]) if (active[i].line == t.line) open = 1;
+      if (!open) make_dirty(t.line, t.die);
+    end
   endfunction
 
   function automatic void drop_txn(ha_txn t);
@@ -2017,7 +2026,12 @@ module djembe_ha_tb;
       end else begin
         l = priv_pool[rnd(0, priv_pool.size() - 1)];
       end
-      t = new_txn(d, write ? REQ_WRITE_LINE : REQ_READ_LINE, l, coh);
+      if (coh && !write && rnd(0, 3) == 0) begin
+        t = new_txn(d, REQ_READ_UNIQUE, l, 1);
+        t.store = rnd(0, 1);
+      end else begin
+        t = new_txn(d, write ? REQ_WRITE_LINE : REQ_READ_LINE, l, coh);
+      end
     end else if (r < 84) begin
       l = io_pool[rnd(0, io_pool.size() - 1)];
       t = new_txn(d, rnd(0, 1) ? REQ_IO_READ : REQ_IO_WRITE, l, rnd(0, 1));

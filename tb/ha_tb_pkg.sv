@@ -67,6 +67,7 @@ package ha_tb_pkg;
     int held_snoops[$];
     bit mem_read_seen;
     bit read_served;
+    bit store;
     bit mem_write_seen;
     bit io_seen;
     int mem_beats;
