@@ -47,6 +47,8 @@ module djembe_ha_tb;
   logic apb_pslverr;
 
   // scan
+  logic scan_en;
+  logic scan_mode;
   logic [36:0] scan_out;
 
   djembe_ha dut (
@@ -106,8 +108,8 @@ module djembe_ha_tb;
     .apb_prdata         (apb_prdata),
     .apb_pready         (apb_pready),
     .apb_pslverr        (apb_pslverr),
-    .scan_en            (1'b0),
-    .scan_mode          (1'b0),
+    .scan_en            (scan_en),
+    .scan_mode          (scan_mode),
     .scan_in            (37'h0),
     .scan_out           (scan_out)
   );
@@ -152,12 +154,17 @@ module djembe_ha_tb;
   int rst_release_cycle;
   realtime rst_release_time;
   bit peer_want [2];
+  bit peer_follow [2];
+  int peer_wait [2];
+  int first_low_wait [2];
+  int pre_credit [2][3];
   bit peer_drv [2];
   int peer_low_last [2];
   int peer_high_since [2];
   bit lu_q [2];
   bit up [2];
   int up_cycle [2];
+  int link_rise_cycle [2];
   bit dead [2];
   int dead_cycle [2];
   bit error_expected [2];
@@ -169,10 +176,12 @@ module djembe_ha_tb;
   int rxc [2][3];
   int txg [2][3];
   credit_t txret [$];
+  credit_t txheld [$];
   int tx_adv [2][3];
   int tx_ret_min;
   int tx_ret_jitter;
   int tx_credit_gap;
+  bit tx_stall [2][3];
 
   // traffic
   int epoch;
@@ -205,6 +214,8 @@ module djembe_ha_tb;
   int retry_backoff;
   int order_gap;
   bit snoop_data_first;
+  int beat_gap;
+  int beat_order;
 
   // memory, i/o target and caches
   int logical_ver [longint];
@@ -323,10 +334,14 @@ module djembe_ha_tb;
     touched[lkey(line)] = 1;
   endfunction
 
+  function automatic bit is_read(ha_txn t);
+    return t.op == REQ_READ_LINE || t.op == REQ_READ_UNIQUE;
+  endfunction
+
   function automatic int pair_of(ha_txn t);
     int cls;
     case (t.op)
-      REQ_READ_LINE: cls = 0;
+      REQ_READ_LINE, REQ_READ_UNIQUE: cls = 0;
       REQ_WRITE_LINE: cls = 1;
       REQ_WRITE_BACK: cls = 2;
       default: cls = 3;
@@ -387,7 +402,7 @@ module djembe_ha_tb;
 
   function automatic bit retire_ready(ha_txn t);
     case (t.op)
-      REQ_READ_LINE: return t.compack_sent && (!t.dirty_data || t.memcomp_sent);
+      REQ_READ_LINE, REQ_READ_UNIQUE: return t.compack_sent && (!t.dirty_data || t.memcomp_sent);
       REQ_WRITE_LINE: return t.memcomp_sent;
       REQ_WRITE_BACK: return t.stale ? (t.wrdata_sent == 2) : t.memcomp_sent;
       REQ_IO_READ: return t.compack_sent;
@@ -410,6 +425,15 @@ module djembe_ha_tb;
     if (by_key.exists(t.die * 4096 + t.txn) && by_key[t.die * 4096 + t.txn] == t) by_key.delete(t.die * 4096 + t.txn);
     if (t.op == REQ_WRITE_BACK && get_dirty(t.line) == t.die) dirty_die[k] = -1;
     outstanding--;
+
+    // the holder of a ReadUnique may store into the line once no other request of the line is open
+    if (t.op == REQ_READ_UNIQUE && t.store && get_dirty(t.line) < 0) begin
+      bit open;
+      open = 0;
+      foreach (pend[i]) if (pend[i].line == t.line) open = 1;
+      foreach (active[i]) if (active[i].line == t.line) open = 1;
+      if (!open) make_dirty(t.line, t.die);
+    end
   endfunction
 
   function automatic void drop_txn(ha_txn t);
@@ -430,16 +454,27 @@ module djembe_ha_tb;
     rxq.push_back(it);
   endfunction
 
+  // the two beats of a line may come in either order and apart
+  function automatic int beat_delay(int d, int b, bit reverse);
+    return (b == 1) != reverse ? d + beat_gap : d;
+  endfunction
+
+  function automatic bit beat_reverse();
+    return beat_order == 2 ? bit'($urandom % 2) : beat_order == 1;
+  endfunction
+
   function automatic void send_wrdata(ha_txn t);
     int d;
+    bit r;
     d = 1 + rnd(wrdata_delay_min, wrdata_delay_min + wrdata_delay_jitter);
+    r = beat_reverse();
     if (t.op == REQ_IO_WRITE) begin
       push_item(t.port, CH_DAT, IK_WRDATA, t.id, 128'(make_tag(DAT_WR_DATA, 0, t.die, t.txn, t.slice, t.entry)),
                 io_value(t.line, t.offset, t.wver), d);
     end else begin
       for (int b = 0; b < 2; b++) begin
         push_item(t.port, CH_DAT, IK_WRDATA, t.id, 128'(make_tag(DAT_WR_DATA, b, t.die, t.txn, t.slice, t.entry)),
-                  beat_value(t.line, t.wver, b), d);
+                  beat_value(t.line, t.wver, b), beat_delay(d, b, r));
       end
     end
   endfunction
@@ -455,6 +490,15 @@ module djembe_ha_tb;
     if (t.compack_deferred) begin
       t.compack_deferred = 0;
       send_compack(t);
+    end
+  endfunction
+
+  function automatic void release_memcomp(ha_txn t);
+    t.hold_memcomp = 0;
+    t.last_progress = cycle;
+    if (t.memcomp_deferred) begin
+      t.memcomp_deferred = 0;
+      send_memcomp(t);
     end
   endfunction
 
@@ -574,23 +618,44 @@ module djembe_ha_tb;
       t.snoop_ver = ver;
       dirty_die[k] = -1;
     end
+
+    // a test may make both ports answer dirty, each with its own version; the later beats are kept
+    if (t.forced_ver[p] != 0) begin
+      for (int i = 0; i < 4; i++) begin
+        if (dies[i]) begin
+          dirty = 4'(1 << i);
+          break;
+        end
+      end
+      ver = t.forced_ver[p];
+      t.dirty_data = 1;
+      t.snoop_ver = get_logical(t.line);
+    end
     t.answers_due += dirty != 0 ? 3 : 1;
     begin
       int dl;
       logic [63:0] rsp;
+      bit r;
       dl = 1 + rnd(snoop_delay_min, snoop_delay_min + snoop_delay_jitter);
       rsp = make_rsp(RSP_SNP_RESP, t.die, t.txn, t.slice, t.entry, dies, dirty);
-      if (dirty != 0 && snoop_data_first && $urandom % 2 == 0) begin
+      r = beat_reverse();
+      if (t.forced_ver[p] != 0) begin
         for (int b = 0; b < 2; b++)
           snoop_item(t, p, CH_DAT, IK_SNPDATA, 128'(make_tag(DAT_SNP_RESP_DATA, b, t.die, t.txn, t.slice, t.entry)),
-                     beat_value(t.line, ver, b), dl);
+                     beat_value(t.line, ver, b), dl + t.forced_delay[p]);
+        snoop_item(t, p, CH_RSP, IK_SNPRESP, 128'(rsp), '0, dl);
+      end else if (dirty != 0 && snoop_data_first && $urandom % 2 == 0) begin
+        for (int b = 0; b < 2; b++)
+          snoop_item(t, p, CH_DAT, IK_SNPDATA, 128'(make_tag(DAT_SNP_RESP_DATA, b, t.die, t.txn, t.slice, t.entry)),
+                     beat_value(t.line, ver, b), beat_delay(dl, b, r));
         snoop_item(t, p, CH_RSP, IK_SNPRESP, 128'(rsp), '0, dl + rnd(0, 2));
       end else begin
         snoop_item(t, p, CH_RSP, IK_SNPRESP, 128'(rsp), '0, dl);
         if (dirty != 0) begin
+          dl = dl + rnd(0, 2);
           for (int b = 0; b < 2; b++)
             snoop_item(t, p, CH_DAT, IK_SNPDATA, 128'(make_tag(DAT_SNP_RESP_DATA, b, t.die, t.txn, t.slice, t.entry)),
-                       beat_value(t.line, ver, b), dl + rnd(0, 2));
+                       beat_value(t.line, ver, b), beat_delay(dl, b, r));
         end
       end
     end
@@ -600,9 +665,14 @@ module djembe_ha_tb;
     return t.snp_mesh_seen == t.snp_mesh_exp && t.snp_d2d_seen == t.snp_d2d_exp && t.answers_due == 0;
   endfunction
 
-  function automatic void schedule_memcomp(ha_txn t);
+  function automatic void send_memcomp(ha_txn t);
     push_item(PORT_MESH, CH_RSP, IK_MEMCOMP, t.id, 128'(make_rsp(RSP_MEM_COMP, t.die, t.txn, t.slice, t.entry, 0, 0)),
               '0, 1 + rnd(mem_delay_min, mem_delay_min + mem_delay_jitter));
+  endfunction
+
+  function automatic void schedule_memcomp(ha_txn t);
+    if (t.hold_memcomp) t.memcomp_deferred = 1;
+    else send_memcomp(t);
   endfunction
 
   function automatic void try_complete_write(ha_txn t);
@@ -612,7 +682,7 @@ module djembe_ha_tb;
     need = t.op == REQ_IO_WRITE ? 1 : 2;
     if (!(t.mem_write_seen || t.io_seen) || t.mem_beats < need) return;
     case (t.op)
-      REQ_READ_LINE: begin
+      REQ_READ_LINE, REQ_READ_UNIQUE: begin
         if (t.snoop_ver != get_logical(t.line))
           fail($sformatf("%s writes snooped version %0d, latest is %0d", tdesc(t), t.snoop_ver, get_logical(t.line)));
         mem_ver[k] = t.snoop_ver;
@@ -696,6 +766,25 @@ module djembe_ha_tb;
     parked.push_back(it);
   endfunction
 
+  // memory and the I/O target answer a read at once, so its data may reach the slice ahead of the Grant
+  function automatic void serve_read(ha_txn t, logic [3:0] op, int slice, int entry);
+    int d;
+    bit r;
+    t.read_served = 1;
+    d = 1 + rnd(mem_delay_min, mem_delay_min + mem_delay_jitter);
+    if (op == REQ_IO_READ) begin
+      t.read_ver = get_io(t.line, t.offset);
+      push_item(PORT_MESH, CH_DAT, IK_MEMDATA, t.id, 128'(make_tag(DAT_MEM_DATA, 0, t.die, t.txn, slice, entry)),
+                io_value(t.line, t.offset, t.read_ver), d);
+    end else begin
+      t.read_ver = get_mem(t.line);
+      r = beat_reverse();
+      for (int b = 0; b < 2; b++)
+        push_item(PORT_MESH, CH_DAT, IK_MEMDATA, t.id, 128'(make_tag(DAT_MEM_DATA, b, t.die, t.txn, slice, entry)),
+                  beat_value(t.line, t.read_ver, b), beat_delay(d, b, r));
+    end
+  endfunction
+
   function automatic void on_tx_req(int p, logic [REQ_W-1:0] bits);
     req_flit_t f;
     ha_txn t;
@@ -708,6 +797,9 @@ module djembe_ha_tb;
     t.last_progress = cycle;
     if (t.state == TS_SENT) begin
       park(t, p, CH_REQ, 128'(bits), '0);
+      if (p == PORT_MESH && ((f.opcode == REQ_MEM_READ && is_read(t)) || (f.opcode == REQ_IO_READ && t.op == REQ_IO_READ))
+          && !t.read_served)
+        serve_read(t, f.opcode, f.slice, f.entry);
       return;
     end
     if (!granted_or_early(t, what, f.slice, f.entry)) return;
@@ -717,7 +809,7 @@ module djembe_ha_tb;
     case (f.opcode)
       REQ_SNP_SHARED, REQ_SNP_INVALID: begin
         logic [3:0] want;
-        want = t.op == REQ_READ_LINE ? REQ_SNP_SHARED : REQ_WRITE_LINE == t.op ? REQ_SNP_INVALID : 4'hF;
+        want = t.op == REQ_READ_LINE ? REQ_SNP_SHARED : t.op == REQ_WRITE_LINE || t.op == REQ_READ_UNIQUE ? REQ_SNP_INVALID : 4'hF;
         if (f.opcode != want) fail($sformatf("snoop op %0d for %s", f.opcode, tdesc(t)));
         if (p == PORT_MESH) begin
           if (!t.snp_mesh_exp) fail($sformatf("mesh snoop for %s, which must not snoop the local die", tdesc(t)));
@@ -735,24 +827,21 @@ module djembe_ha_tb;
         answer_snoop(t, p, f.opcode);
       end
       REQ_MEM_READ: begin
-        if (p != PORT_MESH || t.op != REQ_READ_LINE) fail($sformatf("MemRead on %s for %s", pname(p), tdesc(t)));
+        if (p != PORT_MESH || !is_read(t)) fail($sformatf("MemRead on %s for %s", pname(p), tdesc(t)));
         else if (!snoops_answered(t)) fail($sformatf("MemRead for %s before every snoop answer", tdesc(t)));
         else if (t.dirty_data) fail($sformatf("MemRead for %s although a snoop supplied data", tdesc(t)));
         else if (t.mem_read_seen) fail($sformatf("second MemRead for %s", tdesc(t)));
         if (f.die_mask != 0) fail($sformatf("MemRead for %s has die mask %b", tdesc(t), f.die_mask));
         first_action(t, "MemRead");
         t.mem_read_seen = 1;
-        t.read_ver = get_mem(t.line);
-        for (int b = 0; b < 2; b++)
-          push_item(PORT_MESH, CH_DAT, IK_MEMDATA, t.id, 128'(make_tag(DAT_MEM_DATA, b, t.die, t.txn, t.slice, t.entry)),
-                    beat_value(t.line, t.read_ver, b), 1 + rnd(mem_delay_min, mem_delay_min + mem_delay_jitter));
+        if (!t.read_served) serve_read(t, REQ_MEM_READ, t.slice, t.entry);
       end
       REQ_MEM_WRITE: begin
         if (p != PORT_MESH) fail($sformatf("MemWrite on d2d for %s", tdesc(t)));
         if (f.die_mask != 0) fail($sformatf("MemWrite for %s has die mask %b", tdesc(t), f.die_mask));
         if (t.mem_write_seen) fail($sformatf("second MemWrite for %s", tdesc(t)));
         case (t.op)
-          REQ_READ_LINE: if (!t.dirty_data || !snoops_answered(t))
+          REQ_READ_LINE, REQ_READ_UNIQUE: if (!t.dirty_data || !snoops_answered(t))
             fail($sformatf("MemWrite for %s without snooped data", tdesc(t)));
           REQ_WRITE_LINE: if (t.wrdata_sent < 2 || !snoops_answered(t))
             fail($sformatf("MemWrite for %s before its data and snoop answers", tdesc(t)));
@@ -769,9 +858,7 @@ module djembe_ha_tb;
         if (f.die_mask != 0) fail($sformatf("IoRead for %s has die mask %b", tdesc(t), f.die_mask));
         first_action(t, "IoRead");
         t.io_seen = 1;
-        t.read_ver = get_io(t.line, t.offset);
-        push_item(PORT_MESH, CH_DAT, IK_MEMDATA, t.id, 128'(make_tag(DAT_MEM_DATA, 0, t.die, t.txn, t.slice, t.entry)),
-                  io_value(t.line, t.offset, t.read_ver), 1 + rnd(mem_delay_min, mem_delay_min + mem_delay_jitter));
+        if (!t.read_served) serve_read(t, REQ_IO_READ, t.slice, t.entry);
       end
       REQ_IO_WRITE: begin
         if (p != PORT_MESH || t.op != REQ_IO_WRITE) fail($sformatf("IoWrite on %s for %s", pname(p), tdesc(t)));
@@ -806,10 +893,10 @@ module djembe_ha_tb;
     case (g.opcode)
       DAT_COMP_DATA: begin
         if (p != t.port) fail($sformatf("CompData for %s on %s", tdesc(t), pname(p)));
-        if (t.op == REQ_READ_LINE) begin
+        if (is_read(t)) begin
           if (g.beat != t.compdata_beats[0] || t.compdata_beats >= 2)
             fail($sformatf("CompData beat %0d for %s after %0d beats", g.beat, tdesc(t), t.compdata_beats));
-          if (!((t.dirty_data && snoops_answered(t)) || (t.mem_read_seen && t.memdata_sent > int'(g.beat))))
+          if (!((t.dirty_data && snoops_answered(t)) || (t.mem_read_seen && t.memdata_beat_sent[g.beat])))
             fail($sformatf("CompData beat %0d for %s before its data was supplied", g.beat, tdesc(t)));
           first_action(t, "CompData");
           want = beat_value(t.line, get_logical(t.line), g.beat);
@@ -839,7 +926,7 @@ module djembe_ha_tb;
         if (t.mem_beat_seen[g.beat]) fail($sformatf("MemWrData beat %0d for %s twice", g.beat, tdesc(t)));
         t.mem_beat_seen[g.beat] = 1;
         case (t.op)
-          REQ_READ_LINE: begin
+          REQ_READ_LINE, REQ_READ_UNIQUE: begin
             if (!t.dirty_data || !snoops_answered(t)) fail($sformatf("MemWrData for %s without snooped data", tdesc(t)));
             want = beat_value(t.line, t.snoop_ver, g.beat);
           end
@@ -931,6 +1018,8 @@ module djembe_ha_tb;
     t.entry = f.entry;
     check_answer_slice(t, f.slice, "Grant");
     if (f.entry >= ENTRIES) fail($sformatf("Grant for %s names entry %0d", tdesc(t), f.entry));
+    if (t.expect_entry >= 0 && f.entry != t.expect_entry)
+      fail($sformatf("Grant for %s names entry %0d, entry %0d expected", tdesc(t), f.entry, t.expect_entry));
     latency = cycle - t.send_cycle;
     if (latency > max_grant_latency) max_grant_latency = latency;
     if (t.max_latency > 0 && latency > t.max_latency)
@@ -1065,11 +1154,14 @@ module djembe_ha_tb;
         note_retire_ready(t);
         if (retire_ready(t)) finish_txn(t);
       end
-      IK_MEMDATA: t.memdata_sent++;
+      IK_MEMDATA: begin
+        t.memdata_sent++;
+        t.memdata_beat_sent[it.flit[4]] = 1;
+      end
       IK_MEMCOMP: begin
         t.memcomp_sent = 1;
         note_retire_ready(t);
-        if (t.op == REQ_READ_LINE && retire_ready(t)) finish_txn(t);
+        if (is_read(t) && retire_ready(t)) finish_txn(t);
       end
       IK_SNPRESP, IK_SNPDATA: t.answers_due--;
       default: ;
@@ -1158,8 +1250,11 @@ module djembe_ha_tb;
       txg[p][ch] = 0;
     end
     drop_port_queues(p);
+    for (int i = txheld.size() - 1; i >= 0; i--) if (txheld[i].chan / 3 == p) txheld.delete(i);
   endfunction
 
+  // PORT_link_up rises the cycle after the first cycle out of reset in which the port sees PORT_peer_up low,
+  // and falls within 2 cycles of a core reset or the cycle after the peer falls in state up
   function automatic void check_link(int p, bit lu);
     if (!armed) begin
       lu_q[p] = lu;
@@ -1167,30 +1262,22 @@ module djembe_ha_tb;
     end
     if (rst_active && cycle >= rst_assert_cycle + 4 && lu) fail($sformatf("%s_link_up high during core reset", pname(p)));
     if (lu && !lu_q[p]) begin
-      if (rst_active || dead[p] || !peer_drv[p] || peer_low_last[p] < rst_release_cycle || cycle < peer_high_since[p] + 1)
-        fail($sformatf("%s_link_up rose without peer_up seen low then high after reset", pname(p)));
-      up[p] = !dead[p] && peer_drv[p];
-      up_cycle[p] = cycle;
-      init_credit_check[p] = cycle + 6;
-      for (int ch = 0; ch < 3; ch++) begin
-        credits_since_up[p][ch] = 0;
-        txg[p][ch] = 0;
-        for (int i = 0; i < tx_adv[p][ch]; i++) give_credit_later(p, ch, cycle + 1 + i * tx_credit_gap);
-      end
+      if (rst_active || dead[p] || peer_low_last[p] != cycle - 1 || cycle < rst_release_cycle + 2)
+        fail($sformatf("%s_link_up rose without peer_up seen low in the cycle before, after the reset", pname(p)));
+      link_rise_cycle[p] = cycle;
     end
-    if (!lu && !rst_active && !dead[p] && peer_drv[p] && peer_low_last[p] >= rst_release_cycle + 6 &&
-        cycle >= peer_high_since[p] + 2)
-      fail($sformatf("%s_link_up still low %0d cycles after peer_up rose", pname(p), cycle - peer_high_since[p]));
-    if (lu && dead[p] && cycle >= dead_cycle[p] + 2)
+    if (!lu && !rst_active && !dead[p] && first_low_wait[p] != 0 && cycle >= first_low_wait[p] + 1)
+      fail($sformatf("%s_link_up still low %0d cycles after peer_up was seen low", pname(p), cycle - first_low_wait[p]));
+    if (lu && dead[p] && cycle >= dead_cycle[p] + 1)
       fail($sformatf("%s_link_up still high %0d cycles after peer_up fell", pname(p), cycle - dead_cycle[p]));
-    if (!lu && lu_q[p] && up[p]) begin
-      fail($sformatf("%s_link_up fell while peer_up stayed high", pname(p)));
+    if (!lu && lu_q[p] && !rst_active && !dead[p]) begin
+      fail($sformatf("%s_link_up fell without a reset or a peer fall", pname(p)));
       port_down(p);
     end
     if (init_credit_check[p] != 0 && cycle == init_credit_check[p] && up[p]) begin
       for (int ch = 0; ch < 3; ch++)
-        if (credits_since_up[p][ch] < 4)
-          fail($sformatf("%s receive channel %0d returned %0d credits in the 6 cycles after link-up", pname(p), ch,
+        if (credits_since_up[p][ch] != 4)
+          fail($sformatf("%s receive channel %0d returned %0d credits in cycles u+2 to u+5 after coming up", pname(p), ch,
                          credits_since_up[p][ch]));
     end
     lu_q[p] = lu;
@@ -1202,15 +1289,15 @@ module djembe_ha_tb;
       fail($sformatf("%s receive channel %0d returns a credit during core reset", pname(p), ch));
       return;
     end
-    if (!lu && !lu_q[p]) begin
-      fail($sformatf("%s receive channel %0d returns a credit while the link is down", pname(p), ch));
-      return;
-    end
-    if (dead[p] && cycle >= dead_cycle[p] + 2) begin
+    if (dead[p] && cycle >= dead_cycle[p] + 1) begin
       fail($sformatf("%s receive channel %0d returns a credit after peer_up fell", pname(p), ch));
       return;
     end
-    if (!up[p]) return;
+    if (rst_active || dead[p]) return;
+    if (!up[p] || cycle < up_cycle[p] + 2) begin
+      fail($sformatf("%s receive channel %0d returns a credit before cycle u+2 of the port coming up", pname(p), ch));
+      return;
+    end
     rxc[p][ch]++;
     credits_since_up[p][ch]++;
     if (rxc[p][ch] > 4) fail($sformatf("%s receive channel %0d: %0d credits held, only 4 advertised", pname(p), ch, rxc[p][ch]));
@@ -1235,6 +1322,15 @@ module djembe_ha_tb;
     if (txg[p][ch] <= 0) begin
       fail($sformatf("%s %s valid without a credit", pname(p), what));
       return 0;
+    end
+    for (int i = 0; i < txheld.size(); i++) begin
+      if (txheld[i].chan == p * 3 + ch) begin
+        if (txheld[i].ready > cycle - 4)
+          fail($sformatf("%s %s valid %0d cycles after the pulse of its credit, 4 at least", pname(p), what,
+                         cycle - txheld[i].ready));
+        txheld.delete(i);
+        break;
+      end
     end
     txg[p][ch]--;
     give_credit_later(p, ch, cycle + tx_ret_min + rnd(0, tx_ret_jitter));
@@ -1267,11 +1363,19 @@ module djembe_ha_tb;
     if (meas_on) meas_cycles++;
 
 
-    // peer_up
+    // peer_up: a following peer lowers it while it sees PORT_link_up low and raises it after seeing it high
     for (int p = 0; p < 2; p++) begin
+      if (peer_follow[p] && !dead[p]) begin
+        if (!lu[p]) begin
+          peer_want[p] = 0;
+        end else if (!peer_want[p]) begin
+          if (peer_wait[p] > 0) peer_wait[p]--;
+          else peer_want[p] = 1;
+        end
+      end
       if (peer_want[p] != peer_drv[p]) begin
         if (peer_want[p]) peer_high_since[p] = cycle;
-        else if (!rst_active && (up[p] || lu[p])) begin
+        else if (!rst_active && up[p]) begin
           dead[p] = 1;
           dead_cycle[p] = cycle;
           error_expected[p] = 1;
@@ -1279,8 +1383,24 @@ module djembe_ha_tb;
         end
         peer_drv[p] = peer_want[p];
       end
-      if (!peer_drv[p]) peer_low_last[p] = cycle;
+      if (!peer_drv[p]) begin
+        peer_low_last[p] = cycle;
+        if (!rst_active && first_low_wait[p] == 0 && cycle >= rst_release_cycle + 3) first_low_wait[p] = cycle;
+      end
       peer_up[p] = peer_drv[p];
+
+      // up from the first cycle in which both are high; the peer's credits count from that cycle
+      if (!up[p] && !dead[p] && !rst_active && lu[p] && peer_drv[p]) begin
+        up[p] = 1;
+        up_cycle[p] = cycle;
+        init_credit_check[p] = cycle + 6;
+        for (int ch = 0; ch < 3; ch++) begin
+          credits_since_up[p][ch] = 0;
+          txg[p][ch] = 0;
+          pre_credit[p][ch] = 0;
+          for (int i = 0; i < tx_adv[p][ch]; i++) give_credit_later(p, ch, cycle + i * tx_credit_gap);
+        end
+      end
     end
 
     // transmit credits back to the design
@@ -1290,9 +1410,19 @@ module djembe_ha_tb;
         pulse[ch] = 0;
         if (stale_spray) begin
           pulse[ch] = 1;
-        end else if (up[p]) begin
+        end else if (up[p] && !tx_stall[p][ch]) begin
           pulse[ch] = take_credit_return(p, ch);
-          if (pulse[ch]) txg[p][ch]++;
+          if (pulse[ch]) begin
+            credit_t c;
+            c.chan = p * 3 + ch;
+            c.ready = cycle;
+            txheld.push_back(c);
+            txg[p][ch]++;
+          end
+        end else if (!up[p] && pre_credit[p][ch] > 0) begin
+          // credits before the port is up are ignored by the block
+          pulse[ch] = 1;
+          pre_credit[p][ch]--;
         end
       end
       tx_req_credit[p] = pulse[CH_REQ];
@@ -1321,7 +1451,7 @@ module djembe_ha_tb;
             begin
               t.port = p;
               t.state = TS_SENT;
-              if (t.attr[ATTR_SNOOP] && (t.op == REQ_READ_LINE || t.op == REQ_WRITE_LINE)) begin
+              if (t.attr[ATTR_SNOOP] && (is_read(t) || t.op == REQ_WRITE_LINE)) begin
                 t.snp_mesh_exp = t.die != local_die;
                 t.d2d_mask = 4'hF & ~4'(1 << local_die) & ~4'(1 << t.die);
                 t.snp_d2d_exp = t.d2d_mask != 0;
@@ -1392,7 +1522,7 @@ module djembe_ha_tb;
       foreach (active[i]) begin
         ha_txn t;
         t = active[i];
-        if (!t.hold_compack && !t.hold_wrdata && !t.hold_snoop && cycle - t.last_progress > 4 * grant_wait_limit()) begin
+        if (!t.hold_compack && !t.hold_wrdata && !t.hold_snoop && !t.hold_memcomp && cycle - t.last_progress > 4 * grant_wait_limit()) begin
           fail($sformatf("%s stuck since cycle %0d (snoops %0d%0d/%0d%0d due %0d, memread %0d memwrite %0d beats %0d, compdata %0d, wrdata %0d, memcomp %0d)",
                          tdesc(t), t.last_progress, t.snp_mesh_exp, t.snp_d2d_exp, t.snp_mesh_seen, t.snp_d2d_seen,
                          t.answers_due, t.mem_read_seen, t.mem_write_seen, t.mem_beats, t.compdata_beats,
@@ -1633,6 +1763,22 @@ module djembe_ha_tb;
     rd_do(A_HOLD_COUNT, 0);
   endtask
 
+  // apb_pready and apb_pslverr only in the cycle that completes a transfer, and apb_prdata held between
+  logic [31:0] prdata_kept;
+  bit pready_last;
+  always @(posedge pclk) begin
+    if (armed && presetn && presetn_quiet == 0) begin
+      if (apb_pslverr && !apb_pready) fail("apb_pslverr without apb_pready");
+      if (apb_pready && !(apb_psel && apb_penable)) fail("apb_pready outside an access phase");
+      if (apb_pready && pready_last) fail("apb_pready in two cycles in a row");
+      if (!apb_pready && apb_prdata != prdata_kept)
+        fail($sformatf("apb_prdata %h between transfers, the last completed transfer gave %h", apb_prdata, prdata_kept));
+    end
+    if (!presetn) prdata_kept = 0;
+    else if (apb_pready) prdata_kept = apb_prdata;
+    pready_last = apb_pready;
+  end
+
   // apb outputs are quiet while presetn is low and for 2 pclk cycles after it rises
   int presetn_quiet;
   always @(posedge pclk) begin
@@ -1661,9 +1807,13 @@ module djembe_ha_tb;
     end
   endfunction
 
-  // every open transaction is given up; only the ports in the mask stop
+  // every open transaction is given up, and only the ports in the mask stop. The lines of abandoned
+  // transactions are left out of the memory check, because their data may be lost.
   function automatic void abandon_all(int ports = 3);
-    foreach (by_key[k]) abandoned[k] = 1;
+    foreach (by_key[k]) begin
+      abandoned[k] = 1;
+      touched.delete(lkey(by_key[k].line));
+    end
     parked.delete();
     pend.delete();
     active.delete();
@@ -1702,6 +1852,7 @@ module djembe_ha_tb;
     core_rst_n = 1;
     rst_active = 0;
     rst_release_cycle = cycle;
+    for (int p = 0; p < 2; p++) first_low_wait[p] = 0;
   endtask
 
   task automatic wait_link(int p);
@@ -1709,13 +1860,12 @@ module djembe_ha_tb;
     if (!up[p]) fail($sformatf("%s link not up", pname(p)));
   endtask
 
-  // peer_up low after the core reset, then high, then the links come up
-  task automatic link_up_both();
-    peer_want[0] = 0;
-    peer_want[1] = 0;
-    cycles(8);
-    peer_want[0] = 1;
-    peer_want[1] = 1;
+  // the peers follow PORT_link_up, so both ports come up
+  task automatic link_up_both(int wait_mesh = 0, int wait_d2d = 0);
+    peer_wait[PORT_MESH] = wait_mesh;
+    peer_wait[PORT_D2D] = wait_d2d;
+    peer_follow[0] = 1;
+    peer_follow[1] = 1;
     wait_link(0);
     wait_link(1);
     cycles(8);
@@ -1843,11 +1993,11 @@ module djembe_ha_tb;
 
   function automatic void junk_request(int p, int die);
     item_t it;
-    logic [3:0] ops [9] = '{4'd0, 4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11, 4'd12, 4'd15};
+    logic [3:0] ops [10] = '{4'd0, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15};
     it.ready = cycle;
     it.kind = IK_JUNK;
     it.id = 0;
-    it.flit = make_req(ops[rnd(0, 8)], die, 4095, 46'({$urandom, $urandom}), 6'($urandom), 8'($urandom));
+    it.flit = make_req(ops[rnd(0, 9)], die, 4095, 46'({$urandom, $urandom}), 6'($urandom), 8'($urandom));
     it.data = '0;
     it.chan = p;
     junkq.push_back(it);
@@ -1876,7 +2026,12 @@ module djembe_ha_tb;
       end else begin
         l = priv_pool[rnd(0, priv_pool.size() - 1)];
       end
-      t = new_txn(d, write ? REQ_WRITE_LINE : REQ_READ_LINE, l, coh);
+      if (coh && !write && rnd(0, 3) == 0) begin
+        t = new_txn(d, REQ_READ_UNIQUE, l, 1);
+        t.store = rnd(0, 1);
+      end else begin
+        t = new_txn(d, write ? REQ_WRITE_LINE : REQ_READ_LINE, l, coh);
+      end
     end else if (r < 84) begin
       l = io_pool[rnd(0, io_pool.size() - 1)];
       t = new_txn(d, rnd(0, 1) ? REQ_IO_READ : REQ_IO_WRITE, l, rnd(0, 1));
@@ -1981,7 +2136,7 @@ module djembe_ha_tb;
     int order [$];
     ha_txn kept [$];
     set_timing_fast();
-    for (int p = 0; p < 2; p++) for (int ch = 0; ch < 3; ch++) tx_adv[p][ch] = 8;
+    for (int p = 0; p < 2; p++) for (int ch = 0; ch < 3; ch++) tx_adv[p][ch] = 5;
     power_on(0);
 
     // every class from both ports, uncontended
@@ -2278,19 +2433,20 @@ module djembe_ha_tb;
     release_all(kept);
     check_counters();
 
-    // minimums summing past the entries are refused
+    // minimums summing past ENTRIES - 1 are refused, so one entry stays shared
     set_enable(0);
     for (int p = 0; p < PAIRS; p++) begin
-      if (2 * (p + 1) <= ENTRIES) wr(A_RESERVE_MIN + 4 * p, 2);
+      if (2 * (p + 1) <= ENTRIES - 1) wr(A_RESERVE_MIN + 4 * p, 2);
       else wr_err(A_RESERVE_MIN + 4 * p, 2);
     end
+    wr(A_RESERVE_MIN + 4 * 15, ENTRIES - 1 - 30);
     wr_err(A_RESERVE_MIN + 4 * 5, 3);
     wr_err(A_RESERVE_MIN + 4 * 0, 63);
     rd(A_RESERVE_MIN + 4 * 5, 2);
     rd(A_RESERVE_MIN + 4 * 0, 2);
     for (int p = 0; p < PAIRS; p++) rd_model(A_RESERVE_MIN + 4 * p);
     set_enable(1);
-    fill(2, 2, 0, kept);
+    fill(2, 3, 0, kept);
     try_one(0, 2, 0, kept);
     fill(2, 2, 1, kept);
     try_one(1, 2, 0, kept);
@@ -2299,7 +2455,8 @@ module djembe_ha_tb;
     wr_err(A_RESERVE_MIN + 4 * 5, 0);
     release_all(kept);
     for (int p = 0; p < PAIRS; p++) wr(A_RESERVE_MIN + 4 * p, p == 7 ? 3 : 0);
-    wr(A_RESERVE_MIN + 4 * 7, ENTRIES);
+    wr_err(A_RESERVE_MIN + 4 * 7, ENTRIES);
+    wr(A_RESERVE_MIN + 4 * 7, ENTRIES - 1);
 
     wr_err(A_RESERVE_MIN + 4 * 8, 1);
     wr(A_RESERVE_MIN + 4 * 7, 0);
@@ -2679,6 +2836,8 @@ module djembe_ha_tb;
     apb_xfer(1, A_HOLD_TIMEOUT, 77, 1);
     if (apb_last_ok && !apb_last_err) fail("APB write in flight at core reset completed without pslverr");
     cycles(4);
+    peer_follow[0] = 0;
+    peer_follow[1] = 0;
     peer_want[0] = 0;
     peer_want[1] = 0;
     stale_spray = 1;
@@ -2709,18 +2868,15 @@ module djembe_ha_tb;
 
     // peer_up stayed high since before the reset ended, so the links stay down until it is seen low
     cycles(30);
-    if (up[0] || up[1]) fail("link came up without peer_up seen low after the reset");
+    if (up[0] || up[1] || link_up[0] || link_up[1]) fail("link came up without peer_up seen low after the reset");
     for (int p = 0; p < 2; p++) for (int ch = 0; ch < 3; ch++) tx_adv[p][ch] = 1;
     pools_new(10, 6, 3);
     first.push_back(new_txn(1, REQ_READ_LINE, priv_pool[0], 0));
     first.push_back(new_txn(0, REQ_WRITE_LINE, priv_pool[1], 0));
     first.push_back(new_txn(1, REQ_IO_WRITE, io_pool[0], 0));
     first.push_back(new_txn(2, REQ_READ_LINE, coh_pool[0], 1));
-    peer_want[0] = 0;
-    peer_want[1] = 0;
-    cycles(1);
-    peer_want[0] = 1;
-    peer_want[1] = 1;
+    peer_follow[0] = 1;
+    peer_follow[1] = 1;
     wait_link(0);
     wait_link(1);
     cycles(6);
@@ -2745,12 +2901,43 @@ module djembe_ha_tb;
     cycles(2);
     stale_spray = 0;
     link_up_both();
+
+    // the last configuration write before the reset set the enable, and the reset clears it in every slice
+    begin
+      ha_txn batch [$];
+      for (int s = 0; s < SLICES; s++) batch.push_back(refused_txn(s % 2 == 0 ? 0 : 2, REQ_READ_LINE, s));
+      wait_all_answered(batch);
+    end
     configure(1, 1);
     pools_new(10, 6, 3);
     run_traffic(400, 80, 32);
     wait_quiet();
     check_counters();
     check_memory();
+
+    // an APB write in its access phase when a short core reset falls is refused and never executed
+    @(negedge pclk);
+    fork
+      apb_xfer(1, A_CONTROL, 1, 1);
+      begin
+        #13;
+        assert_core_reset();
+        #3.75;
+        release_core_reset();
+      end
+    join
+    if (apb_last_ok && !apb_last_err) fail("APB write in flight at a short core reset completed without pslverr");
+    cycles(80);
+    rd_model(A_CONTROL);
+    link_up_both();
+    begin
+      ha_txn batch [$];
+      for (int s = 0; s < SLICES; s++) batch.push_back(refused_txn(s % 2 == 0 ? 0 : 3, REQ_READ_LINE, s));
+      wait_all_answered(batch);
+    end
+    configure(1, 1);
+    probe(2, REQ_READ_LINE, 3, 1);
+    check_status(1);
   endtask
 
   task automatic test_apb_reset();
@@ -2821,10 +3008,13 @@ module djembe_ha_tb;
 
   task automatic test_link();
     logic [31:0] v;
+    int r;
     set_timing_random();
     model_defaults();
 
-    // peer_up high through and after the reset: no link until it has been seen low
+    // peer_up high through and after the reset: no link until the port has seen it low
+    peer_follow[0] = 0;
+    peer_follow[1] = 0;
     peer_want[0] = 1;
     peer_want[1] = 1;
     core_rst_n = 0;
@@ -2837,25 +3027,46 @@ module djembe_ha_tb;
     presetn = 1;
     release_core_reset();
     cycles(40);
-    if (up[0] || up[1]) fail("link up without peer_up seen low");
+    if (up[0] || up[1] || link_up[0] || link_up[1]) fail("link_up without peer_up seen low");
     check_status(1);
-    peer_want[PORT_MESH] = 0;
-    cycles(1);
-    peer_want[PORT_MESH] = 1;
+
+    // mesh: the peer raises peer_up in the first cycle of state ready, and the port is up from that cycle
+    peer_wait[PORT_MESH] = 0;
+    peer_follow[PORT_MESH] = 1;
     wait_link(PORT_MESH);
-    cycles(20);
-    if (up[PORT_D2D]) fail("d2d link up without its peer_up seen low");
+    if (up_cycle[PORT_MESH] != link_rise_cycle[PORT_MESH])
+      fail($sformatf("mesh up in cycle %0d, link_up rose in %0d", up_cycle[PORT_MESH], link_rise_cycle[PORT_MESH]));
+
+    // d2d: credit pulses in state ready are ignored, so only the 2 advertised after peer_up rises carry Grants
     peer_want[PORT_D2D] = 0;
-    cycles(3);
+    for (int i = 0; i < 20 && !lu_q[PORT_D2D]; i++) cycles(1);
+    if (!lu_q[PORT_D2D]) fail("d2d_link_up did not rise after peer_up fell");
+    for (int ch = 0; ch < 3; ch++) pre_credit[PORT_D2D][ch] = 3;
+    cycles(6);
+    tx_adv[PORT_D2D][CH_RSP] = 2;
     peer_want[PORT_D2D] = 1;
     wait_link(PORT_D2D);
-    cycles(8);
-    check_status(1);
+    cycles(1);
+    tx_stall[PORT_D2D][CH_RSP] = 1;
     configure(0, 1);
+    begin
+      ha_txn batch [$];
+      int n;
+      for (int i = 0; i < 4; i++) batch.push_back(new_txn(1 + i % 3, REQ_READ_LINE, new_line(i, 1), 0));
+      cycles(100);
+      n = 0;
+      foreach (batch[i]) if (batch[i].state != TS_NEW && batch[i].state != TS_SENT) n++;
+      if (n > 2) fail($sformatf("%0d Grants on d2d with 2 credits", n));
+      tx_stall[PORT_D2D][CH_RSP] = 0;
+      wait_quiet();
+    end
+    tx_adv[PORT_D2D][CH_RSP] = 4;
+    check_status(1);
     pools_new(10, 6, 3);
     run_traffic(300, 70, 24);
 
-    // the d2d peer goes down in mid-traffic
+    // the d2d peer goes down in mid-traffic, and raising peer_up again does not bring the port back
+    peer_follow[PORT_D2D] = 0;
     peer_want[PORT_D2D] = 0;
     cycles(2);
     abandon_all(1 << PORT_D2D);
@@ -2875,6 +3086,7 @@ module djembe_ha_tb;
     if (v[31:1] != status_expect(0) >> 1) fail($sformatf("STATUS %h after clearing the d2d error, expected %h", v, status_expect(0)));
 
     // then the mesh peer
+    peer_follow[PORT_MESH] = 0;
     peer_want[PORT_MESH] = 0;
     cycles(4);
     abandon_all(1 << PORT_MESH);
@@ -2884,11 +3096,20 @@ module djembe_ha_tb;
     peer_want[PORT_MESH] = 1;
     cycles(20);
 
-    // a core reset recovers both
+    // a core reset recovers both. With peer_up low, link_up rises at the third rising edge after the reset
+    // (the fourth when the synchronizer misses the first), and the peers follow some cycles later
     assert_core_reset();
+    peer_want[0] = 0;
+    peer_want[1] = 0;
     cycles(10);
     release_core_reset();
-    link_up_both();
+    for (int i = 1; i <= 4; i++) begin
+      cycles(1);
+      for (int p = 0; p < 2; p++)
+        if ((i < 3 && link_up[p]) || (i == 4 && !link_up[p]))
+          fail($sformatf("%s_link_up %0d at the rising edge %0d after core_rst_n rose", pname(p), link_up[p], i));
+    end
+    link_up_both(7, 3);
     check_status(1);
     configure(0, 1);
     pools_new(10, 6, 3);
@@ -2896,6 +3117,23 @@ module djembe_ha_tb;
     wait_quiet();
     check_counters();
     check_memory();
+
+    // in scan mode core_rst_n bypasses its synchronizer, so the first clock edge resets the ports
+    scan_mode = 1;
+    scan_en = 1;
+    assert_core_reset();
+    cycles(1);
+    if (link_up[PORT_MESH] || link_up[PORT_D2D])
+      fail($sformatf("link_up %0d %0d one cycle after core_rst_n fell in scan mode", link_up[PORT_MESH], link_up[PORT_D2D]));
+    cycles(2);
+    scan_en = 0;
+    scan_mode = 0;
+    cycles(10);
+    release_core_reset();
+    link_up_both();
+    configure(0, 1);
+    probe(1, REQ_READ_LINE, 5, 1);
+    check_status(1);
   endtask
 
   task automatic test_random();
@@ -3098,17 +3336,40 @@ module djembe_ha_tb;
     check_memory();
   endtask
 
-  // minimums that sum past ENTRIES are refused
+  // minimums that sum past ENTRIES - 1 are refused, and the entry left outside them serves a starving pair
   task automatic case_minimum_overflow();
+    ha_txn kept [$];
+    ha_txn w;
     case_start("minimum_overflow");
+    exp_hold_count = 0;
     set_enable(0);
     wr(A_RESERVE_MIN + 4 * 0, ENTRIES - 1);
-    wr_err(A_RESERVE_MIN + 4 * 1, 2);
+    wr_err(A_RESERVE_MIN + 4 * 1, 1);
     rd(A_RESERVE_MIN + 4 * 1, 0);
+    wr_err(A_RESERVE_MIN + 4 * 0, ENTRIES);
     rd(A_RESERVE_MIN + 4 * 0, ENTRIES - 1);
+    wr(A_RESERVE_MIN + 4 * 0, ENTRIES - 2);
     wr(A_RESERVE_MIN + 4 * 1, 1);
+    wr(A_STARVE + 4 * 5, 0);
+    set_enable(1);
+
+    // pair 0 holds its reservation and the shared entry, pair 1 its own
+    fill(2, ENTRIES - 1, 0, kept);
+    fill(2, 1, 1, kept);
+    w = refused_txn(1, REQ_WRITE_LINE, 2);
+    wait_answered(w);
+    release_die(0, kept);
+    exp_hold_count++;
+    rd(A_HOLD_COUNT, 1);
+    w = new_txn(1, REQ_WRITE_LINE, new_line(2, 1), 0);
+    w.expect_grant = 1;
+    wait_done(w);
+    release_all(kept);
+    set_enable(0);
     wr(A_RESERVE_MIN + 4 * 0, 0);
     wr(A_RESERVE_MIN + 4 * 1, 0);
+    wr(A_STARVE + 4 * 5, 15);
+    set_enable(1);
   endtask
 
   // a snoop answer and the next allocation in one cycle; the payload word of the new entry stays intact
@@ -3258,6 +3519,213 @@ module djembe_ha_tb;
     check_memory();
   endtask
 
+
+  // a WriteBack retried for want of an entry is never sent again once its die has answered the snoop
+  task automatic case_writeback_retried_when_full();
+    ha_txn kept [$];
+    ha_txn w;
+    ha_txn b;
+    ha_txn t;
+    logic [LINE_W-1:0] x;
+    case_start("writeback_retried_when_full");
+    x = new_line(2, 0);
+    make_dirty(x, 1);
+    fill(2, ENTRIES - 1, 0, kept);
+    w = new_txn(2, REQ_WRITE_LINE, x, 1);
+    w.expect_grant = 1;
+    w.hold_snoop = 1;
+    wait_snoops_out(w);
+    if (w.d2d_mask != 4'b1010) fail($sformatf("%s snoops dies %b on d2d, 1 and 3 expected", tdesc(w), w.d2d_mask));
+    b = evict_answered(w, 1, x);
+    b.expect_grant = 0;
+    for (int i = 0; i < 300 && b.state != TS_DROPPED; i++) cycles(1);
+    if (b.state != TS_DROPPED) fail($sformatf("%s was not retried", tdesc(b)));
+    release_snoops(w);
+    wait_done(w);
+    if (!w.mem_write_seen) fail($sformatf("%s did not write memory", tdesc(w)));
+    release_all(kept);
+    t = new_txn(3, REQ_READ_LINE, x, 1);
+    wait_done(t);
+    check_memory();
+  endtask
+
+  // a ReadLine that wrote snooped data stays live until its MemComp, after its CompAck
+  task automatic case_retire_after_memcomp();
+    ha_txn kept [$];
+    ha_txn r;
+    ha_txn f;
+    ha_txn e;
+    logic [LINE_W-1:0] x;
+    case_start("retire_after_memcomp");
+    x = new_line(2, 0);
+    make_dirty(x, 1);
+    r = new_txn(2, REQ_READ_LINE, x, 1);
+    r.expect_grant = 1;
+    r.hold_memcomp = 1;
+    for (int i = 0; i < 300 && !(r.compack_sent && r.memcomp_deferred); i++) cycles(1);
+    if (!r.compack_sent || !r.memcomp_deferred) fail($sformatf("%s did not reach its MemComp", tdesc(r)));
+    fill(2, ENTRIES - 2, 0, kept);
+    f = new_txn(3, REQ_READ_LINE, x, 1);
+    f.expect_grant = 1;
+    wait_answered(f);
+    e = refused_txn(0, REQ_READ_LINE, 2);
+    wait_answered(e);
+    cycles(60);
+    if (f.acting) fail($sformatf("%s acted before the MemComp of %s", tdesc(f), tdesc(r)));
+    e = refused_txn(1, REQ_READ_LINE, 2);
+    wait_answered(e);
+    release_memcomp(r);
+    wait_done(f);
+    release_all(kept);
+    check_memory();
+  endtask
+
+  // a stale WriteBack that became owner before its data waits for both beats, and its entry is not reused
+  task automatic case_stale_writeback_before_data();
+    ha_txn kept [$];
+    ha_txn w;
+    ha_txn b;
+    ha_txn e;
+    ha_txn y;
+    logic [LINE_W-1:0] x;
+    case_start("stale_writeback_before_data");
+    x = new_line(2, 0);
+    make_dirty(x, 1);
+    w = new_txn(2, REQ_WRITE_LINE, x, 1);
+    w.hold_snoop = 1;
+    wait_snoops_out(w);
+    b = evict_answered(w, 1, x);
+    b.expect_grant = 1;
+    b.hold_wrdata = 1;
+    wait_answered(b);
+    release_snoops(w);
+    wait_done(w);
+    fill(2, ENTRIES - 1, 0, kept);
+    e = refused_txn(0, REQ_READ_LINE, 2);
+    wait_answered(e);
+    cycles(100);
+    if (b.comp_seen) fail($sformatf("%s completed before its data", tdesc(b)));
+    release_wrdata(b);
+    wait_done(b);
+    if (b.mem_write_seen) fail($sformatf("stale %s wrote memory", tdesc(b)));
+    y = new_txn(0, REQ_WRITE_LINE, new_line(2, 1), 0);
+    y.expect_grant = 1;
+    y.expect_entry = b.entry;
+    wait_done(y);
+    release_all(kept);
+    check_memory();
+  endtask
+
+  // both ports answer dirty, the die-to-die beats later, and the later beats are the line
+  task automatic case_both_ports_dirty();
+    ha_txn r;
+    logic [LINE_W-1:0] x;
+    case_start("both_ports_dirty");
+    x = new_line(2, 0);
+    make_dirty(x, 0);
+    dirty_die[lkey(x)] = -1;
+    r = new_txn(2, REQ_READ_LINE, x, 1);
+    r.forced_ver[PORT_MESH] = get_logical(x);
+    make_dirty(x, 1);
+    dirty_die[lkey(x)] = -1;
+    r.forced_ver[PORT_D2D] = get_logical(x);
+    r.forced_delay[PORT_D2D] = 40;
+    wait_done(r);
+    if (!r.mem_write_seen || r.mem_read_seen || r.compdata_beats != 2)
+      fail($sformatf("%s did not write and return the snooped line", tdesc(r)));
+    check_memory();
+  endtask
+
+  // ReadUnique snoops with SnpInvalid, returns the line, and only its holder modifies the line
+  task automatic case_read_unique();
+    ha_txn kept [$];
+    ha_txn t;
+    ha_txn u;
+    ha_txn w;
+    ha_txn b;
+    logic [LINE_W-1:0] x;
+    case_start("read_unique");
+
+    // a modified copy on die 2, none anywhere, and no snoop attribute
+    x = new_line(2, 0);
+    make_dirty(x, 2);
+    t = new_txn(1, REQ_READ_UNIQUE, x, 1);
+    wait_done(t);
+    if (!t.dirty_data || !t.mem_write_seen || t.d2d_mask != 4'b1100 || !t.snp_mesh_seen)
+      fail($sformatf("%s did not take die 2's line with SnpInvalid", tdesc(t)));
+    t = new_txn(1, REQ_READ_UNIQUE, new_line(2, 0), 1);
+    wait_done(t);
+    if (!t.mem_read_seen || t.mem_write_seen) fail($sformatf("%s did not read memory", tdesc(t)));
+    t = new_txn(3, REQ_READ_UNIQUE, new_line(5, 0), 0);
+    wait_done(t);
+    if (t.snp_mesh_seen || t.snp_d2d_seen || !t.mem_read_seen) fail($sformatf("%s snooped without the attribute", tdesc(t)));
+
+    // stores in turn: die 1, then die 2, which writes the line back
+    x = new_line(3, 0);
+    t = new_txn(1, REQ_READ_UNIQUE, x, 1);
+    wait_done(t);
+    make_dirty(x, 1);
+    t = new_txn(2, REQ_READ_UNIQUE, x, 1);
+    wait_done(t);
+    if (!t.dirty_data) fail($sformatf("%s did not take die 1's stored line", tdesc(t)));
+    make_dirty(x, 2);
+    b = new_txn(2, REQ_WRITE_BACK, x, 0);
+    b.expect_grant = 1;
+    wait_done(b);
+    if (!b.mem_write_seen) fail($sformatf("%s did not write memory", tdesc(b)));
+
+    // the holder's own WriteBack linked behind its ReadUnique is not stale
+    x = new_line(2, 0);
+    w = new_txn(2, REQ_WRITE_LINE, x, 1);
+    w.hold_wrdata = 1;
+    wait_snoops_out(w);
+    u = new_txn(1, REQ_READ_UNIQUE, x, 1);
+    u.expect_grant = 1;
+    u.hold_compack = 1;
+    wait_answered(u);
+    release_wrdata(w);
+    for (int i = 0; i < 300 && !u.compack_deferred; i++) cycles(1);
+    if (!u.compack_deferred) fail($sformatf("%s did not return data", tdesc(u)));
+    make_dirty(x, 1);
+    b = new_txn(1, REQ_WRITE_BACK, x, 0);
+    b.expect_grant = 1;
+    wait_answered(b);
+    cycles(4);
+    release_compack(u);
+    wait_done(b);
+    if (!b.mem_write_seen) fail($sformatf("%s after its own ReadUnique did not write memory", tdesc(b)));
+
+    // ReadUnique is of the read class and keeps its die's reservation
+    set_enable(0);
+    wr(A_RESERVE_MIN + 4 * 1, 2);
+    set_enable(1);
+    fill(2, ENTRIES - 2, 0, kept);
+    for (int i = 0; i < 2; i++) begin
+      t = new_txn(1, REQ_READ_UNIQUE, new_line(2, 1), 0);
+      t.expect_grant = 1;
+      t.hold_compack = 1;
+      kept.push_back(t);
+      wait_answered(t);
+    end
+    t = refused_txn(1, REQ_READ_UNIQUE, 2);
+    wait_answered(t);
+    release_all(kept);
+    set_enable(0);
+    wr(A_RESERVE_MIN + 4 * 1, 0);
+    set_enable(1);
+
+    // the snoop attribute of WriteBack and I/O requests is carried but never snoops
+    x = new_line(4, 0);
+    make_dirty(x, 3);
+    b = new_txn(3, REQ_WRITE_BACK, x, 1);
+    wait_done(b);
+    t = new_txn(2, REQ_IO_WRITE, new_line(4, 2), 1);
+    wait_done(t);
+    t = new_txn(0, REQ_IO_READ, new_line(4, 2), 1);
+    wait_done(t);
+    check_memory();
+  endtask
+
   task automatic test_model();
     set_timing_fast();
     power_on(0);
@@ -3273,7 +3741,409 @@ module djembe_ha_tb;
     case_write_line_behind_writeback();
     case_write_line_snoop_data();
     case_stale_writeback(1);
+    case_writeback_retried_when_full();
+    case_retire_after_memcomp();
+    case_stale_writeback_before_data();
+    case_both_ports_dirty();
+    case_read_unique();
     check_status(1);
+  endtask
+
+
+  // ------------------------------------------------------------------
+  // full slices, arbitration, back-pressure and reservations
+
+  // a request kept live by holding its last answer (CompAck or MemComp)
+  function automatic ha_txn kept_txn(int die, logic [3:0] op, logic [LINE_W-1:0] line, bit snoop);
+    ha_txn t;
+    t = new_txn(die, op, line, snoop);
+    t.expect_grant = 1;
+    if (op == REQ_READ_LINE || op == REQ_READ_UNIQUE || op == REQ_IO_READ) t.hold_compack = 1;
+    else t.hold_memcomp = 1;
+    return t;
+  endfunction
+
+  function automatic ha_txn refused_txn(int die, logic [3:0] op, int slice);
+    ha_txn t;
+    t = new_txn(die, op, new_line(slice, op == REQ_IO_READ || op == REQ_IO_WRITE ? 2 : 1), 0);
+    t.expect_grant = 0;
+    t.give_up = 1;
+    return t;
+  endfunction
+
+  function automatic void release_holds(ha_txn t);
+    release_compack(t);
+    release_memcomp(t);
+    release_wrdata(t);
+    if (t.hold_snoop) release_snoops(t);
+  endfunction
+
+  task automatic wait_all_answered(ha_txn list [$], int limit = 1200);
+    int start;
+    bit open;
+    start = cycle;
+    do begin
+      open = 0;
+      foreach (list[i]) if (list[i].state == TS_NEW || list[i].state == TS_SENT) open = 1;
+      if (open) cycles(1);
+    end while (open && cycle - start < limit);
+    foreach (list[i])
+      if (list[i].state == TS_NEW || list[i].state == TS_SENT) fail($sformatf("%s not answered in %0d cycles", tdesc(list[i]), limit));
+  endtask
+
+  // every kept request has reached the answer that it holds back
+  task automatic wait_held(ha_txn list [$], int limit = 1600);
+    int start;
+    bit open;
+    start = cycle;
+    do begin
+      open = 0;
+      foreach (list[i])
+        if ((list[i].hold_compack && !list[i].compack_deferred) || (list[i].hold_memcomp && !list[i].memcomp_deferred)) open = 1;
+      if (open) cycles(1);
+    end while (open && cycle - start < limit);
+    if (open) fail($sformatf("kept requests did not reach their held answer in %0d cycles", limit));
+  endtask
+
+  task automatic release_list(ref ha_txn list [$]);
+    foreach (list[i]) release_holds(list[i]);
+    list.delete();
+    wait_quiet();
+  endtask
+
+  // every slice filled to its last entry with one kind of flow. Chains come in order on the die-to-die
+  // port: in flows 1 and 2 entry k + 1 is linked behind entry k, which the compare finds in the cycle after
+  // its grant, and in flows 5 and 6 a request is linked behind an owner granted at least 3 cycles earlier,
+  // which the compare finds in the owner's line register
+  task automatic fill_flows(int flow, ref ha_txn list [$]);
+    ha_txn batch [$];
+    for (int s = 0; s < SLICES; s++) begin
+      ha_txn row [$];
+      for (int i = 0; i < ENTRIES; i++) begin
+        logic [LINE_W-1:0] l;
+        int d;
+        ha_txn t;
+        case (flow)
+          0: begin
+            int dirty;
+            dirty = (i + s) % 4;
+            d = (dirty + 1 + (i / 4) % 3) % 4;
+            l = new_line(s, 0);
+            make_dirty(l, dirty);
+            t = kept_txn(d, REQ_READ_LINE, l, 1);
+          end
+          1, 2: begin
+            if (i % 2 == flow - 1 || i == 0) begin
+              l = new_line(s, 0);
+              t = kept_txn(1 + i % 3, REQ_READ_LINE, l, 1);
+            end else begin
+              t = new_txn(1 + i % 3, REQ_WRITE_LINE, batch[batch.size() - 1].line, 1);
+              t.expect_grant = 1;
+            end
+          end
+          3: begin
+            d = (i + s) % 4;
+            t = kept_txn(d, i % 2 == 0 ? REQ_IO_READ : REQ_IO_WRITE, new_line(s, 2), i % 3 == 0);
+          end
+          5, 6: begin
+            if (i < flow - 2 || i % 2 == flow - 5) begin
+              t = kept_txn(1 + i % 3, REQ_READ_LINE, new_line(s, 0), 1);
+            end else begin
+              ha_txn o;
+              o = row[i - 3];
+              t = new_txn(o.die % 3 + 1, REQ_WRITE_LINE, o.line, 1);
+              t.expect_grant = 1;
+            end
+          end
+          default: begin
+            d = (i + s) % 4;
+            l = new_line(s, 1);
+            if (i % 2 == 0) begin
+              t = kept_txn(d, REQ_WRITE_LINE, l, 0);
+            end else begin
+              make_dirty(l, d);
+              t = kept_txn(d, REQ_WRITE_BACK, l, 0);
+            end
+          end
+        endcase
+        row.push_back(t);
+        batch.push_back(t);
+        list.push_back(t);
+      end
+    end
+    wait_all_answered(batch, 1600);
+    wait_held(batch);
+  endtask
+
+  // requests of every die to every full slice get Retry
+  task automatic refuse_all(logic [3:0] op);
+    ha_txn batch [$];
+    for (int s = 0; s < SLICES; s++) for (int d = 0; d < 4; d++) batch.push_back(refused_txn(d, op, s));
+    wait_all_answered(batch);
+  endtask
+
+  task automatic test_capacity();
+    ha_txn kept [$];
+    ha_txn batch [$];
+    logic [3:0] try_op [7] = '{REQ_READ_LINE, REQ_READ_LINE, REQ_WRITE_LINE, REQ_IO_READ, REQ_WRITE_LINE, REQ_READ_UNIQUE,
+                               REQ_IO_WRITE};
+    set_timing_fast();
+    retry_backoff = 200;
+    power_on(0);
+    exp_hold_count = 0;
+
+    // every entry of every slice with each flow, split and reversed beats, then full occupancy
+    beat_gap = 6;
+    for (int flow = 0; flow < 7; flow++) begin
+      beat_order = flow == 4 ? 1 : 2;
+      fill_flows(flow, kept);
+      refuse_all(try_op[flow]);
+      release_list(kept);
+    end
+    beat_gap = 0;
+    beat_order = 0;
+    check_memory();
+
+    // after those rounds every pair still gets its reserved entry in a slice whose shared pool is taken
+    set_enable(0);
+    for (int p = 0; p < PAIRS; p++) wr(A_RESERVE_MIN + 4 * p, 1);
+    set_enable(1);
+    for (int s = 0; s < SLICES; s++) for (int i = 0; i < ENTRIES - PAIRS + 1; i++) kept.push_back(pair_txn(0, s, 1));
+    wait_all_answered(kept, 1600);
+    for (int s = 0; s < SLICES; s++) for (int p = 1; p < PAIRS; p++) kept.push_back(pair_txn(p, s, 1));
+    wait_all_answered(kept, 1600);
+    for (int s = 0; s < SLICES; s++) batch.push_back(refused_txn(s % 4, REQ_READ_LINE, s));
+    wait_all_answered(batch);
+    batch.delete();
+    wait_held(kept);
+    release_list(kept);
+    set_enable(0);
+    for (int p = 0; p < PAIRS; p++) wr(A_RESERVE_MIN + 4 * p, 0);
+    set_enable(1);
+
+    // die arbitration: after a decision for die 3 the pointer is at die 0, so the mesh request of die 0
+    // goes ahead of the die-to-die request of die 1; then die 3 goes ahead of die 0
+    for (int s = 0; s < SLICES; s++) begin
+      ha_txn a;
+      ha_txn m;
+      ha_txn d;
+      a = kept_txn(3, REQ_READ_LINE, new_line(s, 1), 0);
+      a.expect_entry = 0;
+      kept.push_back(a);
+      wait_answered(a);
+      cycles(4);
+      m = kept_txn(0, REQ_READ_LINE, new_line(s, 1), 0);
+      d = kept_txn(1, REQ_READ_LINE, new_line(s, 1), 0);
+      m.expect_entry = 1;
+      d.expect_entry = 2;
+      kept.push_back(m);
+      kept.push_back(d);
+      wait_answered(m);
+      wait_answered(d);
+      if (m.first_send != d.first_send) fail($sformatf("%s and %s were not sent in one cycle", tdesc(m), tdesc(d)));
+      cycles(4);
+      d = kept_txn(3, REQ_READ_LINE, new_line(s, 1), 0);
+      m = kept_txn(0, REQ_READ_LINE, new_line(s, 1), 0);
+      d.expect_entry = 3;
+      m.expect_entry = 4;
+      kept.push_back(m);
+      kept.push_back(d);
+      wait_answered(m);
+      wait_answered(d);
+      if (m.first_send != d.first_send) fail($sformatf("%s and %s were not sent in one cycle", tdesc(m), tdesc(d)));
+      release_list(kept);
+    end
+
+    // write data from both ports into one slice at once fills its receive rings and the ports' queues
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 24; i++) begin
+        ha_txn t;
+        t = new_txn(i % 2 == 0 ? 0 : 1 + i % 3, REQ_WRITE_LINE, new_line(s, 1), 0);
+        t.expect_grant = 1;
+        t.hold_wrdata = 1;
+        batch.push_back(t);
+      end
+      wait_all_answered(batch);
+      cycles(4);
+      foreach (batch[i]) release_wrdata(batch[i]);
+      batch.delete();
+      wait_quiet();
+    end
+
+    // CompData of both ports queued in one slice while the peers return no data credits
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 16; i++) batch.push_back(new_txn(i % 2 == 0 ? 0 : 1 + i % 3, REQ_READ_LINE, new_line(s, 1), 0));
+      tx_stall[PORT_MESH][CH_DAT] = 1;
+      tx_stall[PORT_D2D][CH_DAT] = 1;
+      cycles(80);
+      tx_stall[PORT_MESH][CH_DAT] = 0;
+      tx_stall[PORT_D2D][CH_DAT] = 0;
+      batch.delete();
+      wait_quiet();
+    end
+
+    // a Grant held in its slice keeps back the entry's CompData, here on the last entry of every slice
+    for (int s = 0; s < SLICES; s++) for (int i = 0; i < ENTRIES - 1; i++)
+      kept.push_back(kept_txn(i % 4, REQ_READ_LINE, new_line(s, 1), 0));
+    wait_all_answered(kept, 1600);
+    wait_held(kept);
+    set_enable(0);
+    for (int p = 0; p < 2; p++) tx_stall[p][CH_RSP] = 1;
+    for (int i = 0; i < 5; i++) begin
+      batch.push_back(refused_txn(0, REQ_READ_LINE, i));
+      batch.push_back(refused_txn(1 + i % 3, REQ_READ_LINE, i));
+    end
+    for (int i = 0; i < 100 && (txg[PORT_MESH][CH_RSP] != 0 || txg[PORT_D2D][CH_RSP] != 0); i++) cycles(1);
+    if (txg[PORT_MESH][CH_RSP] != 0 || txg[PORT_D2D][CH_RSP] != 0) fail("response credits not used up");
+    set_enable(1);
+    for (int s = 0; s < SLICES; s++) begin
+      ha_txn t;
+      t = kept_txn(s % 4, REQ_READ_LINE, new_line(s, 1), 0);
+      t.expect_entry = ENTRIES - 1;
+      kept.push_back(t);
+    end
+    cycles(100);
+    for (int p = 0; p < 2; p++) tx_stall[p][CH_RSP] = 0;
+    wait_all_answered(batch);
+    batch.delete();
+    release_list(kept);
+
+    // a retirement and a grant of one pair in one cycle, with the pair at its minimum, keep the shared pool
+    set_enable(0);
+    wr(A_RESERVE_MIN + 4 * 1, 2);
+    set_enable(1);
+    for (int s = 0; s < SLICES; s++) for (int i = 0; i < 2; i++) kept.push_back(kept_txn(1, REQ_READ_LINE, new_line(s, 1), 0));
+    wait_all_answered(kept);
+    wait_held(kept);
+    for (int k = -6; k <= 6; k++) begin
+      ha_txn older [$];
+      for (int s = 0; s < SLICES; s++) older.push_back(kept[s * 2 + (k + 6) % 2]);
+      if (k >= 0) begin
+        foreach (older[i]) release_compack(older[i]);
+        cycles(k);
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        ha_txn t;
+        t = kept_txn(1, REQ_READ_LINE, new_line(s, 1), 0);
+        kept[s * 2 + (k + 6) % 2] = t;
+        batch.push_back(t);
+      end
+      if (k < 0) begin
+        cycles(-k);
+        foreach (older[i]) release_compack(older[i]);
+      end
+      wait_all_answered(batch);
+      wait_held(batch);
+      batch.delete();
+      cycles(20);
+    end
+    release_list(kept);
+    for (int s = 0; s < SLICES; s++) for (int i = 0; i < ENTRIES - 2; i++) kept.push_back(kept_txn(2, REQ_READ_LINE, new_line(s, 1), 0));
+    wait_all_answered(kept, 1600);
+    for (int s = 0; s < SLICES; s++) batch.push_back(refused_txn(2, REQ_READ_LINE, s));
+    wait_all_answered(batch);
+    batch.delete();
+    for (int s = 0; s < SLICES; s++) kept.push_back(kept_txn(1, REQ_READ_LINE, new_line(s, 1), 0));
+    wait_all_answered(kept);
+    release_list(kept);
+
+    // a hold on the entry that freed, taken only by the starving pair
+    set_enable(0);
+    wr(A_RESERVE_MIN + 4 * 1, 0);
+    wr(A_STARVE + 4 * 2, 2);
+    wr(A_STARVE + 4 * 3, 255);
+    wr(A_HOLD_TIMEOUT, 2000);
+    set_enable(1);
+    for (int s = 0; s < SLICES; s++) for (int i = 0; i < ENTRIES; i++) kept.push_back(kept_txn(0, REQ_READ_LINE, new_line(s, 1), 0));
+    wait_all_answered(kept, 1600);
+    wait_held(kept);
+    for (int s = 0; s < SLICES; s++) for (int i = 0; i < 3; i++) batch.push_back(refused_txn(2, REQ_READ_LINE, s));
+    wait_all_answered(batch);
+    batch.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      int e;
+      e = (23 + 3 * s) % ENTRIES;
+      for (int i = 0; i < kept.size(); i++) begin
+        if (kept[i].slice == s && kept[i].entry == e) begin
+          release_compack(kept[i]);
+          kept.delete(i);
+          break;
+        end
+      end
+    end
+    cycles(30);
+    exp_hold_count += SLICES;
+    for (int s = 0; s < SLICES; s++) batch.push_back(refused_txn(0, REQ_READ_LINE, s));
+    wait_all_answered(batch);
+    batch.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      ha_txn t;
+      t = kept_txn(2, REQ_READ_LINE, new_line(s, 1), 0);
+      t.expect_entry = (23 + 3 * s) % ENTRIES;
+      kept.push_back(t);
+    end
+    wait_all_answered(kept);
+
+    // a threshold of 255 never starves, so a freed entry goes to the shared pool
+    for (int i = 0; i < 270; i++) batch.push_back(refused_txn(3, REQ_READ_LINE, 6));
+    wait_all_answered(batch, 2000);
+    batch.delete();
+    for (int i = 0; i < kept.size(); i++) begin
+      if (kept[i].slice == 6 && kept[i].die == 0) begin
+        release_compack(kept[i]);
+        kept.delete(i);
+        break;
+      end
+    end
+    cycles(30);
+    kept.push_back(kept_txn(1, REQ_READ_LINE, new_line(6, 1), 0));
+    wait_all_answered(kept);
+    release_list(kept);
+
+    // every pair starves in turn with a threshold of 0 and takes the entry held for it
+    set_enable(0);
+    for (int p = 0; p < PAIRS; p++) wr(A_STARVE + 4 * p, 0);
+    set_enable(1);
+    starve_each(0, 1, kept);
+    starve_each(1, 0, kept);
+    check_counters();
+    check_memory();
+    check_status(1);
+  endtask
+
+  function automatic ha_txn pair_txn(int p, int slice, bit kept);
+    logic [3:0] ops [4] = '{REQ_READ_LINE, REQ_WRITE_LINE, REQ_WRITE_BACK, REQ_IO_READ};
+    logic [LINE_W-1:0] l;
+    ha_txn t;
+    l = new_line(slice, p / 4 == 3 ? 2 : 1);
+    if (p / 4 == 2) make_dirty(l, p % 4);
+    if (kept) return kept_txn(p % 4, ops[p / 4], l, 0);
+    t = new_txn(p % 4, ops[p / 4], l, 0);
+    t.expect_grant = 0;
+    t.give_up = 1;
+    return t;
+  endfunction
+
+  // one slice full with a pair, then each other pair retried, held for and granted the freed entry
+  task automatic starve_each(int slice, int fill_pair, ref ha_txn kept [$]);
+    for (int i = 0; i < ENTRIES; i++) kept.push_back(pair_txn(fill_pair, slice, 1));
+    wait_all_answered(kept, 1600);
+    wait_held(kept);
+    for (int p = 0; p < PAIRS; p++) begin
+      ha_txn t;
+      if (p == fill_pair) continue;
+      t = pair_txn(p, slice, 0);
+      wait_answered(t);
+      release_holds(kept[0]);
+      kept.delete(0);
+      cycles(30);
+      exp_hold_count++;
+      t = pair_txn(p, slice, 1);
+      kept.push_back(t);
+      wait_answered(t);
+      wait_held(kept);
+    end
+    release_list(kept);
   endtask
 
 
@@ -3473,13 +4343,15 @@ module djembe_ha_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     unread_junk = test != "workload";
     void'($urandom(seed));
-    max_cycles = 20000;
+    max_cycles = test == "capacity" ? 40000 : 20000;
     exp_hold_count = -1;
     tx_credit_gap = 1;
     retry_backoff = 4;
     grant_log_slice = -1;
     core_rst_n = 0;
     presetn = 0;
+    scan_en = 0;
+    scan_mode = 0;
     apb_psel = 0;
     apb_penable = 0;
     apb_pwrite = 0;
@@ -3514,6 +4386,7 @@ module djembe_ha_tb;
       "link": test_link();
       "random": test_random();
       "model_cases": test_model();
+      "capacity": test_capacity();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finished = 1;
