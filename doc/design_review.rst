@@ -187,7 +187,8 @@ testbench does not have yet, the row says so.
        and never resends a ``WriteBack`` after answering from its buffer. Both are now also stated as
        what the block sees at its pins.
      - ``ha_messages`` (``model_writeback_after_snoop.txt``, ``model_retried_writeback_dropped.txt``).
-       Directed testbench run of both orders not written yet
+       Testbench run ``+test=model_cases`` (a retried ``WriteBack`` at a full slice, and an answer
+       given only after the ``WriteBack``'s ``Grant``)
    * - R2-2
      - A ``ReadLine`` given snooped dirty data retires on its ``CompAck`` before the ``MemComp`` of its
        ``MemWrite``, its successor's ``MemRead`` passes the write, and the late ``MemComp`` reaches a
@@ -200,7 +201,8 @@ testbench does not have yet, the row says so.
        for each port that names a dirty die. The specification states that an entry retires only when
        nothing more is owed to it.
      - ``ha_messages`` (``model_retire_before_memcomp.txt``), reference model tests of the late
-       ``MemComp``, the stale ``WriteBack`` and both dirty ports. Directed testbench run not written yet
+       ``MemComp``, the stale ``WriteBack`` and both dirty ports. Testbench run ``+test=model_cases``
+       (retirement after ``MemComp``, a stale ``WriteBack`` before its data, two dirty ports)
    * - R2-3
      - Dies 1 and 2 hold clean copies of X from ``ReadLine``, each merges a partial store and sends
        ``WriteLine``. The second ``WriteLine``'s data carries the first die's bytes from before its
@@ -212,8 +214,9 @@ testbench does not have yet, the row says so.
        ``WriteBack`` linked behind its own ``ReadUnique`` was stale for an answer that the die gave
        before, so a retiring ``ReadUnique`` no longer passes its own die down the chain.
      - ``ha_messages`` (``model_store_needs_read_unique.txt``,
-       ``model_writeback_after_own_read_unique.txt``), reference model tests. Directed testbench run not
-       written yet
+       ``model_writeback_after_own_read_unique.txt``), reference model tests. Testbench runs
+       ``+test=model_cases`` (``ReadUnique`` flows, stores in turn, a holder's ``WriteBack`` behind its
+       ``ReadUnique``) and ``+test=random``
    * - R2-4
      - Minimums that sum to ``ENTRIES`` are accepted. No pair can then grow past its minimum, no entry
        frees into the shared pool, no hold starts, and a starving pair with a minimum of 0 is retried
@@ -222,7 +225,8 @@ testbench does not have yet, the row says so.
      - Minimums that sum past ``ENTRIES`` - 1 are refused with ``apb_pslverr``, so one entry is always
        shared.
      - ``ha_alloc_pipeline`` (``model_minimum_shared_entry.txt``), reference model test of the starving
-       pair. Directed testbench run not written yet
+       pair. Testbench runs ``+test=allocation`` and ``+test=model_cases`` (minimums up to ``ENTRIES`` - 1,
+       a starving pair served by the shared entry)
    * - R2-5
      - The peer leaves reset first and waits for ``PORT_link_up`` before it raises ``PORT_peer_up``,
        while the block waits to see ``PORT_peer_up`` rise before it raises ``PORT_link_up``. The link
@@ -231,8 +235,8 @@ testbench does not have yet, the row says so.
      - A port raises ``PORT_link_up`` in the cycle after it has seen ``PORT_peer_up`` low after its
        reset, the peer raises ``PORT_peer_up`` only after it sees ``PORT_link_up`` high, and the port
        transfers and returns its credits once both are high.
-     - Testbench runs ``+test=link`` and ``+test=core_reset`` follow the earlier handshake and need the
-       new one
+     - Testbench runs ``+test=link`` (``PORT_peer_up`` high through the reset, a peer that follows at
+       once or later, credits in cycles ``u + 2`` to ``u + 5``) and ``+test=core_reset``
    * - R2-6
      - The slice pins lie on the edge that faces a 12 um channel, which holds about 770 vertical tracks,
        while about 1,000 wires of each port must reach a pair's pins through the channel's mouths. M7
