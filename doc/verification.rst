@@ -334,3 +334,82 @@ Running
 The tests run in under a second on one thread::
 
    PYTHONPYCACHEPREFIX=build/model/pycache python3 -m pytest -q -o cache_dir=build/model/pytest_cache tests/test_model.py
+
+Checks beside the sign-off command
+----------------------------------
+
+The sign-off command does not trace scan chains, does not simulate the RTL in four states, and judges
+each level alone, so the project checks these points with its own scripts in ``scripts/checks/``.
+``make checks`` runs them on the sign-off databases of both levels, and ``make checks
+CHECKS_STAGE=4_place`` runs those that apply on the placed databases. A check that cannot run (a
+missing tool, file or report section, an unparsed line or a time-out) fails. ``make checks-cases``
+runs each check on a bad input of its own in ``tests/cases/`` and requires the failure that the check
+exists to find. It takes about a minute and runs in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - passes when
+   * - scan shift
+     - ``check-scan-slice``, ``check-scan-top``
+     - every chain returns a random pattern after a whole number of cycles, in either polarity, the
+       chain lengths add up to the scan flops of the hierarchy, and no net of the written netlists
+       has two drivers
+   * - control outputs after reset
+     - ``check-reset-outputs``
+     - in Icarus, no one-bit output and no bit of ``scan_out`` of the top's RTL is unknown or
+       floating from cycle 32 of reset to 192 cycles after it, while every input but the clocks and
+       the mode pins is unknown during reset
+   * - SLVT share
+     - ``check-vt-mix``
+     - at most 28% of the standard cells in the slice, in the top and over the hierarchy
+   * - hold buffers
+     - ``check-hold-buffers``
+     - under 8% of the cell area at each level, after the clock tree
+   * - IR drop
+     - ``check-ir-sum``
+     - the worst drops of the two levels' sign-off reports add to at most 3% on each rail
+   * - channels
+     - ``check-channels``
+     - every two neighbouring slices of a row stand at most 12 um apart
+   * - skew
+     - ``check-skew``
+     - the arrivals of ``clk_core`` at every flop of the hierarchy lie within 100 ps at SS, TT and FF
+   * - flat timing
+     - ``check-flat-timing``
+     - setup and hold slack is not negative in ``func`` and ``shift`` at SS, TT and FF, each in a
+       session of its own, and every loaded net carries parasitics
+
+The scan simulation runs in Verilator on cell models that ``yosys read_liberty`` makes from the kit's
+Liberty, with a clock-gate model of the script's own, because the Liberty gives the gate as a
+statetable. A hold buffer is an instance named ``hold`` and a number, the name that
+``repair_timing -hold`` gives the buffers it inserts in either mode, so ECO scripts that insert hold
+buffers must name them the same way. The skew check adds each slice copy's own latencies, measured
+from the slice's clock port, to the top's arrival at that copy's clock pin. Flat timing reads the
+slice's parasitics once for each copy with ``read_spef -path``. The starting utilization of the slice
+is held to 54% by the floorplan check (``make slice-check``), and the request-to-answer latency is
+asserted by the testbench on every uncontended probe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, slice
+     - 4 chains of 1,987, 1,987, 1,987 and 1,984 flops shift on the placed slice of commit 697b17a. Before
+       the scan stitch removed the tie buffer of each ``scan_out``, the check failed on two drivers of
+       every ``scan_out`` bit at both levels
+   * - scan shift, top
+     - 37 chains, 68,278 flops, shift on top placement run 2's database, which still had the two drivers
+   * - control outputs after reset
+     - passes, 17 outputs, on the RTL of commit 2254eeb
+   * - SLVT share
+     - 11.0% slice, 7.0% top, 10.5% over the hierarchy (slice placement run 3, top placement run 2)
+   * - channels
+     - 11.92 um between the slices of every pair (top placement run 6's floorplan)
+   * - hold buffers, skew
+     - not run, no clock tree at the top
+   * - IR drop, flat timing
+     - not run, no routed top and no sign-off report
