@@ -3726,6 +3726,36 @@ module djembe_ha_tb;
     check_memory();
   endtask
 
+
+  // a WriteBack granted behind a ReadUnique whose snoop its die answered is stale, in every slice
+  task automatic case_writeback_behind_read_unique();
+    case_start("writeback_behind_read_unique");
+    for (int s = 0; s < SLICES; s++) begin
+      ha_txn u;
+      ha_txn b;
+      logic [LINE_W-1:0] x;
+      int holder;
+      holder = s % 2 == 0 ? 0 : 3;
+      x = new_line(s, 0);
+      make_dirty(x, holder);
+      u = new_txn(s % 2 == 0 ? 1 : 2, REQ_READ_UNIQUE, x, 1);
+      u.hold_snoop = 1;
+      wait_snoops_out(u);
+      b = evict_answered(u, holder, x);
+      b.expect_grant = 1;
+      wait_answered(b);
+      for (int i = 0; i < 40 && b.wrdata_sent < 2; i++) cycles(1);
+      cycles(4);
+      release_snoops(u);
+      wait_done(u);
+      wait_done(b);
+      if (!u.dirty_data || !u.mem_write_seen) fail($sformatf("%s did not take the holder's line", tdesc(u)));
+      if (b.mem_write_seen) fail($sformatf("stale %s wrote memory", tdesc(b)));
+    end
+    wait_quiet();
+    check_memory();
+  endtask
+
   task automatic test_model();
     set_timing_fast();
     power_on(0);
@@ -3746,6 +3776,7 @@ module djembe_ha_tb;
     case_stale_writeback_before_data();
     case_both_ports_dirty();
     case_read_unique();
+    case_writeback_behind_read_unique();
     check_status(1);
   endtask
 
@@ -3892,10 +3923,11 @@ module djembe_ha_tb;
     power_on(0);
     exp_hold_count = 0;
 
-    // every entry of every slice with each flow, split and reversed beats, then full occupancy
-    beat_gap = 6;
+    // every entry of every slice with each flow, split and reversed beats, then full occupancy. Owners of
+    // flows 1, 5 and 6 get beat 0 first and the writes of flow 4 beat 1 first, 20 cycles apart.
     for (int flow = 0; flow < 7; flow++) begin
-      beat_order = flow == 4 ? 1 : 2;
+      beat_order = flow == 4 ? 1 : flow == 1 || flow >= 5 ? 0 : 2;
+      beat_gap = flow == 4 || flow == 1 || flow >= 5 ? 20 : 6;
       fill_flows(flow, kept);
       refuse_all(try_op[flow]);
       release_list(kept);
