@@ -181,7 +181,7 @@ The testbench's peers follow the rules of DJEMBE-HA ports and registers, section
 a set number of cycles), and advertises its credits from that cycle. Memory answers a ``MemRead`` or
 ``IoRead`` as soon as it reaches the pins, so its data can wait in the slice for the entry's ``Grant``.
 The dies keep the requester rules. Where the specification leaves the timing free, the testbench
-varies it: the two beats of a line come in either order and up to 6 cycles apart, snooped data may
+varies it: the two beats of a line come in either order and up to 20 cycles apart, snooped data may
 come ahead of its ``SnpResp``, and a test may hold back any answer (``CompAck``, ``MemComp``, ``WrData``,
 snoop answers) or stop returning the credits of one channel. A core reset abandons every open
 transaction, and the lines of those transactions leave the memory check.
@@ -218,7 +218,8 @@ run               contents
 ``model_cases``   the Murphi counterexamples, and the directed cases of the second protocol review:
                   a retried ``WriteBack`` at a full slice, retirement after ``MemComp``, a stale
                   ``WriteBack`` before its data, two dirty ports, ``ReadUnique`` flows, stores in turn,
-                  a holder's ``WriteBack`` behind its ``ReadUnique``, minimums up to ``ENTRIES`` - 1
+                  a holder's ``WriteBack`` behind its ``ReadUnique``, a ``WriteBack`` made stale by a
+                  ``ReadUnique`` in every slice, minimums up to ``ENTRIES`` - 1
 ``capacity``      every entry of every slice with seven kinds of flow (dirty snoops, chains compared in
                   the cycle after the owner's grant and from its line register, I/O, writes and
                   write-backs with reversed beats), a retry of every die at full occupancy, every pair's
