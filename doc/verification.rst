@@ -228,6 +228,49 @@ run               contents
                   cycle, a hold on a chosen entry, a threshold of 255, a hold for every pair
 ================  =====================================================================================
 
+Results
+~~~~~~~
+
+The runs pass on both configurations with the protocol review's RTL. Run times are Verilator's, from
+the sign-off command's build, 12.5 s for all twelve.
+
+================  ======  ========  ================================================
+run               cycles  seconds   figures
+================  ======  ========  ================================================
+``workload``       3,416     0.45   ``port_gbps`` 25.6, ``alloc_per_cycle`` 1.00
+``conflicts``      4,384     0.70
+``allocation``     7,736     0.87
+``snoops``         6,624     0.84
+``io``             3,800     0.49
+``apb``           15,760     2.31
+``core_reset``     3,752     0.52
+``apb_reset``      1,688     0.21
+``link``           2,624     0.36
+``random``         5,392     0.80
+``model_cases``    9,688     1.44
+``capacity``      20,552     3.53
+================  ======  ========  ================================================
+
+Mutants, drawn by the sign-off command with its default seed:
+
+=============  =================  =================  ==========================================
+level          all (bar 85%)      control (bar 70%)  survivors
+=============  =================  =================  ==========================================
+``djembe_ha``  28 of 30, 93.3%    20 of 20, 100%     issue arbiter pointer bit 8 of slice 6,
+                                                     passed-down dies of a ``ReadUnique``
+``ha_slice``   27 of 30, 90.0%    20 of 20, 100%     transmit data room, mesh response in the
+                                                     idle term, bit 5 of a reloaded headroom
+=============  =================  =================  ==========================================
+
+Four of the survivors change nothing that the specification fixes at the pins. The issue arbiter's
+pointer changes only the order of different entries' messages, which is free. The halved transmit
+data room of a slice lowers its own data rate, while the specification gives rates per port, which
+the other slices keep. A response sits in a slice's receive register only while its entry is live, so
+leaving it out of the idle term cannot change ``STATUS[0]``. A pair's headroom never reaches 32,
+because the minimums sum to at most ``ENTRIES`` - 1. The fifth, a ``ReadUnique`` that passes on
+every die but die 0 in one entry of slice 6, is reached only when that entry holds the
+``ReadUnique``, and the directed case uses the first entries of each slice.
+
 What the model leaves out
 -------------------------
 
