@@ -34,6 +34,7 @@ slice_tcl = $(slice_orfs) run RUN_SCRIPT=
 slice_constraints = constraints/ha_slice.func.sdc
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-image slice-check slice-check-cases slice-abstract
+.PHONY: slice-cts slice-groute slice-route slice-fill slice-final slice-routed-image
 
 slice-synth:
 	$(call flow_stage,ha_slice,$(slice_build)/synth.v,$$(python3 scripts/rtl_files.py ha_slice) flow/ha_slice/config.mk $(slice_constraints),$(slice_orfs) do-yosys-canonicalize do-yosys && cp $(slice_build)/orfs/results/asap7/ha_slice/base/1_2_yosys.v $(slice_build)/synth.v,$(slice_build)/logs/1_synth.log,$(flow_dont_use))
@@ -47,8 +48,35 @@ slice-pdn: slice-floorplan
 slice-place: slice-pdn
 	$(call flow_stage,ha_slice,$(slice_build)/4_place.odb,$(slice_build)/3_pdn.odb flow/ha_slice/place.tcl flow/ha_slice/config.mk $(slice_constraints),$(slice_tcl)flow/ha_slice/place.tcl,$(slice_build)/logs/4_place.log)
 
+slice_image_command = IMAGE_DATABASE=$(slice_build)/$(1) IMAGE_FILE=$(slice_build)/$(2) QT_QPA_PLATFORM=offscreen \
+  $(slice_tcl)flow/ha_slice/image.tcl
+
 slice-image: slice-place
-	$(call flow_stage,ha_slice,$(slice_build)/placed.png,$(slice_build)/4_place.odb flow/ha_slice/image.tcl,QT_QPA_PLATFORM=offscreen $(slice_tcl)flow/ha_slice/image.tcl,$(slice_build)/logs/image.log)
+	$(call flow_stage,ha_slice,$(slice_build)/placed.png,$(slice_build)/4_place.odb flow/ha_slice/image.tcl,$(call slice_image_command,4_place.odb,placed.png),$(slice_build)/logs/image.log)
+
+slice_stage_scripts = flow/ha_slice/load.tcl flow/ha_slice/config.mk $(slice_constraints)
+
+slice-cts: slice-place
+	$(call flow_stage,ha_slice,$(slice_build)/5_cts.odb,$(slice_build)/4_place.odb flow/ha_slice/cts.tcl $(slice_stage_scripts),$(slice_tcl)flow/ha_slice/cts.tcl,$(slice_build)/logs/5_cts.log,$(flow_dont_use))
+
+slice-groute: slice-cts
+	$(call flow_stage,ha_slice,$(slice_build)/6_groute.odb,$(slice_build)/5_cts.odb flow/ha_slice/groute.tcl $(slice_stage_scripts),$(slice_tcl)flow/ha_slice/groute.tcl,$(slice_build)/logs/6_groute.log,$(flow_dont_use))
+
+slice-route: slice-groute
+	$(call flow_stage,ha_slice,$(slice_build)/7_route.odb,$(slice_build)/6_groute.odb flow/ha_slice/route.tcl $(slice_stage_scripts),$(slice_tcl)flow/ha_slice/route.tcl,$(slice_build)/logs/7_route.log)
+
+slice-fill: slice-route
+	$(call flow_stage,ha_slice,$(slice_build)/8_fill.odb,$(slice_build)/7_route.odb flow/ha_slice/fill.tcl $(slice_stage_scripts),$(slice_tcl)flow/ha_slice/fill.tcl,$(slice_build)/logs/8_fill.log)
+
+# final database, netlist and GDS
+# the GDS is streamed in the same stage as the database, so that the two always agree
+slice_gds = $(slice_orfs) do-klayout_tech do-klayout do-gds-merged && cp $(slice_build)/orfs/results/asap7/ha_slice/base/6_1_merged.gds $(slice_build)/final.gds
+
+slice-final: slice-fill
+	$(call flow_stage,ha_slice,$(slice_build)/final.gds,$(slice_build)/8_fill.odb flow/ha_slice/final.tcl $(slice_stage_scripts),$(slice_tcl)flow/ha_slice/final.tcl && $(slice_gds),$(slice_build)/logs/9_final.log)
+
+slice-routed-image: slice-final
+	$(call flow_stage,ha_slice,$(slice_build)/routed.png,$(slice_build)/final.odb flow/ha_slice/image.tcl,$(call slice_image_command,final.odb,routed.png),$(slice_build)/logs/routed_image.log)
 
 # floorplan and scan targets
 # openroad's Python prints a line for every odb rectangle it frees, which is left out of the report
@@ -73,9 +101,11 @@ slice-check-cases:
 	done; \
 	echo "check_floorplan.py fails $$case on: $(slice_check_misses)"
 
-# timing views and abstract of the placed slice, for the top
-slice-abstract: slice-place
-	$(call flow_stage,ha_slice,$(slice_build)/views/ha_slice.lef,$(slice_build)/4_place.odb flow/ha_slice/abstract.tcl $(slice_constraints),for corner in ss tt ff; do VIEW_CORNER=$$corner $(slice_tcl)flow/ha_slice/abstract.tcl || exit 1; done,$(slice_build)/logs/abstract.log)
+# hand-off views of the routed slice: abstract, netlist, and Liberty and SPEF for each corner
+slice_view_inputs = $(slice_build)/final.odb flow/ha_slice/abstract.tcl constraints/ha_slice.views.sdc $(slice_constraints)
+
+slice-abstract: slice-final
+	$(call flow_stage,ha_slice,$(slice_build)/views/ha_slice.lef,$(slice_view_inputs),for corner in ss tt ff; do VIEW_CORNER=$$corner $(slice_tcl)flow/ha_slice/abstract.tcl || exit 1; done && cp $(slice_build)/final.v $(slice_build)/views/ha_slice.v,$(slice_build)/logs/abstract.log)
 
 # djembe_ha
 top_build = build/djembe_ha

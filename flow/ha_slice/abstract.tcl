@@ -6,15 +6,19 @@ set libraries [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LI
 foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
-read_db build/ha_slice/4_place.odb
+read_db build/ha_slice/final.odb
 source $::env(SET_RC_TCL)
-
-# the views are written without port drivers, so that the clock port's driver is not counted into every arc
-set ::ha_timing_views 1
-read_sdc constraints/ha_slice.func.sdc
-estimate_parasitics -placement
-
 file mkdir build/ha_slice/views
+
+# parasitics
+# the kit has one set of extraction rules, so each corner's SPEF is extracted alike
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef build/ha_slice/views/ha_slice_$corner.spef
+set ::clock_tree_built 1
+read_sdc constraints/ha_slice.views.sdc
+read_spef build/ha_slice/views/ha_slice_$corner.spef
+
+# views
 write_timing_model -library_name ha_slice_$corner -cell_name ha_slice build/ha_slice/views/ha_slice_$corner.lib
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers build/ha_slice/views/ha_slice.lef

@@ -40,3 +40,9 @@ export MAX_ROUTING_LAYER = M6
 
 # scan
 export SCAN_CHAINS = 4
+
+# corners
+# the stages after placement time and repair every path at the slow and the fast corner together
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

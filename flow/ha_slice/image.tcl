@@ -1,7 +1,7 @@
-read_db build/ha_slice/4_place.odb
+read_db $::env(IMAGE_DATABASE)
 
 # supply nets hidden, so that the cells and register files show
 set options [gui::DisplayControlMap]
 $options set "Nets/Power" false
 $options set "Nets/Ground" false
-gui::save_image build/ha_slice/placed.png 0 0 0 0 0 160 $options
+gui::save_image $::env(IMAGE_FILE) 0 0 0 0 0 160 $options

@@ -1,0 +1,199 @@
+source flow/ha_slice/load.tcl
+load_stage build/ha_slice/4_place.odb
+read_constraints
+set_flow_dont_use
+
+# the platform estimates clock wires at 51 ohm/um, while the tree is routed on M5 with 19
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set clock_port [get_full_name [lindex [get_property [get_clocks clk_core] sources] 0]]
+set clock_net [[$block findBTerm $clock_port] getNet]
+
+# register files off the tree
+# the tree builder would give the register files a macro tree of their own, clocked well before the flops. Their
+# clock pins are taken off the clock net here and hung on the register tree's leaves below, so that they are
+# clocked on time and never late, because a late memory clock adds to the 50 ps hold of its inputs.
+set memory_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend memory_clock_pins $iterm
+  }
+}
+foreach iterm $memory_clock_pins {
+  $iterm disconnect
+}
+utl::info FLW 140 "[llength $memory_clock_pins] register-file clock pins taken off $clock_port"
+
+# clock tree
+# LVT buffers like the flops and a BUFx12 root. The 65 clock gates drive subtrees of 18 to 281 flops, whose depths
+# are balanced against the free-running registers' tree.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -balance_levels \
+  -repair_clock_nets
+
+# register files on the leaves
+# each pair of clock pins gets a leaf buffer of its own, placed at the pins and driven from the parent of the nearest
+# register leaf. Where that is less than 10 ps ahead of the registers' mean arrival, the buffer is driven from one
+# level higher below, so that the register file is clocked early and stays so through the repairs.
+# odb escapes the brackets in instance names, which the timer's names lack
+set register_clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+set leaves {}
+set nets [list $clock_net]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  set register_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $register_clock_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]} {
+      incr register_loads
+    } elseif {[get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  if {$register_loads > 0} {
+    lappend leaves $net
+  }
+}
+utl::info FLW 141 "[llength $leaves] leaf nets of the register tree"
+
+set memory_leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set memories {}
+set memory_buffers {}
+foreach iterm $memory_clock_pins {
+  dict lappend memories [[$iterm getInst] getName] $iterm
+}
+dict for {name pins} $memories {
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+
+  set nearest ""
+  set best_distance -1
+  foreach net $leaves {
+    lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set nearest $net
+      set best_distance $distance
+    }
+  }
+  set leaf_buffer [[$nearest getFirstOutput] getInst]
+  set parent ""
+  foreach iterm [$leaf_buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set parent [$iterm getNet]
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $memory_leaf_master clkbuf_memory_[regsub -all {[^A-Za-z0-9]} $name _]]
+  set leaf [odb::dbNet_create $block [$buffer getName]_net]
+  $leaf setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $parent
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $leaf
+    }
+  }
+  foreach iterm $pins {
+    $iterm connect $leaf
+  }
+  dict set memory_buffers $name $buffer
+  $buffer setLocation [expr {$x + 2 * [$block getDbUnitsPerMicron]}] $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 142 [format "%s on leaf %s beside %s, %.1f um away" $name [$leaf getName] [$leaf_buffer getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# constraints again
+# with the tree built, the port budgets count from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc memory_lateness {name} {
+  lassign [::clock_arrival::measure clk_core] clock pins means
+  set lateness -1
+  foreach pin [get_pins -of_objects [get_cells -filter "is_memory"] -filter "is_clock"] {
+    if {[string first $name/ [get_full_name $pin]] != 0} {
+      continue
+    }
+    dict for {corner arrival} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core] {
+      set lateness [expr {max($lateness, $arrival - [dict get $means $corner])}]
+    }
+  }
+  return $lateness
+}
+
+proc buffer_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+dict for {name buffer} $memory_buffers {
+  set input [buffer_input $buffer]
+  while {[memory_lateness [string map {\\ ""} $name]] > -10e-12} {
+    set parent_driver [[[$input getNet] getFirstOutput] getInst]
+    if {![get_property [get_lib_cells -of_objects [get_cells [$parent_driver getName]]] is_buffer]} {
+      break
+    }
+    set upper [[buffer_input $parent_driver] getNet]
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+    utl::info FLW 147 "[$buffer getName] driven from [$upper getName]"
+  }
+}
+
+utl::info FLW 143 "before repair"
+report_stage
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+
+# timing repair
+# hold is repaired to 6 ps, because hold inside the slice reads 4 to 6 ps worse in the top's flat timing than alone
+repair_timing -setup -hold -setup_margin 0 -hold_margin 6 -repair_tns 100 -verbose
+detailed_placement
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  utl::error FLW 113 "$violations placement violations"
+}
+estimate_parasitics -placement
+
+# reports
+utl::info FLW 144 "after repair"
+report_stage
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_clock_latency -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+report_clock_arrivals
+
+write_db build/ha_slice/5_cts.odb

@@ -1,0 +1,29 @@
+source flow/ha_slice/load.tcl
+load_stage build/ha_slice/6_groute.odb
+
+# detailed route
+# signals stay on M2 to M6, like the global route that guides them
+set route_arguments [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc build/ha_slice/logs/7_route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1]
+detailed_route {*}$route_arguments
+
+# antennas
+# the kit's technology LEF states no antenna rules and no diode cell, so any repair is by jumpers, followed by a
+# detailed route of the changed nets
+for {set round 1} {$round <= 3} {incr round} {
+  if {![check_antennas -report_file build/ha_slice/logs/7_route_antennas.rpt]} {
+    break
+  }
+  repair_antennas -jumper_only
+  detailed_route {*}$route_arguments
+}
+
+if {![design_is_routed]} {
+  utl::error FLW 160 "the slice has unrouted nets"
+}
+report_design_area
+
+write_db build/ha_slice/7_route.odb
