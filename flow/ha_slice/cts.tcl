@@ -34,6 +34,13 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -balance_levels \
   -repair_clock_nets
 
+# clock input buffer
+# the port is timed with a weak driver, so a BUFx16f at the pin drives the wire to the tree's root
+set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -net [$clock_net getName] -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name clkbuf_port_$clock_port \
+  -location [list [expr {double([$pin_box xCenter]) / $dbu}] [expr {double([$pin_box yCenter]) / $dbu - 1.0}]]
+
 # register files on the leaves
 # each pair of clock pins gets a leaf buffer of its own, placed at the pins and driven from the parent of the nearest
 # register leaf. Where that is less than 10 ps ahead of the registers' mean arrival, the buffer is driven from one
@@ -134,18 +141,19 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc memory_lateness {name} {
+# latest and earliest clock arrival at a register file's pins against the registers' mean, over the corners
+proc memory_offsets {name} {
   lassign [::clock_arrival::measure clk_core] clock pins means
-  set lateness -1
+  set offsets {}
   foreach pin [get_pins -of_objects [get_cells -filter "is_memory"] -filter "is_clock"] {
     if {[string first $name/ [get_full_name $pin]] != 0} {
       continue
     }
     dict for {corner arrival} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core] {
-      set lateness [expr {max($lateness, $arrival - [dict get $means $corner])}]
+      lappend offsets [expr {$arrival - [dict get $means $corner]}]
     }
   }
-  return $lateness
+  return [list [tcl::mathfunc::max {*}$offsets] [tcl::mathfunc::min {*}$offsets]]
 }
 
 proc buffer_input {inst} {
@@ -156,19 +164,31 @@ proc buffer_input {inst} {
   }
 }
 
+# each register file's leaf buffer moves up the tree until it is 5 to 30 ps ahead of the mean
 dict for {name buffer} $memory_buffers {
+  set name [string map {\\ ""} $name]
   set input [buffer_input $buffer]
-  while {[memory_lateness [string map {\\ ""} $name]] > -10e-12} {
-    set parent_driver [[[$input getNet] getFirstOutput] getInst]
+  lassign [memory_offsets $name] latest earliest
+  while {$latest > -5e-12} {
+    set parent_net [$input getNet]
+    set parent_driver [[$parent_net getFirstOutput] getInst]
     if {![get_property [get_lib_cells -of_objects [get_cells [$parent_driver getName]]] is_buffer]} {
       break
     }
-    set upper [[buffer_input $parent_driver] getNet]
     $input disconnect
-    $input connect $upper
+    $input connect [[buffer_input $parent_driver] getNet]
     estimate_parasitics -placement
-    utl::info FLW 147 "[$buffer getName] driven from [$upper getName]"
+    lassign [memory_offsets $name] latest earliest
+    if {$earliest < -30e-12} {
+      $input disconnect
+      $input connect $parent_net
+      estimate_parasitics -placement
+      lassign [memory_offsets $name] latest earliest
+      break
+    }
   }
+  utl::info FLW 147 [format "%s driven from %s, %+.1f to %+.1f ps from the mean" [$buffer getName] \
+    [[$input getNet] getName] [expr {$earliest * 1e12}] [expr {$latest * 1e12}]]
 }
 
 utl::info FLW 143 "before repair"
@@ -177,8 +197,11 @@ report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
 # timing repair
-# hold is repaired to 6 ps, because hold inside the slice reads 4 to 6 ps worse in the top's flat timing than alone
+# hold is repaired to 6 ps, because hold inside the slice reads 4 to 6 ps worse in the top's flat timing than alone.
+# repair_design then mends the transitions that the hold buffers spoil, and the last pass restores hold after it.
 repair_timing -setup -hold -setup_margin 0 -hold_margin 6 -repair_tns 100 -verbose
+repair_design
+repair_timing -hold -hold_margin 6 -verbose
 detailed_placement
 set violations [check_placement -verbose]
 if {$violations > 0} {

@@ -53,6 +53,64 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 111 "[llength $scan_flops] flops replaced by scan flops"
 
+# transmit heads
+# each flit output is a queue head AND-ed with the top's grant in the cycle of the grant, which leaves 250 ps inside
+# the slice. The heads of each port and their gates are fenced into a band at the port's own end of the slice,
+# beside its pins, sized for 50% density east of the register-file column.
+set core [$block getCoreArea]
+set column_edge [$core xMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set column_edge [expr {max($column_edge, [[$inst getBBox] xMax] + int($::env(MACRO_HALO_X) * [$block getDbUnitsPerMicron]))}]
+  }
+}
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+foreach port {mesh d2d} {
+  set pin_y 0
+  set nets {}
+  set flits 0
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^${port}_tx_(req_flit|rsp_flit|dat_data|dat_tag)" [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      set pin_y [expr {$pin_y + [[[lindex [$bterm getBPins] 0] getBBox] yCenter]}]
+      lappend nets [$bterm getNet]
+      incr flits
+    }
+  }
+  set pin_y [expr {$pin_y / $flits}]
+
+  # the flits' fan-in cone, back to the head registers
+  set region [odb::dbRegion_create $block ${port}_transmit]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region ${port}_transmit]
+  set area 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] getGroup] ne "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    $group addInst $inst
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    if {[[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set rows [expr {int(ceil($area / 0.5 / ([$core xMax] - $column_edge) / $row_height))}]
+  if {$pin_y > [$core yCenter]} {
+    odb::dbBox_create $region $column_edge [expr {[$core yMax] - $rows * $row_height}] [$core xMax] [$core yMax]
+  } else {
+    odb::dbBox_create $region $column_edge [$core yMin] [$core xMax] [expr {[$core yMin] + $rows * $row_height}]
+  }
+  utl::info FLW 125 "[llength [$group getInsts]] cells of the $port transmit heads in a band of $rows rows"
+}
+
 # global placement
 # the target density spreads the cells over the core, leaving room for the scan flops and repair buffers
 global_placement -density 0.68 -timing_driven -routability_driven
