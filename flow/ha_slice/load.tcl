@@ -22,6 +22,9 @@ proc read_constraints {} {
   }
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
+
+  # scan_en itself is constant in both signed-off modes, so its own paths are left out of the repairs
+  set_false_path -from [get_ports scan_en]
 }
 
 # the scan flops may be sized once they replace the plain ones

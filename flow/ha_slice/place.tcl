@@ -53,10 +53,12 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 111 "[llength $scan_flops] flops replaced by scan flops"
 
-# transmit heads
+# transmit gates
 # each flit output is a queue head AND-ed with the top's grant in the cycle of the grant, which leaves 250 ps inside
-# the slice. The heads of each port and their gates are fenced into a band at the port's own end of the slice,
-# beside its pins, sized for 50% density east of the register-file column.
+# the slice from grant pin to flit pin. The gates and the grant's fan-out of each port are fenced into a band at the
+# port's own end of the slice, beside its pins, sized for 35% density east of the register-file column. The heads
+# stay outside, since they have the cycle. The fences steer global placement only and are taken away after it, so
+# that port and repair buffers stay free.
 set core [$block getCoreArea]
 set column_edge [$core xMin]
 foreach inst [$block getInsts] {
@@ -79,7 +81,7 @@ foreach port {mesh d2d} {
   }
   set pin_y [expr {$pin_y / $flits}]
 
-  # the flits' fan-in cone, back to the head registers
+  # the flits' fan-in cone, up to the head registers
   set region [odb::dbRegion_create $block ${port}_transmit]
   $region setRegionType EXCLUSIVE
   set group [odb::dbGroup_create $region ${port}_transmit]
@@ -91,29 +93,35 @@ foreach port {mesh d2d} {
       continue
     }
     set inst [$driver getInst]
-    $group addInst $inst
-    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
     if {[[$inst getMaster] isSequential]} {
       continue
     }
+    $group addInst $inst
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         lappend nets [$iterm getNet]
       }
     }
   }
-  set rows [expr {int(ceil($area / 0.5 / ([$core xMax] - $column_edge) / $row_height))}]
+  set rows [expr {int(ceil($area / 0.35 / ([$core xMax] - $column_edge) / $row_height))}]
   if {$pin_y > [$core yCenter]} {
     odb::dbBox_create $region $column_edge [expr {[$core yMax] - $rows * $row_height}] [$core xMax] [$core yMax]
   } else {
     odb::dbBox_create $region $column_edge [$core yMin] [$core xMax] [expr {[$core yMin] + $rows * $row_height}]
   }
-  utl::info FLW 125 "[llength [$group getInsts]] cells of the $port transmit heads in a band of $rows rows"
+  utl::info FLW 125 "[llength [$group getInsts]] cells of the $port transmit gates in a band of $rows rows"
 }
 
 # global placement
 # the target density spreads the cells over the core, leaving room for the scan flops and repair buffers
 global_placement -density 0.68 -timing_driven -routability_driven
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # scan chains
 # the flops are split by height into chains of equal length, and each chain snakes through bands of ten rows. A
