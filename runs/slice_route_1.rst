@@ -46,17 +46,51 @@ reached +1.0 ps after the tree.
    :header-rows: 1
 
    * - figure
-     - before (no fence, first tree)
-     - after
+     - no fence (first tree)
+     - gates fenced
    * - placed WNS
      - -2.2 ps
      - +8.6 ps
    * - WNS at SS after the tree
      - -9.1 ps
      - +1.0 ps
-   * - register-file clock against the mean, SS
-     - +24 to +46 ps
-     - -17 to -3 ps
+   * - WNS at SS at global route, after repair
+     - -165.8 ps (grant to flit)
+     - -6.9 ps (``u_in.beat_count`` to a data-buffer bank)
+   * - hold at global route, after repair
+     - not recorded
+     - -22.5 ps at FF (``u_engine.retire_dies`` to ``snoop_beats``)
+   * - global-route overflow
+     - 0
+     - 154 (150 of it on M5), after 10 iterations
    * - hold buffers after the tree
      - 4,717 (5.5% of cell area)
-     - 4,103 (4.9%)
+     - 4,103 (4.9%), 5,799 (6.7%) at global route
+
+Global route
+------------
+
+With the gates fenced, global route kept overflowing at the pin zones: 50 iterations did not clear it, and the
+router then spent round after round lifting the tree's double-spacing rules from clock nets there. The stage now
+strips those rules before routing and allows overflow after 10 iterations. It ended at 154 (M5 4 at most in one
+tile), which is left to the detailed router::
+
+   M5              273295        180115           65.90%             0 /  4 / 150
+   Total          1296524        663691           51.19%             1 /  6 / 154
+   [INFO FLW-0151] after repair
+   [INFO FLW-0130] slow setup worst slack -6.9 ps
+   [INFO FLW-0130] fast hold worst slack -22.5 ps
+   [INFO FLW-0146] slow register clock arrival 357.0 to 467.2 ps, mean 402.0 ps, spread 110.3 ps
+   [INFO FLW-0124] hold buffers 5799, 422.8 um2 (6.74% of cell area)
+
+The grant-to-flit feedthrough now meets at +1.9 ps. The register clock spread grew from 62 ps to 110 ps at SS once
+the clock nets took global-route parasitics, with their spacing rules stripped and detoured in the pin zones, and it
+leaves the FF hold miss that repair could not close (RSZ-0064). The register files stay 7 ps early to 2 ps late.
+
+Not run or unchecked
+--------------------
+
+Detailed route, fill, the final GDS, the hand-off views and the ``signoff`` run had not finished when this record
+was written, so no DRC count, extracted timing, clock slew at TT or IR drop is given here. The overflow and the clock
+spread are the next work: a wider gate band or one that leaves the pin rows free, and clock nets kept on M5 and M6
+with their spacing rules.
