@@ -43,13 +43,13 @@ insert_buffer -net [$clock_net getName] -buffer_cell BUFx16f_ASAP7_75t_L -buffer
 
 # register files on the leaves
 # each pair of clock pins gets a leaf buffer of its own, placed at the pins and driven from the parent of the nearest
-# register leaf. Where that is less than 10 ps ahead of the registers' mean arrival, the buffer is driven from one
-# level higher below, so that the register file is clocked early and stays so through the repairs.
-# odb escapes the brackets in instance names, which the timer's names lack
+# register leaf. Once the constraints are read again, the buffer moves up the tree until the register file is
+# clocked 5 to 30 ps ahead of the registers' mean, so that it stays early through the repairs.
 set register_clock_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set register_clock_pins [get_full_name $pin] 1
 }
+# odb escapes the brackets in instance names, which the timer's names lack
 set leaves {}
 set nets [list $clock_net]
 while {[llength $nets]} {
