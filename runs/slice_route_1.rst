@@ -90,7 +90,13 @@ leaves the FF hold miss that repair could not close (RSZ-0064). The register fil
 Not run or unchecked
 --------------------
 
-Detailed route, fill, the final GDS, the hand-off views and the ``signoff`` run had not finished when this record
-was written, so no DRC count, extracted timing, clock slew at TT or IR drop is given here. The overflow and the clock
+Detailed route was started on this global route with 20 rounds at most. Its first round took 13 minutes on 5 threads
+and left 20,264 violations::
+
+   [INFO DRT-0199]   Number of violations = 20264.
+   [INFO DRT-0267] cpu time = 01:03:26, elapsed time = 00:13:17, memory = 12278.28 (MB), peak = 13077.77 (MB)
+
+Its later rounds, fill, the final GDS, the hand-off views and the ``signoff`` run had not finished when this record
+was written, so no routed DRC count, extracted timing, clock slew at TT or IR drop is given here. The overflow and the clock
 spread are the next work: a wider gate band or one that leaves the pin rows free, and clock nets kept on M5 and M6
 with their spacing rules.
