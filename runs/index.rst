@@ -75,6 +75,17 @@ DRC is not counted before detailed routing.
      - not run
      - 7,195 (65% of the core)
      - 36,560
+   * - `slice route run 1 <slice_route_1.rst>`_
+     - ``ha_slice``, ENTRIES 32, pins on the short ends
+     - da819a8 (flow), 85dca62 (floorplan)
+     - global route; detailed route stopped after its first round
+     - -6.9 (SS, global-route parasitics)
+     - -7.7
+     - -22.5 (FF)
+     - 154
+     - not finished (20,264 after the first round)
+     - 6,271 (7,684 with the register files, 70% of the core)
+     - 41,440
    * - `top placement run 1 <top_place_1.rst>`_
      - ``djembe_ha``
      - 048375d
