@@ -16,9 +16,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # slices
-# instances of ha_slice in name order: 0 and 1 form the north arm's west pair, 2 and 3 the west arm's pair below it,
-# 4 to 7 the north arm's middle and east pairs. Every slice is unmirrored, with its mesh pins on its north end and
-# its die-to-die pins on its south end.
+# instances of ha_slice in name order: 0 and 1 at the west end of the north arm, 2 and 3 in the west arm below them,
+# 4 to 7 on along the north arm. Every slice is unmirrored, with its mesh pins on its north end and its die-to-die
+# pins on its south end, and a channel stands between every two neighbours.
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ha_slice"} {
@@ -42,14 +42,15 @@ set slice_height [expr {double([$master getHeight]) / $dbu}]
 # over a slice is free for traffic between the bands.
 # one port to a group of slices: broadcast 78 + 20 + 256 + 11 = 365, merged return 91 + 27 + 256 + 28 = 402, and per
 # slice 6 valids and credits and 9 counts and grants, so 827 wires for four slices.
-# north band (mesh port), cut west of the middle pair: 827, and 101 for configuration, events and scan of the six
+# north band (mesh port), cut west of slice 4: 827, and 101 for configuration, events and scan of the six
 # north-arm slices, 928 wires, 48.6 um.
 # middle band, between the arms and along the notch's north edge: cut east of the hub, the die-to-die port to the
-# north arm's middle and east pairs, 827 wires, and cut west of the hub, the same port to the west pairs of both arms,
-# 827 wires, so 43.5 um. The mesh port reaches the west arm's north ends from the north band on M7 over slices 0 and 1,
-# and the die-to-die port reaches its south ends on M7 over slices 2 and 3.
+# north arm's slices 4 to 7, 827 wires, and cut west of the hub, the same port to slices 0 to 3, 827 wires, and the
+# branches of the west arm's mesh broadcast from slice 2's column to slice 3's, 365 wires, and the feeds of the
+# die-to-die drops, so 1,300 wires, 68 um. The mesh port reaches the west arm's north ends from the north band on M7
+# over slices 0 and 1, and the die-to-die port reaches its south ends on M7 over slices 2 and 3.
 # south band, under the west arm: no traffic runs along it. It holds the turns from M7 down to the die-to-die pins on
-# the south ends of slices 2 and 3, 20 rows.
+# the south ends of slices 2 and 3, about 300 wires at a time where the turns of neighbouring pins overlap, 16.2 um.
 # notch west band, north-south from the die-to-die pins to the hub: 827 wires, 24.9 um.
 # the ports hold about 2,200 um2 of cells and the register block about 300 um2, under 10% of any band, so the cut
 # sets every band. The west band takes the register block, clocks, resets and scan (160 pins).
@@ -57,23 +58,22 @@ set channel 11.88
 set west_band 10.8
 set east_margin 5.4
 set notch_west_band 24.84
-set middle_band 43.47
+set middle_band 68.04
 set north_band 48.6
-set south_band 5.4
+set south_band 16.2
 
 # outline
-# an L: three slice pairs in the north arm, one pair in the west arm below the west pair, and the middle band
-# between the arms. The notch at the south-east holds the neighbor's die-to-die adapter, and its north edge lies
+# an L: six slices in the north arm, two in the west arm below the first two, and the middle band between the arms. The notch at the south-east holds the neighbor's die-to-die adapter, and its north edge lies
 # level with the middle band. Slice origins are on a 0.144 um grid (M3 and M5 pitches), so their pins stay on the
 # top's tracks.
 set pin_grid 0.144
 set margin 1.08
 set slice_pitch [expr {ceil($slice_width / $pin_grid) * $pin_grid}]
 set channel [expr {floor($channel / $pin_grid) * $pin_grid}]
-set pair_width [expr {2 * $slice_pitch + $channel}]
+set step [expr {$slice_pitch + $channel}]
 set west_band [expr {ceil($west_band / $pin_grid) * $pin_grid}]
-set width [expr {$west_band + 3 * $pair_width + $east_margin}]
-set notch_x [expr {$west_band + $pair_width + $notch_west_band}]
+set width [expr {$west_band + 6 * $slice_pitch + 5 * $channel + $east_margin}]
+set notch_x [expr {$west_band + 2 * $slice_pitch + $channel + $notch_west_band}]
 set west_arm_y [expr {ceil(($margin + $south_band) / $pin_grid) * $pin_grid}]
 set north_arm_y [expr {ceil(($west_arm_y + $slice_height + $middle_band) / $pin_grid) * $pin_grid}]
 set notch_y [expr {round(($north_arm_y - $middle_band) / 0.27) * 0.27}]
@@ -88,16 +88,14 @@ utl::info FLW 111 [format "die %.2f x %.2f um, notch %.2f x %.2f um, west arm %.
   $width $height [expr {$width - $notch_x}] $notch_y $notch_x [expr {$height - $notch_y}]]
 
 # slice placement
-set places [list \
-  [list 0 $north_arm_y] [list 0 $west_arm_y] [list 1 $north_arm_y] [list 2 $north_arm_y]]
+# the north arm's slices in the order 0, 1, 4, 5, 6, 7 from the west, and 2 and 3 below 0 and 1
+set places [list 0 $north_arm_y 1 $north_arm_y 0 $west_arm_y 1 $west_arm_y 2 $north_arm_y 3 $north_arm_y \
+  4 $north_arm_y 5 $north_arm_y]
 set index 0
-foreach place $places {
-  lassign $place pair y
-  set x [expr {$west_band + $pair * $pair_width}]
-  set east_x [expr {$x + $slice_pitch + $channel}]
-  place_macro -macro_name [lindex $slices $index] -location [list $x $y] -orientation R0
-  place_macro -macro_name [lindex $slices [expr {$index + 1}]] -location [list $east_x $y] -orientation R0
-  incr index 2
+foreach {column y} $places {
+  place_macro -macro_name [lindex $slices $index] -location [list [expr {$west_band + $column * $step}] $y] \
+    -orientation R0
+  incr index
 }
 foreach name $slices {
   set box [[$block findInst $name] getBBox]
@@ -105,7 +103,7 @@ foreach name $slices {
     [expr {double([$box yMin]) / $dbu}] [[$block findInst $name] getOrient]]
 }
 set first_channel [expr {$west_band + ($slice_width + $slice_pitch + $channel) / 2}]
-set last_channel [expr {$first_channel + 2 * $pair_width}]
+set last_channel [expr {$first_channel + 4 * $step}]
 
 # rows, keep-outs and taps
 # rows stop 1.08 um from a slice's long edges and 0.54 um from its pin ends, so 9.72 um of rows remain in each

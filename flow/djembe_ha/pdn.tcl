@@ -8,7 +8,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # channel positions
-# the north arm's slices in order from the west, a channel after the first of each pair
+# the north arm's slices in order from the west, a channel after each
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set north_slices {}
@@ -22,15 +22,15 @@ foreach inst [$block getInsts] {
   }
 }
 set north_slices [lsort -real $north_slices]
-set pair_width [expr {[lindex $north_slices 2] - [lindex $north_slices 0]}]
+set slice_step [expr {[lindex $north_slices 1] - [lindex $north_slices 0]}]
 set first_channel [expr {([lindex $north_slices 0] + $slice_width + [lindex $north_slices 1]) / 2}]
 
 # core grid
 # rails on M1 and M2 in the bands and channels, joined by stacked vias to M7 straps. A VDD and VSS pair of M7 straps
 # stands in the middle of each channel, and a pitch on the M7 tracks near a whole fraction (about 21 um) of the
-# pair width repeats it at every channel and puts the rest over the slices. M8 and M9 carry power only and form a mesh at 10.8 um for each net.
+# slice step repeats it at every channel and puts the rest over the slices. M8 and M9 carry power only and form a mesh at 10.8 um for each net.
 set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-set m7_pitch [expr {round($pair_width / round($pair_width / 21.0) / 0.064) * 0.064}]
+set m7_pitch [expr {round($slice_step / round($slice_step / 21.0) / 0.064) * 0.064}]
 set m7_offset [expr {fmod($first_channel - 0.592 - $core_x, $m7_pitch)}]
 utl::info FLW 121 [format "M7 straps every %.3f um from %.3f um" $m7_pitch [expr {$core_x + $m7_offset}]]
 
