@@ -492,11 +492,11 @@ memory column, and the width follows from the synthesized area.
    * - item
      - value
    * - die
-     - 66.42 x 172.26 um
+     - 67.45 x 172.26 um
    * - core
-     - 64.26 x 170.10 um (630 rows), 1.08 um from the die edge
+     - 65.29 x 170.10 um (630 rows), 1.08 um from the die edge
    * - area at the start
-     - 4,544 um2 of standard cells and 1,358 um2 of memories, 54.0% of the core
+     - 4,635 um2 of standard cells and 1,358 um2 of memories, 54.0% of the core
    * - memories
      - one 8.36 x 28.0 um and four 8.36 x 33.6 um, 162.4 um in one column at x = 1.08 um
    * - memory keep-outs
@@ -514,7 +514,7 @@ the south end, so that the top reaches them from its bands, or on M7 over the sl
 along a channel. The configuration bus, status, ``slice_id``, reset, ``clk_core`` and scan join the
 mesh port at the east end of the north edge. Pins use the vertical layers M3 and M5, in slots on every
 other M3 track (0.072 um) and every other M5 track (0.096 um) clear of the M5 supply straps, from the
-memory keep-out to the east margin, 1,245 slots an end from x = 11.60 to 65.34 um. The pins of an end
+memory keep-out to the east margin, 1,266 slots an end from x = 11.60 to 66.37 um. The pins of an end
 take slots spread evenly along it, data buses nearest the memory column and request flits at the east.
 The slice is placed unmirrored at the top on a 0.144 um grid, the least common multiple of the two
 pitches, so that every pin stays on the top's tracks. The supply pins are the slice's M6 straps. The
@@ -523,28 +523,25 @@ outline and pins are fixed at RTL freeze.
 Top
 ~~~
 
-The top is an L with the notch at the south-east, where the neighbour's die-to-die adapter sits. The
-slices stand in pairs with a vertical channel of 11.92 um between the two slices of a pair. Three pairs
-sit side by side in the north arm, slices 0 and 1 in the west pair, 4 and 5 in the middle pair and 6
-and 7 in the east pair. The fourth pair, slices 2 and 3, sits in the west arm at the bottom of the die,
-below slices 0 and 1. Adjacent pairs abut, with the 0.11 um left over from rounding the slice width to
-the pin grid. Every slice is unmirrored, with its mesh pins on its north end and its die-to-die pins on
-its south end, and its origin lies on a 0.144 um grid, the least common multiple of the M3 and M5
-pitches, so that its pins stay on the top's tracks.
+The top is an L with the notch at the south-east, where the neighbour's die-to-die adapter sits. Six
+slices stand in a row in the north arm, slices 0, 1, 4, 5, 6 and 7 from the west, and slices 2 and 3
+stand in the west arm below slices 0 and 1. A vertical channel of 11.90 um stands between every two
+neighbouring slices. Every slice is unmirrored, with its mesh pins on its north end and its die-to-die
+pins on its south end, and its origin lies on a 0.144 um grid, the least common multiple of the M3 and
+M5 pitches, so that its pins stay on the top's tracks.
 
 Over a slice the top has only M7, which is vertical, because the slices route up to M6. The pins on
 the slices' short ends are reached from the bands, so no port's traffic runs along a channel. The north
 arm's slices take the mesh port from the north band and the die-to-die port from the middle band, both
 straight into their pins. The west arm's slices take the die-to-die port on M7 over themselves from the
 middle band down to the south band, where the wires turn onto the pins, and the mesh port on M7 over
-slices 0 and 1, through channel 1 and through the west band from the north band down to the middle
-band. That last crossing, about 1,550 wires between the north and middle bands beside and over the west
-pair, is the densest part of the top (section Routing at placement).
+slices 0 and 1 from the north band down to the middle band. The channels carry the rest of the traffic
+between the north and middle bands, such as the configuration bus, and its repeaters.
 
-The top's logic lies in bands that are not between the slices of a pair. The middle band runs between
-the two arms from the west band to the east margin, level with the notch's north edge, so that one
-horizontal band leads from the west edge to the hub. It carries the die-to-die port both ways from the
-hub, west to the west pairs of both arms and east to the middle and east pairs.
+The top's logic lies in bands. The middle band runs between the two arms from the west band to the east
+margin, level with the notch's north edge, so that one horizontal band leads from the west edge to the
+hub. It carries the die-to-die port both ways from the hub, west to slices 0 to 3 and east to slices 4
+to 7.
 
 .. list-table::
    :header-rows: 1
@@ -559,15 +556,15 @@ hub, west to the west pairs of both arms and east to the middle and east pairs.
      - mesh port, its credit counters and transmit arbiters, the hash-mask registers
    * - middle
      - between the arms, along the notch's north edge
-     - 43.47 um tall between the arms
+     - 68.04 um tall
      - die-to-die port, its transmit arbiters, the crossbar hub, the core reset synchronizer, the mesh
-       broadcast forks of the west arm
+       broadcast forks of the west arm and the die-to-die drops to it
    * - south
      - under the west arm
-     - 5.5 um tall
+     - 16.2 um tall
      - the turns from M7 onto the die-to-die pins of slices 2 and 3
    * - notch west
-     - between the west arm pair and the notch
+     - between the west arm and the notch
      - 24.84 um wide
      - die-to-die registers of the notch's west edge and their traffic north to the hub
    * - west
@@ -584,10 +581,10 @@ them, are held in a box about 11 um square through global placement. Left free, 
 them toward the slices and stretches the loop from one grant to the next across the L. The one-hot
 grant registers that drive the slice pins are not held, so that they can stand near their slices. The
 mesh port's box lies in the north band where the farthest mesh grant pin is nearest, and the
-die-to-die port's box in the middle band east of channel 1. Synthesis merges the two ports' equal
-hash-mask registers into one copy, which is held in the north band beside the mesh request pins. The
-core reset synchronizer is held in the middle band on the die's centre line, because its output is
-the synchronous reset of about 5,000 flops from the west band to the east margin.
+die-to-die port's box in the middle band east of the west arm's channel. Synthesis merges the two
+ports' equal hash-mask registers into one copy, which is held in the north band beside the mesh request
+pins. The core reset synchronizer is held in the middle band on the die's centre line, because its
+output is the synchronous reset of about 5,000 flops from the west band to the east margin.
 
 The bands are sized from their cut, the wires that cross them. East to west a band has M4 and M6,
 36.5 tracks a um (20.8 on M4, 15.6 on M6), since M2 holds the rails and the cells' own wiring. The
@@ -607,15 +604,21 @@ sets every band.
      - needed
      - built
    * - north
-     - west of channel 2, with configuration, events and scan of the six north-arm slices
+     - west of slice 4, with configuration, events and scan of the six north-arm slices
      - 827 + 101 = 928
      - 48.6 um
      - 48.6 um
    * - middle
-     - east of the hub, and west of the hub toward the west pairs
-     - 827 each
-     - 43.3 um
-     - 43.47 um
+     - west of the hub: the die-to-die port to slices 0 to 3, the west arm's mesh branches from slice
+       2's column to slice 3's, and the feeds of the die-to-die drops
+     - 827 + 365 + about 100 = 1,300
+     - 68 um
+     - 68.04 um
+   * - south
+     - the turns onto the die-to-die pins of slices 2 and 3, where those of neighbouring pins overlap
+     - about 300
+     - 16 um
+     - 16.2 um
    * - notch west
      - between the notch's west edge and the hub, north to south
      - 827
@@ -630,19 +633,19 @@ The outline follows. Coordinates are in um from the south-west corner.
    * - item
      - value
    * - bounding box
-     - 450.94 x 443.34 um
+     - 480.60 x 478.71 um
    * - notch
-     - x from 180.65 to 450.94, y from 0 to 179.01 (270.29 x 179.01 um)
+     - x from 182.66 to 480.60, y from 0 to 189.81 (297.94 x 189.81 um)
    * - area
-     - 151,540 um2, of which 91,530 um2 slices
+     - 173,520 um2, of which 92,950 um2 slices
    * - west arm
-     - 180.65 um wide, the west band, the west arm pair and the notch-west band
+     - 182.66 um wide, the west band, slices 2 and 3 with their channel, and the notch-west band
    * - north arm
-     - y from 179.01 to 443.34 (264.33 um)
+     - y from 189.81 to 478.71 (288.90 um)
    * - middle band
-     - y from 178.89 to 222.48 west of the notch, from 179.01 over it
-   * - channels 1 to 3
-     - x from 77.36, 222.23 and 367.09, each 11.92 um wide
+     - y from 189.68 to 257.76 west of the notch, from 189.81 over it
+   * - channels
+     - 11.90 um wide, east of each slice but the last in each row
    * - core margin
      - 1.08 um
 
@@ -653,29 +656,29 @@ The outline follows. Coordinates are in um from the south-west corner.
      - origin (x, y)
      - place
    * - 0
-     - 10.944, 222.480
-     - north arm, west pair
+     - 10.944, 257.760
+     - north arm, first
    * - 1
-     - 89.280, 222.480
-     - north arm, west pair
+     - 90.288, 257.760
+     - north arm, second
    * - 2
-     - 10.944, 6.624
-     - west arm
+     - 10.944, 17.424
+     - west arm, below slice 0
    * - 3
-     - 89.280, 6.624
-     - west arm
+     - 90.288, 17.424
+     - west arm, below slice 1
    * - 4
-     - 155.808, 222.480
-     - north arm, middle pair
+     - 169.632, 257.760
+     - north arm, third
    * - 5
-     - 234.144, 222.480
-     - north arm, middle pair
+     - 248.976, 257.760
+     - north arm, fourth
    * - 6
-     - 300.672, 222.480
-     - north arm, east pair
+     - 328.320, 257.760
+     - north arm, fifth
    * - 7
-     - 379.008, 222.480
-     - north arm, east pair
+     - 407.664, 257.760
+     - north arm, sixth
 
 Pins on a horizontal edge use M5 and M7, and on a vertical edge M4 and M6, alternately. Within each
 link port the request channel and the link pins lie in the middle of the port's span and the response
@@ -692,13 +695,14 @@ lies beside its pin and each band's cut carries one broadcast and one merged ret
    * - north
      - 974, the mesh port
      - M5, M7
-     - evenly from channel 1's centre line to channel 3's (x = 83.32 to 373.05)
+     - evenly from the centre line of the channel east of slice 0 to that of the channel west of slice 7
+       (x = 84.34 to 401.72)
    * - notch, west edge
-     - 387 of the die-to-die port
+     - 378 of the die-to-die port
      - M4, M6
      - evenly from the notch's south end up to the inner corner
    * - notch, north edge
-     - 587 of the die-to-die port
+     - 596 of the die-to-die port
      - M5, M7
      - from the inner corner east, at the same step. The request channel straddles the corner
    * - west
@@ -1001,11 +1005,9 @@ not yet measured, because no clock tree has been built.
 Results at placement
 ~~~~~~~~~~~~~~~~~~~~
 
-Both levels are timed at SS with on-chip variation and uncertainty from the constraints, on placement
-parasitics and with ideal clocks. The slice meets its budgets. The top does not. In top placement run
-1 its worst path was the mesh port's transmit arbiter loop, at -310.1 ps with about 600 ps of wire
-across the L. With each port's arbiters held near its grant pins, the worst paths are the crossbar
-hops of the farthest slices.
+Both levels are timed at SS with on-chip variation and uncertainty from the constraints, with ideal
+clocks. From top placement run 5 on, the top's placement estimates long wires at M6 (section Routing
+at placement), which reads better than the earlier runs for the same paths.
 
 .. list-table::
    :header-rows: 1
@@ -1014,34 +1016,34 @@ hops of the farthest slices.
      - slack
      - path
      - run
-   * - slice setup, worst
-     - +0.1 ps
-     - ``d2d_tx_dat_grant`` to ``d2d_tx_dat_data``, the grant-to-flit path (6 levels)
-     - slice placement run 2
-   * - slice setup, worst register path
-     - +121.6 ps
-     - ``d2d_answer_room`` register to the data buffer's read enable (20 levels)
-     - slice placement run 2
-   * - slice hold, worst
-     - +16.4 ps
-     -
-     - slice placement run 2
-   * - top setup, worst
-     - -78.3 ps (TNS -2,534 ps)
-     - cycle-7 hop of slice 3 on the mesh port
-     - top placement run 2
-   * - top transmit arbiter loops
-     - +394 to +673 ps
-     - grant and priority registers through the slice counts and back
-     - top placement run 2
+   * - slice setup at placement
+     - -67.7 ps (TNS -22,254 ps)
+     - ``mesh_tx_dat_grant`` to ``mesh_tx_dat_data``, the grant-to-flit path, with the flit gates away
+       from their pins
+     - slice placement run 4b
+   * - slice setup at global route
+     - -6.9 ps (TNS -7.7 ps)
+     - a beat counter of the input stage to a data-buffer bank, with the flit gates fenced at the pins
+     - slice route run 1
+   * - slice hold at global route, FF
+     - -22.5 ps
+     - ``retire_dies`` to ``snoop_beats`` in the entry engine
+     - slice route run 1
+   * - top setup at placement
+     - -3.4 ps (TNS -3.4 ps)
+     - a scan input to slice 7 in the functional mode
+     - top placement run 8
+   * - top setup at global route
+     - -878.0 ps
+     - not read; the route still overflows
+     - top placement run 8
 
 The crossbar hops are reported at each slice's pins. A cycle-2 slack is the worst of the slice's
 receive pins, and a cycle-7 slack the worst path through its grant pins, which includes the flit's
-way back through the slice and the OR tree. Cycle 7 fails only at the west arm's slices 2 and 3, whose
-flits return up channel 1 and through one more level of the merge. Cycle 2 fails on the mesh port at
-slice 3 only, and on the die-to-die port at slices 2, 3, 6 and 7, the farthest from the hub.
+way back through the slice and the OR tree. Since the hash moved ahead of the head multiplexer and the
+one-hot grant registers stand apart from the arbiter loop, every hop has at least 54 ps at placement.
 
-.. list-table:: crossbar hop slack in ps (top placement run 2)
+.. list-table:: crossbar hop slack in ps (top placement run 8)
    :header-rows: 1
 
    * - slice
@@ -1050,45 +1052,45 @@ slice 3 only, and on the die-to-die port at slices 2, 3, 6 and 7, the farthest f
      - cycle 7, mesh
      - cycle 7, die-to-die
    * - 0
-     - +72.5
-     - +3.3
-     - +292.5
-     - +204.7
+     - +199.8
+     - +179.1
+     - +432.3
+     - +331.8
    * - 1
-     - +117.5
-     - +3.9
-     - +294.7
-     - +218.0
+     - +212.5
+     - +184.7
+     - +497.7
+     - +405.3
    * - 2
-     - +8.2
-     - -25.8
-     - -67.3
-     - -48.7
+     - +54.9
+     - +86.8
+     - +135.0
+     - +112.8
    * - 3
-     - -37.3
-     - -2.4
-     - -78.3
-     - -39.5
+     - +79.5
+     - +66.3
+     - +122.8
+     - +190.3
    * - 4
-     - +238.7
-     - +33.2
-     - +286.0
-     - +315.7
+     - +281.4
+     - +183.1
+     - +458.1
+     - +424.3
    * - 5
-     - +217.2
-     - +32.9
-     - +305.9
-     - +307.1
+     - +230.6
+     - +196.8
+     - +460.0
+     - +378.1
    * - 6
-     - +98.1
-     - -70.3
-     - +13.1
-     - +61.1
+     - +200.4
+     - +151.0
+     - +353.1
+     - +301.4
    * - 7
-     - +54.4
-     - -70.9
-     - +13.2
-     - +16.7
+     - +135.6
+     - +65.5
+     - +221.4
+     - +199.7
 
 Sizing
 ------

@@ -163,6 +163,28 @@ DRC is not counted before detailed routing.
      - not run
      - not recorded
      - 35,331
+   * - `top placement run 7 <top_place_4.rst>`_
+     - ``djembe_ha``, bands sized for the west arm
+     - bd8a4ef with the middle band at 68.04 um and the south band at 16.2 um
+     - global route, failed
+     - -3.9 (-1,075.2 at global route)
+     - -3.9
+     - not recorded
+     - 32,182
+     - not run
+     - not recorded
+     - 36,141
+   * - `top placement run 8 <top_place_4.rst>`_
+     - ``djembe_ha``, a channel between every two slices
+     - 0d93422 (flow), RTL of bd8a4ef
+     - global route, failed
+     - -3.4 (-878.0 at global route)
+     - -3.4
+     - not recorded
+     - 489
+     - not run
+     - not recorded
+     - 36,960
 
 From top placement run 5 on, the top's placement estimates long wires at M6 rather than at the platform's mixed
 value, so its placement slack reads better than that of earlier runs for the same paths. The slack at global route
@@ -174,6 +196,6 @@ files alone.
 
 The layout pictures of the placed levels are `ha_slice_placed.png <ha_slice_placed.png>`_ (slice placement
 run 4a), `ha_slice_placed_run2.png <ha_slice_placed_run2.png>`_ (slice placement run 2, pins on the east edge),
-`djembe_ha_placed.png <djembe_ha_placed.png>`_ (top placement run 6),
+`djembe_ha_placed.png <djembe_ha_placed.png>`_ (top placement run 8),
 `djembe_ha_placed_run2.png <djembe_ha_placed_run2.png>`_ (top placement run 2) and
 `djembe_ha_placed_run1.png <djembe_ha_placed_run1.png>`_ (top placement run 1).

@@ -1,7 +1,7 @@
-Top placement runs 4 to 6
+Top placement runs 4 to 8
 =========================
 
-Three attempts on the third floorplan (top placement run 3), each aimed at what the previous global route's
+Five attempts after the third floorplan (top placement run 3), each aimed at what the previous global route's
 congestion report showed. Every run uses the short-end slice pins and reads the slice views of the RTL that it
 synthesizes.
 
@@ -116,11 +116,86 @@ detours of the overflowing nets and is not judged further.
      - 41,209
      - 35,331
 
-DR-13 is not met after six global routes on three floorplans. The west arm's traffic has to pass the west pair of
-the north arm, where the top has M7 alone over the slices, and every reduction so far has moved the excess into
-the bands beside it. Two changes are left that were judged too large for this round: a taller middle band west of
-the hub, sized for the die-to-die port and the west arm's mesh branches together, with a south band sized from
-its own cut, and merging the flits of slices 2 and 3 in the middle band before they cross, which needs the
-response crossbar's OR tree kept apart by synthesis. The top's clock tree, routing and GDS wait for this.
+Run 7: bands sized for the west arm
+-----------------------------------
 
-The placed picture of run 6 is `djembe_ha_placed.png <djembe_ha_placed.png>`_.
+The middle band was sized again from its cut west of the hub, now with the west arm's mesh branches and the
+die-to-die drops' feeds beside the die-to-die port, about 1,300 wires, 68.04 um in place of 43.47. The south band
+was sized for the turns onto the die-to-die pins, where about 300 wires turn at a time, 16.2 um in place of 5.4.
+The die grew to 456.98 x 478.71 um.
+
+::
+
+   worst slack max -3.9
+   [INFO FLW-0137] synthesized instances 37200, placed cells 36141
+   Total         12032345       4692920           39.00%            18 / 19 / 32182
+   worst slack max -1075.2
+
+The middle and south bands routed. What was left, 32,182, lay in the vertical runs over slice 4 and slice 1 and in
+jogs over slice 0. The nets there were repeater chains of the configuration bus, the arbiters and the hash masks
+between the north and middle bands, whose repeaters stood beside the 0.11 um gap where two pairs abut, so their
+wires ran in the few columns at the seam.
+
+Run 8: a channel between every two slices
+-----------------------------------------
+
+The pairs no longer abut: a channel of 11.92 um stands between every two neighbouring slices, five in the north
+arm and one in the west arm, so the traffic between the north and middle bands has a channel with every layer and
+room for repeaters after each slice. The die grew to 480.60 x 478.71 um. The M7 straps follow the new slice step
+(19.84 um, one pair centred in each channel).
+
+::
+
+   [INFO FLW-0111] die 480.60 x 478.71 um, notch 297.94 x 189.81 um, west arm 182.66 um wide, north arm 288.90 um high
+   worst slack max -3.4
+   tns max -3.4
+   [INFO FLW-0137] synthesized instances 39984, placed cells 36960
+
+   M2             1524603        551656           36.18%             3 /  1 / 197
+   M3             2586871       1201150           46.43%             0 /  3 / 66
+   M4             2512698       1035762           41.22%             4 /  0 / 92
+   M5             2355536       1017057           43.18%             0 /  5 / 41
+   M6             1996679        513158           25.70%             5 /  0 / 80
+   M7             2113326        430710           20.38%             0 /  2 / 13
+   worst slack max -878.0
+   tns max -256120.4
+
+The overflow fell to 489, the first route within reach of the detailed router, but the stage still fails on it,
+and the slack at global route is -878.0 ps against -3.4 ps at placement. The paths behind that gap were not read
+in this run: the stage reports only the worst slack and the total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 6
+     - run 7
+     - run 8
+   * - die
+     - 456.98 x 443.34 um
+     - 456.98 x 478.71 um
+     - 480.60 x 478.71 um
+   * - global-route overflow
+     - 88,341
+     - 32,182
+     - 489
+   * - WNS at placement
+     - -0.7 ps
+     - -3.9 ps
+     - -3.4 ps
+   * - WNS at global route
+     - -1,143.2 ps
+     - -1,075.2 ps
+     - -878.0 ps
+   * - placed cells
+     - 35,331
+     - 36,141
+     - 36,960
+
+DR-13 is not met after eight global routes on five floorplans, at 489. The next work is to read the overflow's
+last places and the paths at global route, and to repair timing after global route before the clock tree. Runs 7
+and 8 were made on the RTL of commit bd8a4ef, whose slice is wider than that of the runs before run 5 (67.45 um in
+place of 66.42 um). Commit 0d93422 holds run 8's floorplan. Its only RTL change since then writes the response
+crossbar's constant masks in a form that Icarus reads, with the same logic.
+
+The placed picture of run 8 is `djembe_ha_placed.png <djembe_ha_placed.png>`_.
