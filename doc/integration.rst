@@ -42,9 +42,9 @@ until it lowers it. The cycle-level rule is in DJEMBE-HA ports and registers, se
 Pins and edges
 --------------
 
-The top is an L of 450.04 x 437.94 um with the notch, 269.78 x 173.61 um, at the south-east. The
-neighbour's die-to-die adapter is placed in the notch. The inner corner of the notch is at x = 180.25,
-y = 173.61 um from the south-west corner.
+The top is an L of 480.60 x 478.71 um with the notch, 297.94 x 189.81 um, at the south-east. The
+neighbour's die-to-die adapter is placed in the notch. The inner corner of the notch is at x = 182.66,
+y = 189.81 um from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -52,16 +52,16 @@ y = 173.61 um from the south-west corner.
    * - edge
      - signals
      - layers
-   * - north, from x = 83.11 to 372.33 um
+   * - north, from x = 84.34 to 401.72 um
      - ``mesh_*`` (974)
      - M5, M7
    * - notch, west edge, from its south end to the inner corner
-     - 380 of the ``d2d_*`` pins
+     - 378 of the ``d2d_*`` pins
      - M4, M6
    * - notch, north edge, from the inner corner east
-     - the other 594 ``d2d_*`` pins
+     - the other 596 ``d2d_*`` pins
      - M5, M7
-   * - west, ``clk_core`` at y = 217.25 um
+   * - west, ``clk_core`` at the middle band's north edge
      - ``apb_*``, ``clk_core``, ``core_rst_n``, ``pclk``, ``presetn``, ``scan_*`` (161)
      - M4, M6
 
@@ -69,7 +69,7 @@ Each link port's request channel and link pins lie in the middle of its span, wh
 port straddles the notch's inner corner, and its response and data channels lie on both sides, with
 receive and transmit bits alternating. Signals route on M2 to M7. The supplies ``VDD`` and ``VSS`` are an
 M8 and M9 mesh, joined at the package bumps on the M9 straps. The bumps are assumed at a 50 um pitch for
-each net, 57 for ``VDD`` and 49 for ``VSS``. The top's static drop allowance is 2.25% of the supply, and
+each net, 57 for ``VDD`` and 63 for ``VSS``. The top's static drop allowance is 2.25% of the supply, and
 each slice's 0.75%. The outline and pins are derived in DJEMBE-HA specification, section Floorplan,
 and the grid in section Power grid.
 

@@ -793,7 +793,7 @@ straps are the slice's supply pins.
    * - M1, M2
      - rails on the rows in the bands and channels, joined by stacked vias to the M7 straps
    * - M7
-     - straps 0.544 um wide, a VDD and VSS pair every 20.672 um, one pair in the middle of each channel
+     - straps 0.544 um wide, a VDD and VSS pair every 19.84 um, one pair in the middle of each channel
        and the rest over the slices and bands
    * - M8, M9
      - a mesh of straps 1.6 um wide, each net every 10.8 um, carrying power only
@@ -803,14 +803,14 @@ straps are the slice's supply pins.
      - vias at a cut pitch of 0.114 um
 
 The top has no M5 or M6 straps, so that the bands and channels keep those layers for signals. The M7
-pitch is the multiple of the M7 track pitch nearest a seventh of the pair width, which repeats the
-same strap pattern at every channel. The two cut pitches are set because the tool's default cut
+pitch is the multiple of the M7 track pitch nearest a quarter of the slice step (a slice and its
+channel), which repeats the same strap pattern at every channel. The two cut pitches are set because the tool's default cut
 spacing breaks the V6 and V8 rules of the technology.
 
 The bumps are assumed to be 16 um pads with each net's bumps 50 um apart in both directions, the two
-nets offset by half that, and only pads wholly inside the L counted. That gives 57 ``VDD`` and 49
-``VSS`` bumps. The supply sources of the IR analysis are three points on each M9 strap under each pad,
-243 for ``VDD`` and 186 for ``VSS``, rather than one point a bump, because M9 is thin and a single point
+nets offset by half that, and only pads wholly inside the L counted. That gives 57 ``VDD`` and 63
+``VSS`` bumps on the outline of top placement run 8. The supply sources of the IR analysis are three
+points on each M9 strap under each pad, 243 for ``VDD`` and 234 for ``VSS``, rather than one point a bump, because M9 is thin and a single point
 concentrates the current (DR-15).
 
 The static IR-drop limit of 3% of the supply is split into 0.75% for the slice and 2.25% for the top,
