@@ -7,35 +7,35 @@ responses and data. It is built on ASAP7 at 800 MHz as two levels: the slice par
 `ENTRIES` = 32 entries with five register files), hardened once and placed eight times, and the top `djembe_ha` with
 the die-to-die and mesh ports, the request and response crossbars and the APB register block.
 
-<img src="runs/djembe_ha_placed.png" width="360" alt="djembe_ha placed, top placement run 6">
+<img src="runs/djembe_ha_placed.png" width="360" alt="djembe_ha placed, top placement run 8">
 
-The top as placed in top placement run 6: the eight slices in pairs on the L outline, each with its mesh pins on its
-north end and its die-to-die pins on its south end, a middle band between the arms, and the notch at the south-east
+The top as placed in top placement run 8: the eight slices on the L outline with a channel between every two, each
+with its mesh pins on its north end and its die-to-die pins on its south end, a middle band between the arms, and the notch at the south-east
 for the die-to-die adapter.
 
-**Status: not signed off.** Both levels are placed at full size, and the slice flow runs on to GDS in its own stages.
-The top's global route still overflows, so the top has no clock tree, routing or GDS, and no `signoff` run of either
-level has passed. Each figure below names its run; the run table (`runs/index.rst`) gives the commit of each run.
-The figures are those of commit FIGURES_COMMIT unless a row names another.
+**Status: not signed off.** Both levels are placed at full size. The slice flow has stages to GDS and the hand-off
+views, run so far through global route. The top's global route still overflows, so the top has no clock tree,
+routing or GDS, and no `signoff` run of either level has been made beyond the function checks. Each figure below names its run; the run table (`runs/index.rst`) gives the commit of each run.
+Rows without a commit come from the runs named, whose commits the run table gives.
 
 ## Targets
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| `clk_core`, slice | 1.25 ns at SS with OCV | WNS -67.7 ps, TNS -22,254 ps at placement, on the grant-to-flit feedthroughs | slice placement run 4b | open |
-| `clk_core`, top | 1.25 ns at SS with OCV | WNS -0.7 ps at placement (long wires at M6), -1,143.2 ps at global route, from the detours of the overflow | top placement run 6 | open |
-| `pclk` | 10 ns, asynchronous | timed in the same runs, not limiting | top placement run 6 | open until sign-off |
-| placed cells, both levels | about 209,000 (estimate) | about 312,000 (8 x 34,600 + 35,331) | slice run 4b, top run 6 | missed at the lowest accepted `ENTRIES` |
-| top global route | no overflow (DR-13) | 88,341 total overflow (1,295,094 in run 2) | top placement run 6 | open after six routes on three floorplans |
-| SLVT share | at most 28% of cells | slice 15.0%, top 7.7% | slice run 4b, top run 6 | met at placement |
-| maximum transition | 150 ps data, 70 ps clock | no slew violations in the slice | slice placement run 4b | open until routing |
-| skew within `clk_core` | 100 ps | no clock tree at the top | | open |
-| hold buffers | under 8% of cell area a level | no clock tree at the top | | open |
+| `clk_core`, slice | 1.25 ns at SS with OCV | WNS -6.9 ps at SS and hold -22.5 ps at FF on global-route parasitics; -67.7 ps at placement before the flit gates were fenced at the pins | slice route run 1, slice placement run 4b | open |
+| `clk_core`, top | 1.25 ns at SS with OCV | WNS -3.4 ps at placement (long wires at M6), -878.0 ps at global route, not yet read | top placement run 8 | open |
+| `pclk` | 10 ns, asynchronous | timed in the same runs, not limiting | top placement run 8 | open until sign-off |
+| placed cells, both levels | about 209,000 (estimate) | about 314,000 (8 x 34,600 + 36,960) | slice run 4b, top run 8 | missed at the lowest accepted `ENTRIES` |
+| top global route | no overflow (DR-13) | 489 total overflow (1,295,094 in run 2) | top placement run 8 | open after eight routes on five floorplans |
+| SLVT share | at most 28% of cells | slice 11.0% at global route, top 7.5% | slice route run 1, top run 8 | met at placement |
+| maximum transition | 150 ps data, 70 ps clock | 89 slew violations in the slice at global route | slice route run 1 | open |
+| skew within `clk_core` | 100 ps | slice registers spread 110 ps at SS at global route (40 ps planned); no tree at the top | slice route run 1 | open |
+| hold buffers | under 8% of cell area a level | slice 6.74% at global route; no tree at the top | slice route run 1 | open until sign-off |
 | static IR drop | 3% (0.75% slice, 2.25% top) | not run | | open |
-| port throughput | 25.6 GB/s a direction | BENCH_GBPS | bench run `+test=workload`, commit BENCH_COMMIT | BENCH_STATE |
-| allocations a cycle | 1.0 at one slice | BENCH_ALLOC | bench run `+test=workload`, commit BENCH_COMMIT | BENCH_STATE |
-| request to Grant or Retry | at most 8 cycles | checked on every uncontended probe | bench runs, commit BENCH_COMMIT | BENCH_STATE |
-| mutants caught | 85% of 30, 70% of 20 in control | MUTANTS | `signoff run --only mutants`, commit BENCH_COMMIT | MUTANT_STATE |
+| port throughput | 25.6 GB/s a direction | 25.6 GB/s on 5 peer credits, lowest of the four directions | bench run `+test=workload`, commit 894f868 | met in RTL simulation |
+| allocations a cycle | 1.0 at one slice | 1.00 | bench run `+test=workload`, commit 894f868 | met in RTL simulation |
+| request to Grant or Retry | at most 8 cycles | checked on every uncontended probe | bench runs, commit 894f868 | met in RTL simulation |
+| mutants caught | 85% of 30, 70% of 20 in control | top 90% and 100%, slice 90% and 100% | `signoff run --only mutants`, commit 894f868 | met in RTL simulation |
 | sign-off | SIGNOFF PASS at both levels, rev A and rev B | not passed | | open |
 
 The planned-size setting `cells` of the locked limits is 48,000 for the slice and 34,000 for the top, twice the
@@ -46,13 +46,31 @@ it does not bind here, and the sizing follows the hand-off sheet's estimate.
 
 Closed: the specification and interface reference (`doc/`), including the second review's cases, the Murphi protocol
 models (`make model`), the Python reference model with its tests, the RTL of both levels with the top-level
-testbench on it, constraints by level and mode, the slice flow through placement with scan, the top's third floorplan
-with the slices' pins on their short ends, and the project's own checks beside the sign-off command (`make checks`),
+testbench on it, constraints by level and mode, the slice flow through placement with scan, the top's floorplan with
+the slices' pins on their short ends, and the project's own checks beside the sign-off command (`make checks`),
 each seen to fail on its bad input.
 
 Open, with the next work:
 
-OPEN_LIST
+- DR-13: the top's global route overflows by 489 after eight routes on five floorplans (top placement run 8). The
+  slices' pins moved to their short ends, a channel now stands between every two slices, the west arm's crossings
+  are straight nets, and the bands were sized again from their cuts. The last places of the overflow and the paths
+  behind -878 ps at global route have not been read yet. The top has no clock tree, detailed route or GDS.
+- The slice is routed globally only (slice route run 1). Its detailed route stopped after the first round with
+  20,264 violations, its register clock spread is 110 ps against the 40 ps planned, and hold misses by 22.5 ps at
+  FF. Fill, GDS, the hand-off views and the slice's `signoff` run have not run.
+- No `signoff` run has been made beyond the function checks, so equivalence, crossings, timing, layout, IR drop,
+  DRC and LVS are open at both levels, and the rev B ECO has not started. Coverage has not been measured; it joins
+  CI at RTL freeze, which has not been declared.
+- Mutant survivors that the specification leaves free or that no legal traffic can show are listed with their
+  reasons in the verification reference. One top survivor (a `ReadUnique` dropping die 0 in one entry of slice 6)
+  is a testbench gap: the directed case uses only the first entries of each slice.
+- The slice's placement reads -67.7 ps on the grant-to-flit feedthroughs without the fence that the route stages
+  use, and the top's functional-mode scan inputs reach slice 7 with 3.4 ps to spare.
+- The placed-cell total is 50% over the hand-off sheet's estimate at `ENTRIES` = 32 (DJEMBE-HA specification,
+  section Sizing).
+- The locked `cells` limits (48,000 and 34,000) are twice the hand-off sheet's estimates; this only loosens the size
+  check.
 
 ## Tools
 
