@@ -1017,10 +1017,10 @@ at placement), which reads better than the earlier runs for the same paths.
      - path
      - run
    * - slice setup at placement
-     - -67.7 ps (TNS -22,254 ps)
-     - ``mesh_tx_dat_grant`` to ``mesh_tx_dat_data``, the grant-to-flit path, with the flit gates away
-       from their pins
-     - slice placement run 4b
+     - +1.6 ps
+     - ``d2d_tx_dat_grant`` to ``d2d_tx_dat_data``, the grant-to-flit path, with the flit gates fenced at
+       the pins (-67.7 ps in slice placement run 4b without the fence)
+     - slice placement run 5
    * - slice setup at global route
      - -6.9 ps (TNS -7.7 ps)
      - a beat counter of the input stage to a data-buffer bank, with the flit gates fenced at the pins

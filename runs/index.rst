@@ -75,6 +75,17 @@ DRC is not counted before detailed routing.
      - not run
      - 7,195 (65% of the core)
      - 36,560
+   * - slice placement run 5
+     - ``ha_slice``, ENTRIES 32, flit gates fenced at the pins
+     - 0d93422
+     - placement
+     - +1.6
+     - 0
+     - +15.8
+     - not run
+     - not run
+     - 7,071 (64% of the core)
+     - 36,420
    * - `slice route run 1 <slice_route_1.rst>`_
      - ``ha_slice``, ENTRIES 32, pins on the short ends
      - da819a8 (flow), 85dca62 (floorplan)
@@ -189,6 +200,10 @@ DRC is not counted before detailed routing.
 From top placement run 5 on, the top's placement estimates long wires at M6 rather than at the platform's mixed
 value, so its placement slack reads better than that of earlier runs for the same paths. The slack at global route
 uses the routed lengths and layers in every run.
+
+Slice placement run 5 is the CI flow on a fresh clone of commit 0d93422, with the second review's RTL and the flit
+gates and the grant's fan-out fenced at each port's end during global placement (slice route run 1). Its worst path
+is a die-to-die grant-to-flit feedthrough at +1.6 ps, and SLVT is 12.0% of the cells.
 
 Slice placement run 3 is the CI flow on a fresh clone of commit 74f742d, which adds two RTL fixes to run 2's slice.
 It repeats run 2 within a few cells and 0.1 ps (7,945 scan flops, SLVT 12.6%), so the flow rebuilds from committed

@@ -22,7 +22,7 @@ Rows without a commit come from the runs named, whose commits the run table give
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| `clk_core`, slice | 1.25 ns at SS with OCV | WNS -6.9 ps at SS and hold -22.5 ps at FF on global-route parasitics; -67.7 ps at placement before the flit gates were fenced at the pins | slice route run 1, slice placement run 4b | open |
+| `clk_core`, slice | 1.25 ns at SS with OCV | WNS +1.6 ps at placement; -6.9 ps at SS and hold -22.5 ps at FF on global-route parasitics | slice placement run 5, slice route run 1 | open |
 | `clk_core`, top | 1.25 ns at SS with OCV | WNS -3.4 ps at placement (long wires at M6), -878.0 ps at global route, not yet read | top placement run 8 | open |
 | `pclk` | 10 ns, asynchronous | timed in the same runs, not limiting | top placement run 8 | open until sign-off |
 | placed cells, both levels | about 209,000 (estimate) | about 314,000 (8 x 34,600 + 36,960) | slice run 4b, top run 8 | missed at the lowest accepted `ENTRIES` |
@@ -65,8 +65,7 @@ Open, with the next work:
 - Mutant survivors that the specification leaves free or that no legal traffic can show are listed with their
   reasons in the verification reference. One top survivor (a `ReadUnique` dropping die 0 in one entry of slice 6)
   is a testbench gap: the directed case uses only the first entries of each slice.
-- The slice's placement reads -67.7 ps on the grant-to-flit feedthroughs without the fence that the route stages
-  use, and the top's functional-mode scan inputs reach slice 7 with 3.4 ps to spare.
+- The top's functional-mode scan inputs reach slice 7 3.4 ps late at placement, the top's worst path there.
 - The placed-cell total is 50% over the hand-off sheet's estimate at `ENTRIES` = 32 (DJEMBE-HA specification,
   section Sizing).
 - The locked `cells` limits (48,000 and 34,000) are twice the hand-off sheet's estimates; this only loosens the size
