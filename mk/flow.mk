@@ -46,7 +46,7 @@ slice-pdn: slice-floorplan
 	$(call flow_stage,ha_slice,$(slice_build)/3_pdn.odb,$(slice_build)/2_floorplan.odb flow/ha_slice/pdn.tcl,$(slice_tcl)flow/ha_slice/pdn.tcl,$(slice_build)/logs/3_pdn.log)
 
 slice-place: slice-pdn
-	$(call flow_stage,ha_slice,$(slice_build)/4_place.odb,$(slice_build)/3_pdn.odb flow/ha_slice/place.tcl flow/ha_slice/config.mk $(slice_constraints),$(slice_tcl)flow/ha_slice/place.tcl,$(slice_build)/logs/4_place.log)
+	$(call flow_stage,ha_slice,$(slice_build)/4_place.odb,$(slice_build)/3_pdn.odb flow/ha_slice/place.tcl flow/common/scan.tcl flow/ha_slice/config.mk $(slice_constraints),$(slice_tcl)flow/ha_slice/place.tcl,$(slice_build)/logs/4_place.log)
 
 slice_image_command = IMAGE_DATABASE=$(slice_build)/$(1) IMAGE_FILE=$(slice_build)/$(2) QT_QPA_PLATFORM=offscreen \
   $(slice_tcl)flow/ha_slice/image.tcl

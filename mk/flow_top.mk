@@ -17,7 +17,7 @@ top-pdn: top-floorplan
 	$(call flow_stage,djembe_ha,$(layout_build)/3_pdn.odb,$(layout_build)/2_floorplan.odb flow/djembe_ha/pdn.tcl,$(layout_tcl)flow/djembe_ha/pdn.tcl,$(layout_build)/logs/3_pdn.log)
 
 top-place: top-pdn
-	$(call flow_stage,djembe_ha,$(layout_build)/4_place.odb,$(layout_build)/3_pdn.odb $(layout_slice_views) flow/djembe_ha/place.tcl flow/djembe_ha/config.mk $(layout_constraints),QT_QPA_PLATFORM=offscreen $(layout_tcl)flow/djembe_ha/place.tcl,$(layout_build)/logs/4_place.log,$(flow_dont_use))
+	$(call flow_stage,djembe_ha,$(layout_build)/4_place.odb,$(layout_build)/3_pdn.odb $(layout_slice_views) flow/djembe_ha/place.tcl flow/common/scan.tcl flow/djembe_ha/config.mk $(layout_constraints),QT_QPA_PLATFORM=offscreen $(layout_tcl)flow/djembe_ha/place.tcl,$(layout_build)/logs/4_place.log,$(flow_dont_use))
 
 top-groute: top-place
 	$(call flow_stage,djembe_ha,$(layout_build)/5_groute.odb,$(layout_build)/4_place.odb flow/djembe_ha/groute.tcl,$(layout_tcl)flow/djembe_ha/groute.tcl,$(layout_build)/logs/5_groute.log)

@@ -1,4 +1,5 @@
 source $::env(PLATFORM_TCL)
+source flow/common/scan.tcl
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
@@ -169,35 +170,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # the RTL ties scan_out low, and synthesis drives the port from the tie cell through a buffer. Both go with
-  # their nets, walking back from the port, so that no netlist written later has a second driver on it.
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set tied [$scan_out getNet]
-  $scan_out disconnect
-  while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    set driver [$tied getFirstOutput]
-    set loads 0
-    foreach iterm [$tied getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads > 0} {
-      break
-    }
-    set source "NULL"
-    if {$driver ne "NULL"} {
-      foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          set source [$iterm getNet]
-        }
-      }
-      odb::dbInst_destroy [$driver getInst]
-    }
-    odb::dbNet_destroy $tied
-    set tied $source
-  }
-  $scan_out connect $previous
+  connect_scan_out $block $chain $previous
   utl::info FLW 112 "scan chain $chain: [llength $flops] flops"
 }
 
