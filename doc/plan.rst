@@ -771,12 +771,18 @@ leaves alone:
      - straight crossings over the west pair
      - 88,341
      - top placement run 6
+   * - fourth
+     - middle band 68.04 um and south band 16.2 um, sized from their cuts
+     - 32,182
+     - top placement run 7
+   * - fifth
+     - a channel between every two neighbouring slices
+     - 489
+     - top placement run 8
 
-DR-13 is not met. In run 6 the overflow lies in the middle band west of the hub, which carries the
-die-to-die port to four slices and the west arm's mesh branches, in the 5.4 um south band, and over the
-west pair. The next attempt sizes the middle band west of the hub for both ports' traffic to the west
-arm and the south band for the turns onto the die-to-die pins, and merges the flits of slices 2 and 3
-before they cross.
+DR-13 is not met. In run 8 the overflow of 489 lies in small clusters at slice 1's north end and in the
+north band around the mesh request logic. The slack at global route, -878.0 ps against -3.4 ps at
+placement, has not been read yet.
 
 Power grid
 ----------
