@@ -147,8 +147,8 @@ netlist, the floorplan check (`make slice-check`) together with its bad cases (`
 the project's own checks on its bad input (`make checks-cases`). CI calls it through `.ci/run`, which installs what it
 uses.
 
-Other targets: `make model` (protocol models, outside CI, about four minutes), `make signoff` (every level to GDS,
-then the sign-off command at each level and the project's own checks), `make checks` (the project's own
+Other targets: `make model` (protocol models, outside CI, about four minutes), `make -j2 signoff` (every level to GDS,
+then the sign-off command at each level, the slice's while the top is built, and the project's own checks), `make checks` (the project's own
 checks on the final databases of both levels, or `make checks CHECKS_STAGE=4_place` on the placed ones), and
 `make slice-place` and the other stages in `mk/flow.mk` and `mk/flow_top.mk`, each saving a database under `build/`.
 
