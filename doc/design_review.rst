@@ -15,6 +15,11 @@ A second review of the plan worked further cases through the protocol, the regis
 Its rows R2-1 to R2-5 follow the first review's. Where a fix needs a directed testbench run that the
 testbench does not have yet, the row says so.
 
+The first whole sign-off run of the top found that the fifth floorplan cannot meet the transition limit
+(row SO-1), and the sixth floorplan, which puts all eight slices in one row, was reviewed in the same way
+on its first placement (top placement run 21), with the requirements, the specification and that run's
+logs. Its rows R3-1 to R3-6 follow.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 28 24
@@ -254,3 +259,56 @@ testbench does not have yet, the row says so.
        Every channel cut was counted again in the specification, section Floorplan.
      - Slice placement run 4, top placement runs 3 to 6. The overflow fell from 1,295,094 to 88,341 but
        is not zero (DR-13).
+   * - SO-1
+     - The west arm's slices 2 and 3 take their mesh traffic over slices 0 and 1 and their die-to-die
+       traffic over themselves, 2,739 nets of 172 to 244 um that can take no repeater. The router sent
+       many of them down the channels on M3 and M5, and they reached up to 0.958 ns of transition against
+       150 ps (11,452 pins at SS). On M7 such a net would still take about 170 ps.
+     - high
+     - The sixth floorplan: the eight slices in one row in the north arm, each taking the mesh port from
+       the north band and the die-to-die port from the middle band, and no top signal routed over a slice.
+     - Make signoff run 1, top placement runs 21 and 22. At placement 65 pins are over the limit on the
+       estimate, none of them on a held net, against 3,691. Not yet routed or signed off.
+   * - R3-1
+     - The returns of slices 0 to 3 and of slices 4 to 7 are merged apart, so a cut through channel 1 or 5
+       carries a group's returns both ways: 1,249 nets cross the north band and 1,384 the middle band there,
+       against about 980 in bands of 51.3 um at 19.1 wires a um.
+     - high
+     - North band 67.5 um and middle band 72.9 um, sized from those cuts.
+     - Top placement run 21 overflowed by 631 at global route, 599 on M6. Top placement run 22.
+   * - R3-2
+     - In the functional mode a slice may take 585 ps from its clock to ``scan_out`` and the top gives the
+       chain end another 625 ps, which leaves nothing for the wire to the west edge, 309 um from slice 0 to
+       864 um from slice 7. Slice 7's chain ends miss by 118.3 ps at placement.
+     - high
+     - The scan pins stand level with the north band, where the slices' scan pins are. The functional-mode
+       budgets of the chain ends are unchanged, so the rest of the miss stays open.
+     - Top placement run 22, sign-off slack in the functional mode.
+   * - R3-3
+     - The crossing alignment moves repair buffers after the last transition repair, which leaves nets of
+       up to 406 um with no repeater (``net56796``, 430 ps).
+     - high
+     - Placement and the tree stage repair transitions once more after the alignment and align the new
+       buffers.
+     - Transition probe of top placement run 22.
+   * - R3-4
+     - ``scan_mode`` is held by case analysis during repair, so its net of 365 um from the west edge to the
+       reset bypass gets no buffer: 715.6 ps.
+     - medium
+     - The placement stage lets it free for the port buffers and the transition repair.
+     - Transition probe of top placement run 22.
+   * - R3-5
+     - The top's registers spread over 109.2 ps at SS and 122.9 ps at FF after the tree, against the 30 ps
+       of the top's trees, and the slices' clock pins over 45.7 ps at FF. About 100 registers in the east
+       are clocked 60 to 100 ps late behind buffers that the clock-net repair added after the tree was
+       balanced.
+     - medium
+     - The tree builder buffers its own long wires every 60 um, so that it balances them. A matched trunk
+       to the eight slice pins, which the case proposes, is not built.
+     - Tree stage of top placement run 22, sign-off's skew check.
+   * - R3-6
+     - The specification gave the channels as 11.81 um (they are 11.90) and said that no top signal
+       crosses a slice, while 68 connections between channels still go round one.
+     - low
+     - Corrected in the specification, section Floorplan.
+     - Review of the text.

@@ -527,25 +527,30 @@ recorded with it.
 Top
 ~~~
 
-The top is an L with the notch at the south-east, where the neighbour's die-to-die adapter sits. Six
-slices stand in a row in the north arm, slices 0, 1, 4, 5, 6 and 7 from the west, and slices 2 and 3
-stand in the west arm below slices 0 and 1. A vertical channel of 11.90 um stands between every two
-neighbouring slices. Every slice is unmirrored, with its mesh pins on its north end and its die-to-die
-pins on its south end, and its origin lies on a 0.144 um grid, the least common multiple of the M3 and
-M5 pitches, so that its pins stay on the top's tracks.
+The top is an L with the notch at the south-east, where the neighbour's die-to-die adapter sits. The
+eight slices stand in one row in the north arm, slices 0 to 7 from the west, with a vertical channel of
+11.90 um between every two neighbours. Every slice is unmirrored, with its mesh pins on its north end and
+its die-to-die pins on its south end, and its origin lies on a 0.144 um grid, the least common multiple
+of the M3 and M5 pitches, so that its pins stay on the top's tracks.
 
-Over a slice the top has only M7, which is vertical, because the slices route up to M6. The pins on
-the slices' short ends are reached from the bands, so no port's traffic runs along a channel. The north
-arm's slices take the mesh port from the north band and the die-to-die port from the middle band, both
-straight into their pins. The west arm's slices take the die-to-die port on M7 over themselves from the
-middle band down to the south band, where the wires turn onto the pins, and the mesh port on M7 over
-slices 0 and 1 from the north band down to the middle band. The channels carry the rest of the traffic
-between the north and middle bands, such as the configuration bus, and its repeaters.
+No top signal is routed over a slice. Over a slice the top has only M7, which is vertical, because the
+slices route up to M6, and a wire there can take no repeater. Every slice takes the mesh port from the north
+band and the die-to-die port from the middle band, straight into its pins, so no port's traffic runs
+along a channel. The channels carry the rest of the traffic between the north and middle bands, such as
+the configuration bus, with its repeaters. The global route takes M6 and M7 over the slices away
+(section Routing at placement).
 
-The top's logic lies in bands. The middle band runs between the two arms from the west band to the east
-margin, level with the notch's north edge, so that one horizontal band leads from the west edge to the
-hub. It carries the die-to-die port both ways from the hub, west to slices 0 to 3 and east to slices 4
-to 7.
+The first floorplans stood slices 2 and 3 in a west arm below slices 0 and 1. Their mesh traffic crossed
+slices 0 and 1 and their die-to-die traffic crossed themselves, 2,739 nets of about 172 to 244 um with no
+repeater. The router took many of them down the channels on M3 and M5, at about 30 ohm/um in the sign-off
+extraction, and they reached 0.96 ns of transition against the 150 ps limit (make signoff run 1). A
+single row has no such net. A connection between two channels still goes round a slice through a band,
+and the placement and tree stages move the repair buffers on such connections into the bands.
+
+The top's logic lies in bands. The middle band runs the width of the die under the row, along the
+notch's north edge, and carries the die-to-die port both ways from the die's centre line, west to slices
+0 to 3 and east to slices 4 to 7. The west arm lies under the middle band from the west edge to the
+middle of the first channel.
 
 .. list-table::
    :header-rows: 1
@@ -556,25 +561,21 @@ to 7.
      - contents
    * - north
      - along the north edge
-     - 48.6 um tall
+     - 67.39 um tall
      - mesh port, its credit counters and transmit arbiters, the hash-mask registers
    * - middle
-     - between the arms, along the notch's north edge
-     - 68.04 um tall
-     - die-to-die port, its transmit arbiters, the crossbar hub, the core reset synchronizer, the mesh
-       broadcast forks of the west arm and the die-to-die drops to it
-   * - south
-     - under the west arm
-     - 16.2 um tall
-     - the turns from M7 onto the die-to-die pins of slices 2 and 3
-   * - notch west
-     - between the west arm and the notch
-     - 24.84 um wide
-     - die-to-die registers of the notch's west edge and their traffic north to the hub
+     - under the row of slices, along the notch's north edge
+     - 73.01 um tall
+     - die-to-die port, its transmit arbiters, the crossbar hub, the core reset synchronizer
+   * - west arm
+     - under the middle band, west of the notch
+     - 84.38 x 54.00 um
+     - APB slave and register block, clocks and scan entry, the die-to-die registers of the notch's west
+       edge
    * - west
-     - along the west edge
+     - along the west edge of the north arm
      - 10.94 um wide
-     - APB slave and register block, clocks and scan entry (161 pins)
+     - the west edge's traffic into the north band, the scan pins' into the north band
    * - east margin
      - along the east edge
      - 5.4 um wide
@@ -582,23 +583,25 @@ to 7.
 
 Each port's transmit arbiters, the priority registers, the last grant's index and the logic that feeds
 them, are held in a box about 11 um square through global placement. Left free, the placer pulls
-them toward the slices and stretches the loop from one grant to the next across the L. The one-hot
-grant registers that drive the slice pins are not held, so that they can stand near their slices. The
-mesh port's box lies in the north band where the farthest mesh grant pin is nearest, and the
-die-to-die port's box in the middle band east of the west arm's channel. Each port keeps its own copy of
-the hash-mask registers, which synthesis would otherwise merge into one, so that each port's four hashes
-(about 1,100 gates) stay in its own band. The mesh port's copy is held in the north band beside the mesh
-request pins. The core reset synchronizer is held in the middle band on the die's centre line, because its
-output is the synchronous reset of about 5,000 flops from the west band to the east margin.
+them toward the slices and stretches the loop from one grant to the next along the row. The one-hot
+grant registers that drive the slice pins are not held, so that they can stand near their slices. Each
+port's box lies in its band where the farthest of its grant pins is nearest, which is the die's centre
+line. Each port keeps its own copy of the hash-mask registers, which synthesis would otherwise merge into
+one, so that each port's four hashes (about 1,100 gates) stay in its own band. The mesh port's copy is
+held in the north band beside the mesh request pins. The core reset synchronizer is held in the middle
+band on the die's centre line, because its output is the synchronous reset of about 5,000 flops across
+the die.
 
 The bands are sized from their cut, the wires that cross them. East to west a band has M4 and M6,
 36.5 tracks a um (20.8 on M4, 15.6 on M6), since M2 holds the rails and the cells' own wiring. The
-router keeps 75% of the tracks and a band is planned to 70% of that, 19.1 wires a um. North to south
-the notch-west band has M3, M5 and M7, 63.2 tracks a um between the M7 straps, or 33.2 wires a um at
-the same two factors. One port's traffic to four slices is 827 wires: the broadcast fields (365), the
-merged return (402), and 6 valids and credits and 9 counts and grants for each slice. The cells of the
-ports (about 2,200 um2) and the register block (about 300 um2) fill under 10% of any band, so the cut
-sets every band.
+router keeps 75% of the tracks and a band is planned to 70% of that, 19.1 wires a um. One port's traffic
+to four slices is 827 wires: the broadcast fields (365), the merged return (402), and 6 valids and credits
+and 9 counts and grants for each slice. The returns of slices 0 to 3 and of slices 4 to 7 are merged
+apart, an OR4 for each group and a gate that joins them, so a cut through channel 1 or channel 5 carries
+a group's returns both ways. The cells of the ports (about 2,200 um2) and the register block (about
+300 um2) fill under 10% of any band, so the cut sets every band. The counts below are the nets with band
+pins on both sides of each cut on the placement of top placement run 21, whose bands of 51.3 um overflowed
+the global route by 631, 599 of it on M6.
 
 .. list-table::
    :header-rows: 1
@@ -609,26 +612,15 @@ sets every band.
      - needed
      - built
    * - north
-     - west of slice 4, with configuration, events and scan of the six north-arm slices
-     - 827 + 101 = 928
-     - 48.6 um
-     - 48.6 um
+     - channel 1 (1,056 at the centre line)
+     - 1,249
+     - 65.4 um
+     - 67.39 um
    * - middle
-     - west of the hub: the die-to-die port to slices 0 to 3, the west arm's mesh branches from slice
-       2's column to slice 3's, and the feeds of the die-to-die drops
-     - 827 + 365 + about 100 = 1,300
-     - 68 um
-     - 68.04 um
-   * - south
-     - the turns onto the die-to-die pins of slices 2 and 3, where those of neighbouring pins overlap
-     - about 300
-     - 16 um
-     - 16.2 um
-   * - notch west
-     - between the notch's west edge and the hub, north to south
-     - 827
-     - 24.9 um
-     - 24.84 um
+     - channel 1 (1,108 at the centre line)
+     - 1,384
+     - 72.5 um
+     - 73.01 um
 
 The outline follows. Coordinates are in um from the south-west corner.
 
@@ -638,52 +630,20 @@ The outline follows. Coordinates are in um from the south-west corner.
    * - item
      - value
    * - bounding box
-     - 480.60 x 478.71 um
+     - 639.29 x 366.66 um
    * - notch
-     - x from 182.66 to 480.60, y from 0 to 189.81 (297.94 x 189.81 um)
+     - x from 84.38 to 639.29, y from 0 to 54.00 (554.90 x 54.00 um)
    * - area
-     - 173,520 um2, of which 92,950 um2 slices
-   * - west arm
-     - 182.66 um wide, the west band, slices 2 and 3 with their channel, and the notch-west band
+     - 204,437 um2, of which 92,950 um2 slices
    * - north arm
-     - y from 189.81 to 478.71 (288.90 um)
-   * - middle band
-     - y from 189.68 to 257.76 west of the notch, from 189.81 over it
+     - y from 54.00 to 366.66 (312.66 um): the middle band, the row of slices from y = 127.008, the north
+       band
    * - channels
-     - 11.90 um wide, east of each slice but the last in each row
+     - 11.90 um wide, east of each slice but the last
    * - core margin
      - 1.08 um
 
-.. list-table::
-   :header-rows: 1
-
-   * - slice
-     - origin (x, y)
-     - place
-   * - 0
-     - 10.944, 257.760
-     - north arm, first
-   * - 1
-     - 90.288, 257.760
-     - north arm, second
-   * - 2
-     - 10.944, 17.424
-     - west arm, below slice 0
-   * - 3
-     - 90.288, 17.424
-     - west arm, below slice 1
-   * - 4
-     - 169.632, 257.760
-     - north arm, third
-   * - 5
-     - 248.976, 257.760
-     - north arm, fourth
-   * - 6
-     - 328.320, 257.760
-     - north arm, fifth
-   * - 7
-     - 407.664, 257.760
-     - north arm, sixth
+Slice ``n`` has its origin at x = 10.944 + 79.344 ``n`` um, y = 127.008 um.
 
 Pins on a horizontal edge use M5 and M7, and on a vertical edge M4 and M6, alternately. Within each
 link port the request channel and the link pins lie in the middle of the port's span and the response
@@ -701,19 +661,22 @@ lies beside its pin and each band's cut carries one broadcast and one merged ret
      - 974, the mesh port
      - M5, M7
      - evenly from the centre line of the channel east of slice 0 to that of the channel west of slice 7
-       (x = 84.34 to 401.72)
+       (x = 84.34 to 560.40)
    * - notch, west edge
-     - 378 of the die-to-die port
+     - 84 of the die-to-die port
      - M4, M6
      - evenly from the notch's south end up to the inner corner
    * - notch, north edge
-     - 596 of the die-to-die port
+     - 890 of the die-to-die port
      - M5, M7
-     - from the inner corner east, at the same step. The request channel straddles the corner
+     - from the inner corner east, at the same step. The request channel lies about the die's centre
+       line (x = 238.77 to 400.78)
    * - west
      - 161 (APB 81, clocks and resets 4, scan 76)
      - M4, M6
-     - every 0.576 um, ``clk_core`` at the middle band's north edge, APB above and scan below
+     - every 0.384 um: clocks, resets, APB and ``scan_mode`` from y = 125.74 down to 93.10, ``clk_core``
+       at the middle band's north edge; ``scan_en`` and the chain ends from y = 300.4 up to 328.96, level
+       with the north band, where the slices' scan pins are
    * - east, south and the other edges
      - none
      -
@@ -730,43 +693,31 @@ Routing at placement
 
 The top's global route removes a share of each layer's tracks, 0.4 on M2, 0.3 on M3, 0.05 on M4, 0.15 on
 M5 and none on M6 and M7, so that M2 and M3 keep room for the rails and pin access and the long buses move to
-M4 to M7. A gcell edge holds a whole number of tracks, so M2 keeps 8 of 14, M4 all 11 and M6 all 8. M7
-keeps every track, because over a slice it is the top's only layer and carries only straight runs there.
+M4 to M7. A gcell edge holds a whole number of tracks, so M2 keeps 8 of 14, M4 all 11 and M6 all 8.
 The global router takes the top routing layer over a block as blocked when the block's obstructions reach
-the layer under it, so the stage names M8 as the top layer with no capacity, which leaves M7 over the
-slices to the top and M8 to the power mesh. It also halves M7 wherever an obstruction on M6 covers more
-than one gcell, to leave room for wide vias up to M8 (VIA67 is 0.054 um long on M7, whose pitch is
-0.064 um). The top carries no signal on M8, so the floorplan stage reads the slice's abstract without its
-M6 obstruction, the global route stage takes M6 over each slice away by a region adjustment, and the
-detailed route stage blocks M6 over each slice again. M7 over a slice then keeps 8 or 9 tracks a 0.57 um
-gcell rather than 4. The worst 10% of nets by slack go first through the router's rounds and take their
-layers by resistance. The global route stage now follows the clock tree, and it reports an
-overflow and leaves it to the detailed router. DR-13 was judged on the global route of the placement
-alone, with the clock left ideal and out of the route (top placement runs 1 to 16).
+the layer under it, so the stage names M8 as the top layer with no capacity, which leaves M8 to the power
+mesh. The floorplan stage reads the slice's abstract without its M6 obstruction, so that the router does
+not halve M7 for wide vias up to M8, and the global route stage takes M6 and M7 over each slice away by
+region adjustments, so that no signal crosses a slice. The detailed route stage blocks M6 over each slice
+again. The worst 30% of nets by slack go first through the router's rounds and take their layers by
+resistance. The global route stage follows the clock tree, and it reports an overflow and leaves it to
+the detailed router.
 
 Placement estimates long wires at M6, where they run, rather than at the platform's mixed value, which
-is about three times M7's resistance. At that value repair put repeaters on every wire across a slice,
-and since no cell can stand over a slice they stood in the channels and bands beside it, which forced
-jogs over the slice. A wire across a slice, about 215 um of M7, is driven from a buffer at its band's
-edge within the transition limit, so each crossing of the west pair is one straight net that repair
-leaves alone:
+is about three times M7's resistance. Repair buffers a long net along its straight line, and the
+legalizer pushes each buffer that lands over a slice into the nearer channel, so a chain can hop from one
+channel to the next across a slice, where the top has no horizontal layer. Each stage that repairs then
+moves every buffer at either end of such a connection to the edge of the nearer band in its own column,
+so that a chain along the row keeps its spacing and runs in the band, repairs the transitions of the moved
+buffers' nets once more and aligns the new buffers. The west pins lie level with the bands for the same
+reason: level with slice 0 they drew the APB logic into channel 0. The placement stage lets ``scan_mode``
+free of its case analysis for the port buffers and the transition repair, since both pass over a held
+input, and its net of 365 um to the reset bypass had no buffer (top placement run 21).
 
-* one buffer a mesh broadcast field in the middle band, which drives both west-arm slices, above slice 2's
-  and slice 3's pins in turn, fed from a buffer in the north band straight above it that also drives the
-  same field of the slice below it,
-* one buffer in the north band above each other mesh input pin of slices 2 and 3, and one at the middle
-  band's foot above each of their die-to-die input pins,
-* each merged return field of slices 0 to 3 as two OR2s, one in the column of slices 0 and 2 and one in
-  that of slices 1 and 3, in the north band for the mesh port and at the middle band's foot for the
-  die-to-die port, joined by a third, and a receiving buffer in the column of every other output of
-  slices 2 and 3.
-
-Repair buffers a long net along its straight line, and the legalizer pushes each buffer that lands over a
-slice into the nearer channel, so a chain can hop from one channel to the next across a slice, where the
-top has no horizontal layer. Placement moves each repair buffer on such a connection into the column of the
-cell that drives it, or the driving buffer of a single sink into the sink's column, so that a chain climbs in
-one channel and turns in a band. The west pins lie level with the middle band for the same reason: level
-with slice 0 they drew the APB logic into channel 0.
+The first five floorplans stood slices 2 and 3 in the west arm below slices 0 and 1, and laid each
+crossing of the west pair as one straight net from a buffer at one band's edge to a buffer or a merge
+gate at the other's, which repair left alone. The sixth puts every slice in the north arm (section Top),
+and has no such nets.
 
 .. list-table::
    :header-rows: 1
@@ -843,6 +794,11 @@ with slice 0 they drew the APB logic into channel 0.
      - the slice read without its M6 obstruction, so that M7 over a slice keeps all its tracks
      - 0
      - top placement run 16
+   * - sixth
+     - the eight slices in one row, no signal over a slice, buffers of crossings at the nearer band's edge,
+       bands of 51.3 um
+     - 631
+     - top placement run 21
 
 DR-13 is met in top placement run 16: its global route has no overflow on any layer. The worst slack at
 global route, with ideal clocks, is -73.0 ps, on a mesh broadcast field into slice 2 (cycle 2), and
@@ -886,9 +842,9 @@ default cut spacing breaks the V6 and V8 rules of the technology. The stack from
 V6 cuts, 34 nm apart against 45 nm, broke the rule 44,097 times in the DRC sample of top route run 6.
 
 The bumps are assumed to be 16 um pads with each net's bumps 50 um apart in both directions, the two
-nets offset by half that, and only pads wholly inside the L counted. That gives 57 ``VDD`` and 63
-``VSS`` bumps on the outline of top placement run 8. The supply sources of the IR analysis are three
-points on each M9 strap under each pad, 243 for ``VDD`` and 234 for ``VSS``, rather than one point a bump, because M9 is thin and a single point
+nets offset by half that, and only pads wholly inside the L counted. That gives 80 ``VDD`` and 73
+``VSS`` bumps on the sixth floorplan's outline. The supply sources of the IR analysis are three
+points on each M9 strap under each pad, 333 for ``VDD`` and 273 for ``VSS``, rather than one point a bump, because M9 is thin and a single point
 concentrates the current (DR-15).
 
 The static IR-drop limit of 3% of the supply is split into 0.75% for the slice and 2.25% for the top,
@@ -898,12 +854,11 @@ standard cells are counted with the activity of the testbench's workload run. Th
 given under Power grid.
 
 The top's first routed layout dropped 2.91% on ``VDD`` and 2.96% on ``VSS`` (top route run 3). The
-worst drop, 20.4 mV, lay on the mesh crossing buffers, which stood packed in one block of rows over the
-pin span of slices 0 and 1, against about 13 mV elsewhere in the north band. The placement stage now
-places the forks, the mesh crossings and the die-to-die drops a row in turn, about 30 buffers to a row, over
-12 rows for each of the first two groups and 24 for the drops. A drop probe at placement then read about
-4% at both groups, against 9 to 13% packed, where its worst over the whole die fell from 11.5% to 6.3% (top
-placement run 17, a comparison at an activity far above the workload's, not sign-off's figure).
+worst drop, 20.4 mV, lay on the west pair's mesh crossing buffers, which stood packed in one block of rows
+over the pin span of slices 0 and 1, against about 13 mV elsewhere in the north band. Spread a row in
+turn, about 30 buffers to a row, they read about 4% on a drop probe at placement, against 9 to 13% packed
+(top placement run 17, a comparison at an activity far above the workload's, not sign-off's figure). The
+sixth floorplan has no such buffers.
 
 Clock tree
 ----------

@@ -2,9 +2,7 @@
 # a connection between two cells level with a slice, one on each side of it, has no horizontal layer to run on
 # over the slice. Repair buffers a long net along its straight line, and the legalizer pushes each buffer that
 # lands over a slice into the channel on the nearer side, so one chain can hop from channel to channel across a
-# slice (top placement run 10). Each repair buffer on such a connection is moved into the column of the cell that
-# drives it, pass by pass down the chain, so the chain climbs in one channel and turns in a band. Every stage that
-# repairs runs this after its repair.
+# slice (top placement run 10). Every stage that repairs runs this after its repair.
 proc slice_outlines {block} {
   set boxes {}
   foreach inst [$block getInsts] {
@@ -50,51 +48,42 @@ proc slice_crossings {block boxes} {
   return $crossings
 }
 
-# the legalizer can push a moved buffer back across the slice where its driver's column is full, so a second
-# round moves the driving buffer of a single sink into the sink's column instead, and a last round moves the sink
-# buffer into the driver's column at the edge of the nearer band, where the rows have room
+# each buffer at either end of such a connection moves to the edge of the nearer band in its own column, so that a
+# chain of repair buffers along the row of slices keeps its spacing and runs in the band. Moved into the driver's
+# column instead, the buffers of a chain from slice 7's north end to the west edge stacked up in one channel and
+# left nets of up to 570 um (top placement run 21).
 proc align_slice_crossings {block} {
   set boxes [slice_outlines $block]
   set aligned 0
-  foreach round {sink driver band} {
-    for {set pass 0} {$pass < 20} {incr pass} {
-      set moved 0
-      foreach crossing [slice_crossings $block $boxes] {
-        lassign $crossing net driver sink driver_x sink_x
-        set rise 0
-        if {$round eq "driver"} {
-          set inst [$driver getInst]
-          set shift [expr {$sink_x - $driver_x}]
-          if {[llength [$net getITerms]] != 2} {
-            continue
-          }
-        } else {
-          set inst [$sink getInst]
-          set shift [expr {$driver_x - $sink_x}]
-        }
-        if {[$net isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED" || \
-          ![string match BUF* [[$inst getMaster] getName]]} {
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set moved 0
+    foreach crossing [slice_crossings $block $boxes] {
+      lassign $crossing net driver sink driver_x sink_x
+      if {[$net isDoNotTouch]} {
+        continue
+      }
+      foreach inst [list [$driver getInst] [$sink getInst]] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![string match BUF* [[$inst getMaster] getName]]} {
           continue
         }
         lassign [$inst getLocation] x y
-        if {$round eq "band"} {
-          foreach box $boxes {
-            if {$y > [$box yMin] && $y < [$box yMax]} {
-              set rise [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 540 - $y : [$box yMax] + 540 - $y}]
-            }
+        foreach box $boxes {
+          if {$y > [$box yMin] && $y < [$box yMax]} {
+            set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 540 : [$box yMax] + 540}]
+            $inst setLocation $x $y
+            incr moved
+            break
           }
         }
-        $inst setLocation [expr {$x + $shift}] [expr {$y + $rise}]
-        incr moved
-      }
-      incr aligned $moved
-      if {$moved == 0} {
-        break
       }
     }
-    detailed_placement
+    incr aligned $moved
+    if {$moved == 0} {
+      break
+    }
   }
+  detailed_placement
   set level_crossings [llength [slice_crossings $block $boxes]]
-  utl::info FLW 142 "$aligned repair buffers moved into their driver's column, $level_crossings connections still run\
+  utl::info FLW 142 "$aligned repair buffers moved to the nearer band's edge, $level_crossings connections still run\
  across a slice"
 }

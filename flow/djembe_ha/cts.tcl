@@ -85,8 +85,12 @@ utl::info FLW 149 "$clones clock gates cloned for registers in a second band"
 # views give the latency of the slice's own tree, and the clock gates as macro sinks on a tree of their own, and
 # balances the top's registers against the slices' registers behind their pins with a chain of delay buffers
 # ahead of the register tree.
+# the builder buffers its own long wires every 60 um, so that it balances them: the buffers that the repair below
+# put on the upper nets of the tree's east branches after the builder had balanced it clocked about 100 registers
+# there 60 to 100 ps after the rest (top placement run 21)
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -distance_between_buffers 60 \
   -sink_clustering_enable \
   -repair_clock_nets
 
@@ -351,7 +355,11 @@ repair_hold
 
 # crossings beside a slice
 # the repairs above put new buffers on long nets without regard to the slices, and three of them left nets across
-# slices 1 and 4, which were 366 of the overflow at global route (top route run 2)
+# slices 1 and 4, which were 366 of the overflow at global route (top route run 2). The nets of the moved buffers
+# are repaired once more, as at placement.
+align_slice_crossings $block
+estimate_parasitics -placement
+repair_design
 align_slice_crossings $block
 set violations [check_placement -verbose]
 if {$violations > 0} {

@@ -32,9 +32,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # slices
-# instances of ha_slice in name order: 0 and 1 at the west end of the north arm, 2 and 3 in the west arm below them,
-# 4 to 7 on along the north arm. Every slice is unmirrored, with its mesh pins on its north end and its die-to-die
-# pins on its south end, and a channel stands between every two neighbours.
+# instances of ha_slice in name order, 0 to 7 from the west, in one row. Every slice is unmirrored, with its mesh pins
+# on its north end and its die-to-die pins on its south end, and a channel stands between every two neighbours.
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ha_slice"} {
@@ -54,45 +53,41 @@ set slice_height [expr {double([$master getHeight]) / $dbu}]
 # M2 holds the rails and the cells' own wiring, so through traffic gets M4 and M6, 36.5 tracks/um. The router keeps
 # 75% of them, and a band is planned to 70% of that, 19.1 wires/um.
 # vertical tracks: M3 0.036 um (27.8/um), M5 0.048 um (20.8/um), M7 0.064 um (15.6/um, 14.6 between power straps).
-# Over a slice the top has M7 alone, about 950 tracks a slice, and every slice pin lies on a short end, so the M7
-# over a slice is free for traffic between the bands.
 # one port to a group of slices: broadcast 78 + 20 + 256 + 11 = 365, merged return 91 + 27 + 256 + 28 = 402, and per
 # slice 6 valids and credits and 9 counts and grants, so 827 wires for four slices.
-# north band (mesh port), cut west of slice 4: 827, and 101 for configuration, events and scan of the six
-# north-arm slices, 928 wires, 48.6 um.
-# middle band, between the arms and along the notch's north edge: cut east of the hub, the die-to-die port to the
-# north arm's slices 4 to 7, 827 wires, and cut west of the hub, the same port to slices 0 to 3, 827 wires, and the
-# branches of the west arm's mesh broadcast from slice 2's column to slice 3's, 365 wires, and the feeds of the
-# die-to-die drops, so 1,300 wires, 68 um. The mesh port reaches the west arm's north ends from the north band on M7
-# over slices 0 and 1, and the die-to-die port reaches its south ends on M7 over slices 2 and 3.
-# south band, under the west arm: no traffic runs along it. It holds the turns from M7 down to the die-to-die pins on
-# the south ends of slices 2 and 3, about 300 wires at a time where the turns of neighbouring pins overlap, 16.2 um.
-# notch west band, north-south from the die-to-die pins to the hub: 827 wires, 24.9 um.
+# every slice pin lies on a short end that faces a band, so no top signal crosses a slice. A wire there can take no
+# repeater, and the crossings of make signoff run 1, with two slices in a west arm below the first two, ran
+# unbuffered for a slice's length and reached 0.8 ns of transition against the 150 ps limit.
+# the returns of slices 0 to 3 and of 4 to 7 are merged apart (an OR4 for each group and a gate that joins them), so
+# a cut through channel 1 or 5 carries a group's returns twice, once each way.
+# north band (mesh port): 1,249 wires at channel 1, 65.4 um (1,056 at the centre line), 67.5 um.
+# middle band (die-to-die port): 1,384 wires at channel 1, 72.5 um (1,108 at the centre line), 72.9 um. At 51.3 um
+# each, the global route overflowed by 631, 599 of it on M6 (top placement run 21).
 # the ports hold about 2,200 um2 of cells and the register block about 300 um2, under 10% of any band, so the cut
-# sets every band. The west band takes the register block, clocks, resets and scan (160 pins).
+# sets every band. The west arm takes the register block, and the west edge the clocks, resets, APB and scan (161
+# pins).
 set channel 11.88
 set west_band 10.8
 set east_margin 5.4
-set notch_west_band 24.84
-set middle_band 68.04
-set north_band 48.6
-set south_band 16.2
+set middle_band 72.9
+set north_band 67.5
+set west_arm 54.0
 
 # outline
-# an L: six slices in the north arm, two in the west arm below the first two, and the middle band between the arms. The notch at the south-east holds the neighbor's die-to-die adapter, and its north edge lies
-# level with the middle band. Slice origins are on a 0.144 um grid (M3 and M5 pitches), so their pins stay on the
-# top's tracks.
+# an L: the eight slices in the north arm, the middle band under them, and the west arm under the middle band from the
+# west edge to the middle of the first channel. The notch at the south-east holds the neighbor's die-to-die adapter,
+# and its north edge lies along the middle band. Slice origins are on a 0.144 um grid (M3 and M5 pitches), so their
+# pins stay on the top's tracks.
 set pin_grid 0.144
 set margin 1.08
 set slice_pitch [expr {ceil($slice_width / $pin_grid) * $pin_grid}]
 set channel [expr {floor($channel / $pin_grid) * $pin_grid}]
 set step [expr {$slice_pitch + $channel}]
 set west_band [expr {ceil($west_band / $pin_grid) * $pin_grid}]
-set width [expr {$west_band + 6 * $slice_pitch + 5 * $channel + $east_margin}]
-set notch_x [expr {$west_band + 2 * $slice_pitch + $channel + $notch_west_band}]
-set west_arm_y [expr {ceil(($margin + $south_band) / $pin_grid) * $pin_grid}]
-set north_arm_y [expr {ceil(($west_arm_y + $slice_height + $middle_band) / $pin_grid) * $pin_grid}]
-set notch_y [expr {round(($north_arm_y - $middle_band) / 0.27) * 0.27}]
+set width [expr {$west_band + 8 * $slice_pitch + 7 * $channel + $east_margin}]
+set notch_x [expr {$west_band + $slice_pitch + $channel / 2}]
+set notch_y [expr {round($west_arm / 0.27) * 0.27}]
+set north_arm_y [expr {ceil(($notch_y + $middle_band) / $pin_grid) * $pin_grid}]
 set height [expr {round(($north_arm_y + $slice_height + $north_band) / 0.27) * 0.27}]
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $notch_x 0 $notch_x $notch_y $width $notch_y $width $height 0 $height] \
@@ -104,13 +99,9 @@ utl::info FLW 111 [format "die %.2f x %.2f um, notch %.2f x %.2f um, west arm %.
   $width $height [expr {$width - $notch_x}] $notch_y $notch_x [expr {$height - $notch_y}]]
 
 # slice placement
-# the north arm's slices in the order 0, 1, 4, 5, 6, 7 from the west, and 2 and 3 below 0 and 1
-set places [list 0 $north_arm_y 1 $north_arm_y 0 $west_arm_y 1 $west_arm_y 2 $north_arm_y 3 $north_arm_y \
-  4 $north_arm_y 5 $north_arm_y]
 set index 0
-foreach {column y} $places {
-  place_macro -macro_name [lindex $slices $index] -location [list [expr {$west_band + $column * $step}] $y] \
-    -orientation R0
+foreach name $slices {
+  place_macro -macro_name $name -location [list [expr {$west_band + $index * $step}] $north_arm_y] -orientation R0
   incr index
 }
 foreach name $slices {
@@ -119,7 +110,7 @@ foreach name $slices {
     [expr {double([$box yMin]) / $dbu}] [[$block findInst $name] getOrient]]
 }
 set first_channel [expr {$west_band + ($slice_width + $slice_pitch + $channel) / 2}]
-set last_channel [expr {$first_channel + 4 * $step}]
+set last_channel [expr {$first_channel + 6 * $step}]
 
 # rows, keep-outs and taps
 # rows stop 1.08 um from a slice's long edges and 0.54 um from its pin ends, so 9.72 um of rows remain in each
@@ -218,12 +209,14 @@ foreach name $mesh {
   incr index
 }
 
-# die-to-die port along the notch, up its west edge and east along its north edge, request pins at the inner corner
+# die-to-die port along the notch, up its west edge and east along its north edge, request pins at the die's centre
+# line, where the port's queues stand with four slices on each side
 set west_length [expr {$notch_y - 2 * $margin}]
 set north_length [expr {$width - $notch_x - 2 * $margin}]
 set d2d_count [llength [get_ports d2d_*]]
 set corner [expr {round($d2d_count * $west_length / ($west_length + $north_length))}]
-set d2d [port_order d2d $corner]
+set centre [expr {round($d2d_count * ($west_length + $width / 2 - $notch_x - $margin) / ($west_length + $north_length))}]
+set d2d [port_order d2d $centre]
 set step [expr {($west_length + $north_length) / $d2d_count}]
 set index 0
 foreach name $d2d {
@@ -236,25 +229,30 @@ foreach name $d2d {
   incr index
 }
 
-# west edge: every pin lies level with the middle band, clocks and resets at its north edge, where the clock trunk
-# starts, APB below them and scan at the south. Pins level with slice 0 drew the APB logic into channel 0, and its
-# nets then ran across slice 0, where the top has no horizontal layer (top placement run 9).
-set west {}
-foreach pattern {clk_core core_rst_n pclk presetn apb_p* scan_en scan_mode scan_in* scan_out*} {
+# west edge
+# clocks, resets, APB and scan_mode lie level with the middle band and the west arm, clocks and resets at the middle
+# band's north edge, where the clock trunk starts. Pins level with slice 0 drew the APB logic into channel 0, and its
+# nets then ran across slice 0, where the top has no horizontal layer (top placement run 9). scan_en and the chain
+# ends lie level with the north band, where the slices' scan pins are: from the west arm, a functional-mode chain
+# end from slice 7 missed its budget by 118.3 ps (top placement run 21).
+proc edge_column {patterns y step} {
   set names {}
-  foreach pin [get_ports $pattern] {
-    lappend names [get_full_name $pin]
+  foreach pattern $patterns {
+    set group {}
+    foreach pin [get_ports $pattern] {
+      lappend group [get_full_name $pin]
+    }
+    lappend names {*}[lsort -dictionary $group]
   }
-  lappend west {*}[lsort -dictionary $names]
+  set index 0
+  foreach name $names {
+    edge_pin $name west 0 [expr {$y + $index * $step}] $index
+    incr index
+  }
 }
 set step 0.384
-set y [expr {$north_arm_y - $margin - 0.5 * $step}]
-set index 0
-foreach name $west {
-  edge_pin $name west 0 $y $index
-  set y [expr {$y - $step}]
-  incr index
-}
+edge_column {clk_core core_rst_n pclk presetn apb_p* scan_mode} [expr {$north_arm_y - $margin - 0.5 * $step}] -$step
+edge_column {scan_en scan_in* scan_out*} [expr {$north_arm_y + $slice_height + $margin + 0.5 * $step}] $step
 
 set unplaced 0
 foreach term [$block getBTerms] {

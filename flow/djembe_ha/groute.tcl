@@ -9,16 +9,13 @@ set_propagated_clock [all_clocks]
 # layers
 # signals on M2 to M7, clocks from M4. The first route overflowed most on M2 and M3, at the cells' pins in the
 # channels and bands, while M6 and M7 carried 13% of their tracks. M2 and M3 keep room for the rails and pin access,
-# and the long buses go to M4 to M7, which keep nearly all their tracks because their runs are straight. M7 keeps
-# every track, because over a slice it is the top's only layer and carries the west arm's mesh traffic as straight
-# runs between the north and middle bands, at about 90% of its tracks over slices 0 and 1.
+# and the long buses go to M4 to M7, which keep nearly all their tracks because their runs are straight.
 #
 # the global router takes the top signal layer over a block as blocked whenever the block's obstructions reach the
-# layer below it, so with M7 as the top layer it gave the top no track over any slice and every crossing between
-# the bands was pushed into the channels. M8 is therefore named as the top layer with all its capacity taken away,
-# which frees M7 over the slices and leaves M8 to the power mesh. With M7 free, what overflowed was horizontal, in
-# the rows of the north band just above the slices' pin ends, by one to three wires a gcell edge (top placement
-# run 11). A gcell edge holds a whole number of tracks, so M2 keeps 8 of its 14, M4 11 of 11 and M6 all 8.
+# layer below it. M8 is named as the top layer with all its capacity taken away, which leaves M8 to the power mesh,
+# and M7 over the slices is taken away by the region adjustments below. With M7 free, what overflowed was
+# horizontal, in the rows of the north band just above the slices' pin ends, by one to three wires a gcell edge (top
+# placement run 11). A gcell edge holds a whole number of tracks, so M2 keeps 8 of its 14, M4 11 of 11 and M6 all 8.
 set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3 0.3
@@ -28,15 +25,20 @@ set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 
+# over the slices
 # the slices' abstract is read without its M6 obstruction (see the floorplan stage), so M6 over each slice is taken
-# away here
+# away here, and M7 too: no top signal crosses a slice, because a wire there can take no repeater. The west arm's
+# crossings of make signoff run 1 ran unbuffered for a slice's length and reached 0.8 ns of transition.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ha_slice"} {
     set box [$inst getBBox]
-    set_global_routing_region_adjustment [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] -layer M6 -adjustment 1.0
+    set outline [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    foreach layer {M6 M7} {
+      set_global_routing_region_adjustment $outline -layer $layer -adjustment 1.0
+    }
   }
 }
 

@@ -82,16 +82,22 @@ foreach inst [$block getInsts] {
 }
 set north_arm_top 0
 set north_arm_bottom [[$block getDieArea] yMax]
-set west_arm_top 0
 foreach slice $slices {
   set box [$slice getBBox]
-  if {[$box yMin] > [[$block getDieArea] yMax] / 4} {
-    set north_arm_top [expr {max($north_arm_top, [$box yMax])}]
-    set north_arm_bottom [expr {min($north_arm_bottom, [$box yMin])}]
-  } else {
-    set west_arm_top [expr {max($west_arm_top, [$box yMax])}]
+  set north_arm_top [expr {max($north_arm_top, [$box yMax])}]
+  set north_arm_bottom [expr {min($north_arm_bottom, [$box yMin])}]
+}
+
+# the notch's north edge, from the die's outline
+set notch_y 0
+set corners [[$block getDieAreaPolygon] getPoints]
+for {set i 0} {$i < [$corners size]} {incr i} {
+  set point [$corners get $i]
+  if {[$point x] > 0 && [$point x] < [[$block getDieArea] xMax] && [$point y] > 0} {
+    set notch_y [$point y]
   }
 }
+set middle_band_y [expr {($notch_y + $north_arm_bottom) / 2}]
 
 proc arbiter_cells {block index} {
   set members {}
@@ -181,29 +187,13 @@ proc hold_cluster {block label cells x y} {
     [expr {double($y_low) / $dbu}]]
 }
 
-# the die-to-die cluster sits instead just east of the west channel's mouth. The flits of that channel's four slices
-# return through one more level of the merge and a turn at the hub, and with the cluster at its nearest point their
-# cycle-7 hop had 200 ps less slack than the east slices' while the arbiter loop had 540 ps to spare.
 set core [$block getCoreArea]
-set west_arm {}
-foreach slice $slices {
-  set box [$slice getBBox]
-  if {[$box yMax] <= $west_arm_top} {
-    lappend west_arm [list [$box xMin] [$box xMax]]
-  }
-}
-set west_arm [lsort -integer -index 0 $west_arm]
-set west_channel [list [lindex $west_arm 0 1] [lindex $west_arm 1 0]]
 set held {}
-foreach port {mesh d2d} index {0 1} y [list [expr {($north_arm_top + [$core yMax]) / 2}] \
-  [expr {($west_arm_top + $north_arm_bottom) / 2}]] {
+foreach port {mesh d2d} index {0 1} y [list [expr {($north_arm_top + [$core yMax]) / 2}] $middle_band_y] {
   set cells [arbiter_cells $block $index]
   lassign [nearest_x $block $slices ${port}_tx_*_grant $y] x reach
   utl::info FLW 129 [format "%s grant pins within %.1f um of x %.1f" $port [expr {double($reach) / $dbu}] \
     [expr {double($x) / $dbu}]]
-  if {$port eq "d2d"} {
-    set x [expr {round(([lindex $west_channel 0] + [lindex $west_channel 1]) / 2.0 + 11 * $dbu)}]
-  }
   hold_cluster $block "$port arbiters" $cells $x $y
   lappend held {*}$cells
 }
@@ -230,217 +220,10 @@ hold_cluster $block "mesh hash masks" $masks [lindex $request_x [expr {[llength 
   [expr {($north_arm_top + [$core yMax]) / 2}]
 lappend held {*}$masks
 
-# west arm
-# slices 2 and 3 stand below slices 0 and 1, unmirrored, so every pin of a west-arm slice lies in the column of the
-# same pin on the slice above it. Their mesh traffic crosses that slice, and their die-to-die traffic their own,
-# on M7, the only layer that the top has over a slice.
-set west_slices {}
-foreach slice $slices {
-  if {[[$slice getBBox] yMax] <= $west_arm_top} {
-    lappend west_slices [list [[$slice getBBox] xMin] $slice]
-  }
-}
-set west_slices [lsort -integer -index 0 $west_slices]
-set first [lindex $west_slices 0 1]
-set second [lindex $west_slices 1 1]
-set above [dict create]
-foreach lower [list $first $second] {
-  foreach slice $slices {
-    if {$slice ne $lower && [[$slice getBBox] xMin] == [[$lower getBBox] xMin]} {
-      dict set above [$lower getName] $slice
-    }
-  }
-}
-
-proc pin_x {iterm} {
-  set box [$iterm getBBox]
-  return [expr {([$box xMin] + [$box xMax]) / 2}]
-}
-
-# merged returns of the west arm
-# synthesis merges each field of a port's returns from slices 0 to 3 in one OR4, which the placer put beside the
-# pins of slices 1 and 3, so that the returns of slices 0 and 2 ran two wires a field along the band and the
-# crossings from slice 2 took the channels (top placement run 14). Each OR4 becomes two OR2s, each held in the column
-# of its pair's pins, and a third that joins them, so that one wire a field leaves each column. The mesh pairs stand
-# in the north band above slices 0 and 1, where the returns of slices 2 and 3 arrive, and the die-to-die pairs at
-# the foot of the middle band, where those returns arrive over slices 2 and 3.
-set returns [dict create]
-foreach slice [list $first $second {*}[dict values $above]] {
-  foreach iterm [$slice getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      dict set returns [[$iterm getNet] getName] $iterm
-    }
-  }
-}
-set pairs [dict create]
-set merged 0
-foreach inst [$block getInsts] {
-  if {![regexp {^OR4x[0-9]+_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> vt]} {
-    continue
-  }
-  set sources [dict create]
-  foreach pin {A B C D} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net ne "NULL" && [dict exists $returns [$net getName]]} {
-      set iterm [dict get $returns [$net getName]]
-      dict set sources [[$iterm getInst] getName] $iterm
-    }
-  }
-  if {[dict size $sources] != 4} {
-    continue
-  }
-  set name [$inst getName]
-  set output [[$inst findITerm Y] getNet]
-  odb::dbInst_destroy $inst
-  set halves {}
-  foreach lower [list $first $second] {
-    set upper_pin [dict get $sources [[dict get $above [$lower getName]] getName]]
-    set lower_pin [dict get $sources [$lower getName]]
-    set y [expr {[string match mesh_* [[$lower_pin getMTerm] getName]] ? $north_arm_top : $west_arm_top}]
-    set half [odb::dbInst_create $block [$db findMaster OR2x2_ASAP7_75t_$vt] "${name}_pair[llength $halves]"]
-    set half_net [odb::dbNet_create $block "${name}_pair[llength $halves]"]
-    [$half findITerm A] connect [$upper_pin getNet]
-    [$half findITerm B] connect [$lower_pin getNet]
-    [$half findITerm Y] connect $half_net
-    $half setLocation [pin_x $lower_pin] [expr {$y + (6 + $merged % 4) * 270}]
-    $half setPlacementStatus FIRM
-    dict set pairs [$half getName] $half
-    lappend halves $half_net
-  }
-  set join [odb::dbInst_create $block [$db findMaster OR2x2_ASAP7_75t_$vt] $name]
-  [$join findITerm A] connect [lindex $halves 0]
-  [$join findITerm B] connect [lindex $halves 1]
-  [$join findITerm Y] connect $output
-  incr merged
-}
-utl::info FLW 191 "$merged merged return fields of slices 0 to 3 split into pairs by column"
-lappend held {*}[dict values $pairs]
-
-# mesh broadcast to the west arm
-# slices 2 and 3 take the mesh port's broadcast fields at their north ends. Each field gets one buffer in the middle
-# band driving both slices, so that one wire a field crosses to the west arm. The fields cross over slice 0 and
-# slice 1 in turn, so that each carries half of them beside its pair's returns, about 600 wires in the 55 um of its
-# pin span against 800 tracks; all over slice 0, they filled its M7 (top placement run 14). The branch to the other
-# slice runs along the middle band.
-# the forks and the crossing buffers below are spread over rows, a buffer a row in turn along the pins, about 30 to
-# a row: twelve rows for the 365 forks and as many mesh crossings, and 24 for the 742 die-to-die drops. Packed into
-# the fewest rows, they drew their switching current from a few rails, and the top's static drop peaked there (top
-# route run 6).
-set spread_rows 12
-set fork_y [expr {$west_arm_top + 26 * 270}]
-set fields {}
-foreach iterm [$first getITerms] {
-  set pin [[$iterm getMTerm] getName]
-  set net [$iterm getNet]
-  if {[string match mesh_rx_* $pin] && $net ne "NULL" && [[$second findITerm $pin] getNet] eq $net} {
-    lappend fields [list [pin_x $iterm] $pin]
-  }
-}
-set forks {}
-foreach field [lsort -integer -index 0 $fields] {
-  set pin [lindex $field 1]
-  set under [expr {[llength $forks] % 2 ? $second : $first}]
-  set x [pin_x [$under findITerm $pin]]
-  set y [expr {$fork_y + [llength $forks] % $spread_rows * 270}]
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
-    -load_pins [list "[$first getName]/$pin" "[$second getName]/$pin"] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name mesh_fork]]
-  $buffer setPlacementStatus FIRM
-  lappend forks [list $buffer $under $pin]
-}
-utl::info FLW 140 "[llength $forks] mesh broadcast fields forked over [$first getName] and [$second getName]"
-foreach fork $forks {
-  lappend held [lindex $fork 0]
-}
-
-# crossings over the west arm
-# a wire across a slice runs on M7 alone and can take no repeater, because no cell stands over a slice. Repair put
-# the repeaters of the west arm's crossings into channel 1 and the channel between slices 2 and 3, about 800 of them
-# in 12 um, and the jogs to reach them ran over the slices, where the top has no horizontal layer (top placement
-# run 5). So each crossing is one straight net that repair leaves alone, about 245 um of M7, from a cell held in the
-# pin's column at each end: a buffer in the north band for each mesh fork and each other mesh input, which also
-# drives the same field's pin of the slice below it, a buffer at the middle band's foot above each die-to-die
-# input, and a pair OR2 or a receiving buffer for each output.
-proc crossing {block loads x y name} {
-  set dbu [$block getDbUnitsPerMicron]
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name]]
-  $buffer setPlacementStatus FIRM
-  return $buffer
-}
-
-# the mesh crossing buffers stand 20 rows into the north band, because in its first rows they filled the band's
-# lowest rows over slice 0's pin end, and their feeds and slice 0's own pins overflowed there (top placement run 13)
-set north_edge_y [expr {$north_arm_top + 20 * 270}]
-set drop_y [expr {$west_arm_top + 270}]
-set crossings {}
-set straight {}
-foreach fork $forks {
-  lassign $fork buffer under pin
-  set loads [list "[$buffer getName]/A"]
-  set upper [dict get $above [$under getName]]
-  if {[[$upper findITerm $pin] getNet] eq [[$buffer findITerm A] getNet]} {
-    lappend loads "[$upper getName]/$pin"
-  }
-  set y [expr {$north_edge_y + [llength $crossings] % $spread_rows * 270}]
-  lappend crossings [crossing $block $loads [lindex [$buffer getLocation] 0] $y mesh_cross]
-  lappend straight [[$buffer findITerm A] getNet]
-}
-set receivers 0
-foreach slice [list $first $second] {
-  foreach iterm [$slice getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    set net [$iterm getNet]
-    if {![regexp {^(mesh|d2d)_} $pin -> port] || $net eq "NULL" || [$net isDoNotTouch]} {
-      continue
-    }
-    set x [pin_x $iterm]
-    if {[$iterm isInputSignal]} {
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && [string match mesh_fork* [[$driver getInst] getName]]} {
-        continue
-      }
-      if {$port eq "mesh"} {
-        set y [expr {$north_edge_y + [llength $crossings] % $spread_rows * 270}]
-      } else {
-        set y [expr {$drop_y + [llength $crossings] % (2 * $spread_rows) * 270}]
-      }
-      lappend crossings [crossing $block [list "[$slice getName]/$pin"] $x $y ${port}_drop]
-      lappend straight [$iterm getNet]
-      continue
-    }
-    set loads {}
-    foreach sink [$net getITerms] {
-      if {[$sink isInputSignal]} {
-        lappend loads [[$sink getInst] getName]
-      }
-    }
-    if {![llength $loads]} {
-      continue
-    }
-    if {[llength $loads] != 1 || ![dict exists $pairs [lindex $loads 0]]} {
-      set y [expr {($port eq "mesh" ? $north_arm_top : $west_arm_top) + 12 * 270}]
-      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
-        -net [get_nets -of_objects [get_pins "[$slice getName]/$pin"]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${port}_rise]]
-      $buffer setPlacementStatus FIRM
-      lappend crossings $buffer
-      incr receivers
-    }
-    lappend straight [$iterm getNet]
-  }
-}
-foreach net $straight {
-  $net setDoNotTouch 1
-}
-utl::info FLW 141 "[llength $crossings] crossing buffers ($receivers receiving), [llength $straight] straight nets over\
- the west arm"
-lappend held {*}$crossings
-
 # core reset synchronizer
 # its output is the synchronous reset of about 5,000 clk_core flops of the top, from the west band to the east
-# margin. Left beside the reset pin on the west edge, the far end of that tree missed by 45 ps. Held in the middle
-# band on the die's centre line, no flop is more than about 280 um away.
+# margin. Left beside the reset pin on the west edge, the far end of that tree missed by 45 ps, so it is held in the
+# middle band on the die's centre line.
 set reset_cells {}
 foreach inst [$block getInsts] {
   if {[string match {u_core_reset.*} [$inst getName]]} {
@@ -448,7 +231,7 @@ foreach inst [$block getInsts] {
   }
 }
 hold_cluster $block "core reset synchronizer" $reset_cells [expr {([$core xMin] + [$core xMax]) / 2}] \
-  [expr {($west_arm_top + $north_arm_bottom) / 2}]
+  $middle_band_y
 lappend held {*}$reset_cells
 
 # global placement
@@ -516,15 +299,24 @@ for {set chain 0} {$chain < 4} {incr chain} {
 stitch $block 36 $apb_flops
 
 # port buffers
-# buffer_ports passes over the clocks, which the tree will drive
+# buffer_ports passes over the clocks, which the tree will drive, and over inputs held by case analysis, so
+# scan_mode is let free for the buffers and the transitions' repair: held, its 365 um net to the reset bypass at the
+# die's centre line got no buffer and 716 ps of transition (top placement run 21)
+unset_case_analysis [get_ports scan_mode]
 buffer_ports -inputs -outputs
 
 # repair
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -skip_last_gasp
 
 # crossings beside a slice
+# the buffers that the alignment moves leave their nets unrepaired, up to 406 um and 430 ps (top placement run 21),
+# so the transitions are repaired once more and the new buffers aligned
+align_slice_crossings $block
+estimate_parasitics -placement
+repair_design
 align_slice_crossings $block
 
 optimize_mirroring
