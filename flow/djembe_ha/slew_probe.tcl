@@ -1,7 +1,8 @@
 # pins over the transition limit at the slow corner, counted by the kind of their net's driver (a slice's output
-# pin, a top cell or a port), by whether the net is held do-not-touch (kept from every repair) and by the net's extent (the half-perimeter of its pins' box), on a placed or later
-# database with the placement stage's wire estimate (M6 for signal wires, M5 for the clock). A net is counted once,
-# at its worst pin. Nets over 250 ps are listed with their driver's cell.
+# pin, a top cell or a port), by whether the net is held do-not-touch (kept from every repair) and by the net's
+# extent (the half-perimeter of its pins' box), on a placed or later database with the placement stage's wire
+# estimate (M6 for signal wires, M5 for the clock). A net is counted once, at its worst pin. Nets over 250 ps are
+# listed with their driver's cell.
 source flow/djembe_ha/load.tcl
 load_stage $::env(PROBE_DATABASE)
 read_constraints
