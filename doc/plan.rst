@@ -799,6 +799,10 @@ and has no such nets.
        bands of 51.3 um
      - 631
      - top placement run 21
+   * - sixth
+     - bands of 67.5 and 72.9 um, sized from the cuts through channels 1 and 5
+     - 0
+     - top placement run 22
 
 DR-13 is met in top placement run 16: its global route has no overflow on any layer. The worst slack at
 global route, with ideal clocks, is -73.0 ps, on a mesh broadcast field into slice 2 (cycle 2), and

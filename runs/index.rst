@@ -680,6 +680,28 @@ once a clock tree is built. DRC is not counted before detailed routing.
      - 2,776 (router, fourth round)
      - not recorded
      - 45,916 (before routing)
+   * - `top placement run 21 <top_place_21.rst>`_
+     - ``djembe_ha``, sixth floorplan, the eight slices in one row, bands of 51.3 um
+     - 0b7975d with the bands, scan pins, repairs and tree of its record
+     - global route, stopped after its setup repair
+     - -388.3 (SS, global route, after setup repair)
+     - -526,823.2
+     - -84.7 (SS, global route, before repair)
+     - 631
+     - not run
+     - not recorded
+     - 38,652 (placement)
+   * - `top placement run 22 <top_place_22.rst>`_
+     - ``djembe_ha``, sixth floorplan, bands of 67.5 and 72.9 um
+     - 0b7975d
+     - global route
+     - -50.1 (SS, global route, after repair)
+     - -379.2
+     - -6.2 (FF, global route, after repair)
+     - 0
+     - not run
+     - 99,718 (design, with the slices)
+     - 38,366 (placement)
 
 From top placement run 5 on, the top's placement estimates long wires at M6 rather than at the platform's mixed
 value, so its placement slack reads better than that of earlier runs for the same paths. The slack at global route
@@ -703,6 +725,7 @@ changed nets routed around the kept wires and the repairs run again after legali
 
 The layout pictures of the placed levels are `ha_slice_placed.png <ha_slice_placed.png>`_ (slice placement
 run 4a), `ha_slice_placed_run2.png <ha_slice_placed_run2.png>`_ (slice placement run 2, pins on the east edge),
+`djembe_ha_placed_run22.png <djembe_ha_placed_run22.png>`_ (top placement run 22, the sixth floorplan),
 `djembe_ha_placed.png <djembe_ha_placed.png>`_ (top placement run 16),
 `djembe_ha_placed_run2.png <djembe_ha_placed_run2.png>`_ (top placement run 2) and
 `djembe_ha_placed_run1.png <djembe_ha_placed_run1.png>`_ (top placement run 1).

@@ -43,18 +43,6 @@ sources.VDD = [
   ["M9", 19.980, 319.600],
   ["M9", 19.980, 325.000],
   ["M9", 19.980, 330.400],
-  ["M9", 30.780, 369.600],
-  ["M9", 30.780, 375.000],
-  ["M9", 30.780, 380.400],
-  ["M9", 19.980, 369.600],
-  ["M9", 19.980, 375.000],
-  ["M9", 19.980, 380.400],
-  ["M9", 30.780, 419.600],
-  ["M9", 30.780, 425.000],
-  ["M9", 30.780, 430.400],
-  ["M9", 19.980, 419.600],
-  ["M9", 19.980, 425.000],
-  ["M9", 19.980, 430.400],
   ["M9", 73.980, 19.600],
   ["M9", 73.980, 25.000],
   ["M9", 73.980, 30.400],
@@ -76,15 +64,6 @@ sources.VDD = [
   ["M9", 73.980, 319.600],
   ["M9", 73.980, 325.000],
   ["M9", 73.980, 330.400],
-  ["M9", 73.980, 369.600],
-  ["M9", 73.980, 375.000],
-  ["M9", 73.980, 380.400],
-  ["M9", 73.980, 419.600],
-  ["M9", 73.980, 425.000],
-  ["M9", 73.980, 430.400],
-  ["M9", 127.980, 19.600],
-  ["M9", 127.980, 25.000],
-  ["M9", 127.980, 30.400],
   ["M9", 127.980, 69.600],
   ["M9", 127.980, 75.000],
   ["M9", 127.980, 80.400],
@@ -103,12 +82,24 @@ sources.VDD = [
   ["M9", 127.980, 319.600],
   ["M9", 127.980, 325.000],
   ["M9", 127.980, 330.400],
-  ["M9", 127.980, 369.600],
-  ["M9", 127.980, 375.000],
-  ["M9", 127.980, 380.400],
-  ["M9", 127.980, 419.600],
-  ["M9", 127.980, 425.000],
-  ["M9", 127.980, 430.400],
+  ["M9", 181.980, 69.600],
+  ["M9", 181.980, 75.000],
+  ["M9", 181.980, 80.400],
+  ["M9", 171.180, 69.600],
+  ["M9", 171.180, 75.000],
+  ["M9", 171.180, 80.400],
+  ["M9", 181.980, 119.600],
+  ["M9", 181.980, 125.000],
+  ["M9", 181.980, 130.400],
+  ["M9", 171.180, 119.600],
+  ["M9", 171.180, 125.000],
+  ["M9", 171.180, 130.400],
+  ["M9", 181.980, 169.600],
+  ["M9", 181.980, 175.000],
+  ["M9", 181.980, 180.400],
+  ["M9", 171.180, 169.600],
+  ["M9", 171.180, 175.000],
+  ["M9", 171.180, 180.400],
   ["M9", 181.980, 219.600],
   ["M9", 181.980, 225.000],
   ["M9", 181.980, 230.400],
@@ -127,18 +118,15 @@ sources.VDD = [
   ["M9", 171.180, 319.600],
   ["M9", 171.180, 325.000],
   ["M9", 171.180, 330.400],
-  ["M9", 181.980, 369.600],
-  ["M9", 181.980, 375.000],
-  ["M9", 181.980, 380.400],
-  ["M9", 171.180, 369.600],
-  ["M9", 171.180, 375.000],
-  ["M9", 171.180, 380.400],
-  ["M9", 181.980, 419.600],
-  ["M9", 181.980, 425.000],
-  ["M9", 181.980, 430.400],
-  ["M9", 171.180, 419.600],
-  ["M9", 171.180, 425.000],
-  ["M9", 171.180, 430.400],
+  ["M9", 225.180, 69.600],
+  ["M9", 225.180, 75.000],
+  ["M9", 225.180, 80.400],
+  ["M9", 225.180, 119.600],
+  ["M9", 225.180, 125.000],
+  ["M9", 225.180, 130.400],
+  ["M9", 225.180, 169.600],
+  ["M9", 225.180, 175.000],
+  ["M9", 225.180, 180.400],
   ["M9", 225.180, 219.600],
   ["M9", 225.180, 225.000],
   ["M9", 225.180, 230.400],
@@ -148,12 +136,24 @@ sources.VDD = [
   ["M9", 225.180, 319.600],
   ["M9", 225.180, 325.000],
   ["M9", 225.180, 330.400],
-  ["M9", 225.180, 369.600],
-  ["M9", 225.180, 375.000],
-  ["M9", 225.180, 380.400],
-  ["M9", 225.180, 419.600],
-  ["M9", 225.180, 425.000],
-  ["M9", 225.180, 430.400],
+  ["M9", 279.180, 69.600],
+  ["M9", 279.180, 75.000],
+  ["M9", 279.180, 80.400],
+  ["M9", 268.380, 69.600],
+  ["M9", 268.380, 75.000],
+  ["M9", 268.380, 80.400],
+  ["M9", 279.180, 119.600],
+  ["M9", 279.180, 125.000],
+  ["M9", 279.180, 130.400],
+  ["M9", 268.380, 119.600],
+  ["M9", 268.380, 125.000],
+  ["M9", 268.380, 130.400],
+  ["M9", 279.180, 169.600],
+  ["M9", 279.180, 175.000],
+  ["M9", 279.180, 180.400],
+  ["M9", 268.380, 169.600],
+  ["M9", 268.380, 175.000],
+  ["M9", 268.380, 180.400],
   ["M9", 279.180, 219.600],
   ["M9", 279.180, 225.000],
   ["M9", 279.180, 230.400],
@@ -172,18 +172,15 @@ sources.VDD = [
   ["M9", 268.380, 319.600],
   ["M9", 268.380, 325.000],
   ["M9", 268.380, 330.400],
-  ["M9", 279.180, 369.600],
-  ["M9", 279.180, 375.000],
-  ["M9", 279.180, 380.400],
-  ["M9", 268.380, 369.600],
-  ["M9", 268.380, 375.000],
-  ["M9", 268.380, 380.400],
-  ["M9", 279.180, 419.600],
-  ["M9", 279.180, 425.000],
-  ["M9", 279.180, 430.400],
-  ["M9", 268.380, 419.600],
-  ["M9", 268.380, 425.000],
-  ["M9", 268.380, 430.400],
+  ["M9", 322.380, 69.600],
+  ["M9", 322.380, 75.000],
+  ["M9", 322.380, 80.400],
+  ["M9", 322.380, 119.600],
+  ["M9", 322.380, 125.000],
+  ["M9", 322.380, 130.400],
+  ["M9", 322.380, 169.600],
+  ["M9", 322.380, 175.000],
+  ["M9", 322.380, 180.400],
   ["M9", 322.380, 219.600],
   ["M9", 322.380, 225.000],
   ["M9", 322.380, 230.400],
@@ -193,12 +190,15 @@ sources.VDD = [
   ["M9", 322.380, 319.600],
   ["M9", 322.380, 325.000],
   ["M9", 322.380, 330.400],
-  ["M9", 322.380, 369.600],
-  ["M9", 322.380, 375.000],
-  ["M9", 322.380, 380.400],
-  ["M9", 322.380, 419.600],
-  ["M9", 322.380, 425.000],
-  ["M9", 322.380, 430.400],
+  ["M9", 376.380, 69.600],
+  ["M9", 376.380, 75.000],
+  ["M9", 376.380, 80.400],
+  ["M9", 376.380, 119.600],
+  ["M9", 376.380, 125.000],
+  ["M9", 376.380, 130.400],
+  ["M9", 376.380, 169.600],
+  ["M9", 376.380, 175.000],
+  ["M9", 376.380, 180.400],
   ["M9", 376.380, 219.600],
   ["M9", 376.380, 225.000],
   ["M9", 376.380, 230.400],
@@ -208,12 +208,24 @@ sources.VDD = [
   ["M9", 376.380, 319.600],
   ["M9", 376.380, 325.000],
   ["M9", 376.380, 330.400],
-  ["M9", 376.380, 369.600],
-  ["M9", 376.380, 375.000],
-  ["M9", 376.380, 380.400],
-  ["M9", 376.380, 419.600],
-  ["M9", 376.380, 425.000],
-  ["M9", 376.380, 430.400],
+  ["M9", 430.380, 69.600],
+  ["M9", 430.380, 75.000],
+  ["M9", 430.380, 80.400],
+  ["M9", 419.580, 69.600],
+  ["M9", 419.580, 75.000],
+  ["M9", 419.580, 80.400],
+  ["M9", 430.380, 119.600],
+  ["M9", 430.380, 125.000],
+  ["M9", 430.380, 130.400],
+  ["M9", 419.580, 119.600],
+  ["M9", 419.580, 125.000],
+  ["M9", 419.580, 130.400],
+  ["M9", 430.380, 169.600],
+  ["M9", 430.380, 175.000],
+  ["M9", 430.380, 180.400],
+  ["M9", 419.580, 169.600],
+  ["M9", 419.580, 175.000],
+  ["M9", 419.580, 180.400],
   ["M9", 430.380, 219.600],
   ["M9", 430.380, 225.000],
   ["M9", 430.380, 230.400],
@@ -232,18 +244,96 @@ sources.VDD = [
   ["M9", 419.580, 319.600],
   ["M9", 419.580, 325.000],
   ["M9", 419.580, 330.400],
-  ["M9", 430.380, 369.600],
-  ["M9", 430.380, 375.000],
-  ["M9", 430.380, 380.400],
-  ["M9", 419.580, 369.600],
-  ["M9", 419.580, 375.000],
-  ["M9", 419.580, 380.400],
-  ["M9", 430.380, 419.600],
-  ["M9", 430.380, 425.000],
-  ["M9", 430.380, 430.400],
-  ["M9", 419.580, 419.600],
-  ["M9", 419.580, 425.000],
-  ["M9", 419.580, 430.400],
+  ["M9", 473.580, 69.600],
+  ["M9", 473.580, 75.000],
+  ["M9", 473.580, 80.400],
+  ["M9", 473.580, 119.600],
+  ["M9", 473.580, 125.000],
+  ["M9", 473.580, 130.400],
+  ["M9", 473.580, 169.600],
+  ["M9", 473.580, 175.000],
+  ["M9", 473.580, 180.400],
+  ["M9", 473.580, 219.600],
+  ["M9", 473.580, 225.000],
+  ["M9", 473.580, 230.400],
+  ["M9", 473.580, 269.600],
+  ["M9", 473.580, 275.000],
+  ["M9", 473.580, 280.400],
+  ["M9", 473.580, 319.600],
+  ["M9", 473.580, 325.000],
+  ["M9", 473.580, 330.400],
+  ["M9", 527.580, 69.600],
+  ["M9", 527.580, 75.000],
+  ["M9", 527.580, 80.400],
+  ["M9", 527.580, 119.600],
+  ["M9", 527.580, 125.000],
+  ["M9", 527.580, 130.400],
+  ["M9", 527.580, 169.600],
+  ["M9", 527.580, 175.000],
+  ["M9", 527.580, 180.400],
+  ["M9", 527.580, 219.600],
+  ["M9", 527.580, 225.000],
+  ["M9", 527.580, 230.400],
+  ["M9", 527.580, 269.600],
+  ["M9", 527.580, 275.000],
+  ["M9", 527.580, 280.400],
+  ["M9", 527.580, 319.600],
+  ["M9", 527.580, 325.000],
+  ["M9", 527.580, 330.400],
+  ["M9", 581.580, 69.600],
+  ["M9", 581.580, 75.000],
+  ["M9", 581.580, 80.400],
+  ["M9", 570.780, 69.600],
+  ["M9", 570.780, 75.000],
+  ["M9", 570.780, 80.400],
+  ["M9", 581.580, 119.600],
+  ["M9", 581.580, 125.000],
+  ["M9", 581.580, 130.400],
+  ["M9", 570.780, 119.600],
+  ["M9", 570.780, 125.000],
+  ["M9", 570.780, 130.400],
+  ["M9", 581.580, 169.600],
+  ["M9", 581.580, 175.000],
+  ["M9", 581.580, 180.400],
+  ["M9", 570.780, 169.600],
+  ["M9", 570.780, 175.000],
+  ["M9", 570.780, 180.400],
+  ["M9", 581.580, 219.600],
+  ["M9", 581.580, 225.000],
+  ["M9", 581.580, 230.400],
+  ["M9", 570.780, 219.600],
+  ["M9", 570.780, 225.000],
+  ["M9", 570.780, 230.400],
+  ["M9", 581.580, 269.600],
+  ["M9", 581.580, 275.000],
+  ["M9", 581.580, 280.400],
+  ["M9", 570.780, 269.600],
+  ["M9", 570.780, 275.000],
+  ["M9", 570.780, 280.400],
+  ["M9", 581.580, 319.600],
+  ["M9", 581.580, 325.000],
+  ["M9", 581.580, 330.400],
+  ["M9", 570.780, 319.600],
+  ["M9", 570.780, 325.000],
+  ["M9", 570.780, 330.400],
+  ["M9", 624.780, 69.600],
+  ["M9", 624.780, 75.000],
+  ["M9", 624.780, 80.400],
+  ["M9", 624.780, 119.600],
+  ["M9", 624.780, 125.000],
+  ["M9", 624.780, 130.400],
+  ["M9", 624.780, 169.600],
+  ["M9", 624.780, 175.000],
+  ["M9", 624.780, 180.400],
+  ["M9", 624.780, 219.600],
+  ["M9", 624.780, 225.000],
+  ["M9", 624.780, 230.400],
+  ["M9", 624.780, 269.600],
+  ["M9", 624.780, 275.000],
+  ["M9", 624.780, 280.400],
+  ["M9", 624.780, 319.600],
+  ["M9", 624.780, 325.000],
+  ["M9", 624.780, 330.400],
 ]
 sources.VSS = [
   ["M9", 46.980, 44.600],
@@ -267,15 +357,6 @@ sources.VSS = [
   ["M9", 46.980, 344.600],
   ["M9", 46.980, 350.000],
   ["M9", 46.980, 355.400],
-  ["M9", 46.980, 394.600],
-  ["M9", 46.980, 400.000],
-  ["M9", 46.980, 405.400],
-  ["M9", 46.980, 444.600],
-  ["M9", 46.980, 450.000],
-  ["M9", 46.980, 455.400],
-  ["M9", 100.980, 44.600],
-  ["M9", 100.980, 50.000],
-  ["M9", 100.980, 55.400],
   ["M9", 100.980, 94.600],
   ["M9", 100.980, 100.000],
   ["M9", 100.980, 105.400],
@@ -294,18 +375,6 @@ sources.VSS = [
   ["M9", 100.980, 344.600],
   ["M9", 100.980, 350.000],
   ["M9", 100.980, 355.400],
-  ["M9", 100.980, 394.600],
-  ["M9", 100.980, 400.000],
-  ["M9", 100.980, 405.400],
-  ["M9", 100.980, 444.600],
-  ["M9", 100.980, 450.000],
-  ["M9", 100.980, 455.400],
-  ["M9", 154.980, 44.600],
-  ["M9", 154.980, 50.000],
-  ["M9", 154.980, 55.400],
-  ["M9", 144.180, 44.600],
-  ["M9", 144.180, 50.000],
-  ["M9", 144.180, 55.400],
   ["M9", 154.980, 94.600],
   ["M9", 154.980, 100.000],
   ["M9", 154.980, 105.400],
@@ -342,18 +411,12 @@ sources.VSS = [
   ["M9", 144.180, 344.600],
   ["M9", 144.180, 350.000],
   ["M9", 144.180, 355.400],
-  ["M9", 154.980, 394.600],
-  ["M9", 154.980, 400.000],
-  ["M9", 154.980, 405.400],
-  ["M9", 144.180, 394.600],
-  ["M9", 144.180, 400.000],
-  ["M9", 144.180, 405.400],
-  ["M9", 154.980, 444.600],
-  ["M9", 154.980, 450.000],
-  ["M9", 154.980, 455.400],
-  ["M9", 144.180, 444.600],
-  ["M9", 144.180, 450.000],
-  ["M9", 144.180, 455.400],
+  ["M9", 198.180, 94.600],
+  ["M9", 198.180, 100.000],
+  ["M9", 198.180, 105.400],
+  ["M9", 198.180, 144.600],
+  ["M9", 198.180, 150.000],
+  ["M9", 198.180, 155.400],
   ["M9", 198.180, 194.600],
   ["M9", 198.180, 200.000],
   ["M9", 198.180, 205.400],
@@ -366,12 +429,12 @@ sources.VSS = [
   ["M9", 198.180, 344.600],
   ["M9", 198.180, 350.000],
   ["M9", 198.180, 355.400],
-  ["M9", 198.180, 394.600],
-  ["M9", 198.180, 400.000],
-  ["M9", 198.180, 405.400],
-  ["M9", 198.180, 444.600],
-  ["M9", 198.180, 450.000],
-  ["M9", 198.180, 455.400],
+  ["M9", 252.180, 94.600],
+  ["M9", 252.180, 100.000],
+  ["M9", 252.180, 105.400],
+  ["M9", 252.180, 144.600],
+  ["M9", 252.180, 150.000],
+  ["M9", 252.180, 155.400],
   ["M9", 252.180, 194.600],
   ["M9", 252.180, 200.000],
   ["M9", 252.180, 205.400],
@@ -384,12 +447,18 @@ sources.VSS = [
   ["M9", 252.180, 344.600],
   ["M9", 252.180, 350.000],
   ["M9", 252.180, 355.400],
-  ["M9", 252.180, 394.600],
-  ["M9", 252.180, 400.000],
-  ["M9", 252.180, 405.400],
-  ["M9", 252.180, 444.600],
-  ["M9", 252.180, 450.000],
-  ["M9", 252.180, 455.400],
+  ["M9", 306.180, 94.600],
+  ["M9", 306.180, 100.000],
+  ["M9", 306.180, 105.400],
+  ["M9", 295.380, 94.600],
+  ["M9", 295.380, 100.000],
+  ["M9", 295.380, 105.400],
+  ["M9", 306.180, 144.600],
+  ["M9", 306.180, 150.000],
+  ["M9", 306.180, 155.400],
+  ["M9", 295.380, 144.600],
+  ["M9", 295.380, 150.000],
+  ["M9", 295.380, 155.400],
   ["M9", 306.180, 194.600],
   ["M9", 306.180, 200.000],
   ["M9", 306.180, 205.400],
@@ -414,18 +483,12 @@ sources.VSS = [
   ["M9", 295.380, 344.600],
   ["M9", 295.380, 350.000],
   ["M9", 295.380, 355.400],
-  ["M9", 306.180, 394.600],
-  ["M9", 306.180, 400.000],
-  ["M9", 306.180, 405.400],
-  ["M9", 295.380, 394.600],
-  ["M9", 295.380, 400.000],
-  ["M9", 295.380, 405.400],
-  ["M9", 306.180, 444.600],
-  ["M9", 306.180, 450.000],
-  ["M9", 306.180, 455.400],
-  ["M9", 295.380, 444.600],
-  ["M9", 295.380, 450.000],
-  ["M9", 295.380, 455.400],
+  ["M9", 349.380, 94.600],
+  ["M9", 349.380, 100.000],
+  ["M9", 349.380, 105.400],
+  ["M9", 349.380, 144.600],
+  ["M9", 349.380, 150.000],
+  ["M9", 349.380, 155.400],
   ["M9", 349.380, 194.600],
   ["M9", 349.380, 200.000],
   ["M9", 349.380, 205.400],
@@ -438,12 +501,12 @@ sources.VSS = [
   ["M9", 349.380, 344.600],
   ["M9", 349.380, 350.000],
   ["M9", 349.380, 355.400],
-  ["M9", 349.380, 394.600],
-  ["M9", 349.380, 400.000],
-  ["M9", 349.380, 405.400],
-  ["M9", 349.380, 444.600],
-  ["M9", 349.380, 450.000],
-  ["M9", 349.380, 455.400],
+  ["M9", 403.380, 94.600],
+  ["M9", 403.380, 100.000],
+  ["M9", 403.380, 105.400],
+  ["M9", 403.380, 144.600],
+  ["M9", 403.380, 150.000],
+  ["M9", 403.380, 155.400],
   ["M9", 403.380, 194.600],
   ["M9", 403.380, 200.000],
   ["M9", 403.380, 205.400],
@@ -456,12 +519,12 @@ sources.VSS = [
   ["M9", 403.380, 344.600],
   ["M9", 403.380, 350.000],
   ["M9", 403.380, 355.400],
-  ["M9", 403.380, 394.600],
-  ["M9", 403.380, 400.000],
-  ["M9", 403.380, 405.400],
-  ["M9", 403.380, 444.600],
-  ["M9", 403.380, 450.000],
-  ["M9", 403.380, 455.400],
+  ["M9", 446.580, 94.600],
+  ["M9", 446.580, 100.000],
+  ["M9", 446.580, 105.400],
+  ["M9", 446.580, 144.600],
+  ["M9", 446.580, 150.000],
+  ["M9", 446.580, 155.400],
   ["M9", 446.580, 194.600],
   ["M9", 446.580, 200.000],
   ["M9", 446.580, 205.400],
@@ -474,10 +537,76 @@ sources.VSS = [
   ["M9", 446.580, 344.600],
   ["M9", 446.580, 350.000],
   ["M9", 446.580, 355.400],
-  ["M9", 446.580, 394.600],
-  ["M9", 446.580, 400.000],
-  ["M9", 446.580, 405.400],
-  ["M9", 446.580, 444.600],
-  ["M9", 446.580, 450.000],
-  ["M9", 446.580, 455.400],
+  ["M9", 500.580, 94.600],
+  ["M9", 500.580, 100.000],
+  ["M9", 500.580, 105.400],
+  ["M9", 500.580, 144.600],
+  ["M9", 500.580, 150.000],
+  ["M9", 500.580, 155.400],
+  ["M9", 500.580, 194.600],
+  ["M9", 500.580, 200.000],
+  ["M9", 500.580, 205.400],
+  ["M9", 500.580, 244.600],
+  ["M9", 500.580, 250.000],
+  ["M9", 500.580, 255.400],
+  ["M9", 500.580, 294.600],
+  ["M9", 500.580, 300.000],
+  ["M9", 500.580, 305.400],
+  ["M9", 500.580, 344.600],
+  ["M9", 500.580, 350.000],
+  ["M9", 500.580, 355.400],
+  ["M9", 554.580, 94.600],
+  ["M9", 554.580, 100.000],
+  ["M9", 554.580, 105.400],
+  ["M9", 543.780, 94.600],
+  ["M9", 543.780, 100.000],
+  ["M9", 543.780, 105.400],
+  ["M9", 554.580, 144.600],
+  ["M9", 554.580, 150.000],
+  ["M9", 554.580, 155.400],
+  ["M9", 543.780, 144.600],
+  ["M9", 543.780, 150.000],
+  ["M9", 543.780, 155.400],
+  ["M9", 554.580, 194.600],
+  ["M9", 554.580, 200.000],
+  ["M9", 554.580, 205.400],
+  ["M9", 543.780, 194.600],
+  ["M9", 543.780, 200.000],
+  ["M9", 543.780, 205.400],
+  ["M9", 554.580, 244.600],
+  ["M9", 554.580, 250.000],
+  ["M9", 554.580, 255.400],
+  ["M9", 543.780, 244.600],
+  ["M9", 543.780, 250.000],
+  ["M9", 543.780, 255.400],
+  ["M9", 554.580, 294.600],
+  ["M9", 554.580, 300.000],
+  ["M9", 554.580, 305.400],
+  ["M9", 543.780, 294.600],
+  ["M9", 543.780, 300.000],
+  ["M9", 543.780, 305.400],
+  ["M9", 554.580, 344.600],
+  ["M9", 554.580, 350.000],
+  ["M9", 554.580, 355.400],
+  ["M9", 543.780, 344.600],
+  ["M9", 543.780, 350.000],
+  ["M9", 543.780, 355.400],
+  ["M9", 597.780, 94.600],
+  ["M9", 597.780, 100.000],
+  ["M9", 597.780, 105.400],
+  ["M9", 597.780, 144.600],
+  ["M9", 597.780, 150.000],
+  ["M9", 597.780, 155.400],
+  ["M9", 597.780, 194.600],
+  ["M9", 597.780, 200.000],
+  ["M9", 597.780, 205.400],
+  ["M9", 597.780, 244.600],
+  ["M9", 597.780, 250.000],
+  ["M9", 597.780, 255.400],
+  ["M9", 597.780, 294.600],
+  ["M9", 597.780, 300.000],
+  ["M9", 597.780, 305.400],
+  ["M9", 597.780, 344.600],
+  ["M9", 597.780, 350.000],
+  ["M9", 597.780, 355.400],
 ]
