@@ -702,6 +702,17 @@ once a clock tree is built. DRC is not counted before detailed routing.
      - not run
      - 99,718 (design, with the slices)
      - 38,366 (placement)
+   * - `top placement run 23 <top_place_23.rst>`_
+     - ``djembe_ha``, clock trim to the 99th percentile, on the placement of run 22
+     - 0ef85f8 and the trim target of its record
+     - global route, stopped by the router (GRT-0183) in its incremental route
+     - -83.0 (SS, global route, after setup repair)
+     - not recorded
+     - -27.1 (FF, global route, before repair)
+     - 0
+     - not run
+     - 99,959 (design, after the tree)
+     - 38,366 (placement)
 
 From top placement run 5 on, the top's placement estimates long wires at M6 rather than at the platform's mixed
 value, so its placement slack reads better than that of earlier runs for the same paths. The slack at global route
