@@ -267,8 +267,10 @@ logs. Its rows R3-1 to R3-6 follow.
      - high
      - The sixth floorplan: the eight slices in one row in the north arm, each taking the mesh port from
        the north band and the die-to-die port from the middle band, and no top signal routed over a slice.
-     - Make signoff run 1, top placement runs 21 and 22. At placement 65 pins are over the limit on the
-       estimate, none of them on a held net, against 3,691. Not yet routed or signed off.
+     - Make signoff run 1, top placement runs 21 and 22, top route run 14. At placement 5 pins are over the
+       limit on the estimate, none of them on a held net, against 3,691. Routed and signed off, the worst
+       transition falls from 0.958 to 0.489 ns, but 13,775 pins are over at SS, on band wires that the router
+       put on M2 and M4 (top route run 14). Not met.
    * - R3-1
      - The returns of slices 0 to 3 and of slices 4 to 7 are merged apart, so a cut through channel 1 or 5
        carries a group's returns both ways: 1,249 nets cross the north band and 1,384 the middle band there,
@@ -305,7 +307,8 @@ logs. Its rows R3-1 to R3-6 follow.
      - medium
      - The tree builder buffers its own long wires every 60 um, so that it balances them. A matched trunk
        to the eight slice pins, which the case proposes, is not built.
-     - Tree stage of top placement run 22, sign-off's skew check.
+     - Tree stage of top placement run 22, top route run 14. Not met: the spread across the hierarchy is
+       174.9 ps at SS routed, and sign-off's port skew fails at 100.5 ps.
    * - R3-6
      - The specification gave the channels as 11.81 um (they are 11.90) and said that no top signal
        crosses a slice, while 68 connections between channels still go round one.

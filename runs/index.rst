@@ -713,6 +713,17 @@ once a clock tree is built. DRC is not counted before detailed routing.
      - not run
      - 99,959 (design, after the tree)
      - 38,366 (placement)
+   * - `top route run 14 <top_route_14.rst>`_
+     - ``djembe_ha``, sixth floorplan, routed on the global route of top placement run 22, signed off
+     - 0b7975d
+     - GDS and sign-off (FAIL: clocks; open: routing, ir, drc, lvs, slack, electrical)
+     - -230.2 (SS, sign-off)
+     - -94,810
+     - -41.6 (SS, sign-off; -33.5 at FF)
+     - 0 at global route
+     - 590 (router, 16 rounds)
+     - 6,198 (cells, sign-off)
+     - 48,238 (final)
 
 From top placement run 5 on, the top's placement estimates long wires at M6 rather than at the platform's mixed
 value, so its placement slack reads better than that of earlier runs for the same paths. The slack at global route
@@ -737,6 +748,7 @@ changed nets routed around the kept wires and the repairs run again after legali
 The layout pictures of the placed levels are `ha_slice_placed.png <ha_slice_placed.png>`_ (slice placement
 run 4a), `ha_slice_placed_run2.png <ha_slice_placed_run2.png>`_ (slice placement run 2, pins on the east edge),
 `djembe_ha_placed_run22.png <djembe_ha_placed_run22.png>`_ (top placement run 22, the sixth floorplan),
+`djembe_ha_routed_run14.png <djembe_ha_routed_run14.png>`_ (top route run 14, routed),
 `djembe_ha_placed.png <djembe_ha_placed.png>`_ (top placement run 16),
 `djembe_ha_placed_run2.png <djembe_ha_placed_run2.png>`_ (top placement run 2) and
 `djembe_ha_placed_run1.png <djembe_ha_placed_run1.png>`_ (top placement run 1).

@@ -7,14 +7,13 @@ responses and data. It is built on ASAP7 at 800 MHz as two levels: the slice par
 `ENTRIES` = 32 entries with five register files), hardened once and placed eight times, and the top `djembe_ha` with
 the die-to-die and mesh ports, the request and response crossbars and the APB register block.
 
-<img src="runs/djembe_ha_placed_run22.png" width="480" alt="djembe_ha placed, top placement run 22">
+<img src="runs/djembe_ha_routed_run14.png" width="480" alt="djembe_ha routed, top route run 14">
 
-The top as placed in top placement run 22, on its sixth floorplan: the eight slices in one row, each with its mesh
-pins on its north end facing the north band and its die-to-die pins on its south end facing the middle band, a
-channel between every two, and the notch at the south-east for the die-to-die adapter under the middle band. No top
-signal is routed over a slice. The routed top of the fifth floorplan, with two slices in a west arm, is pictured in
-`runs/djembe_ha_routed_make_signoff_1.png` and the routed slice in `runs/ha_slice_routed.png` (slice route run 4,
-whose layout run 6 keeps but for two resized drivers).
+The top as routed in top route run 14, on its sixth floorplan: the eight slices in one row, each with its mesh pins
+on its north end facing the north band and its die-to-die pins on its south end facing the middle band, a channel
+between every two, and the notch at the south-east for the die-to-die adapter under the middle band. No top signal
+is routed over a slice. The routed slice is pictured in `runs/ha_slice_routed.png` (slice route run 4, whose layout
+run 6 keeps but for two resized drivers).
 
 **Status: the slice is signed off, the top is not.** The slice, with its hand-off views, an ECO stage and a slew
 stage that resizes the last drivers of slow transitions and routes their nets again, ends in SIGNOFF PASS with all 27
@@ -30,34 +29,37 @@ shorts, 663 routing violations and 47 judged DRC markers. Its transitions came f
 0 to 3 with no repeater, up to 0.958 ns against 150 ps, which no repair can mend in that floorplan. The sixth
 floorplan puts the eight slices in one row (DJEMBE-HA specification, section Floorplan; design review rows SO-1 and
 R3-1 to R3-6). On it the placement has 5 pins over the transition limit on the placement estimate (3,691 before),
-a worst slack of -27.9 ps, and a global route with no overflow at -50.1 ps setup at SS and -6.2 ps hold at FF after
-its repair (top placement run 22). The top's own registers still spread over 119.5 ps at SS after the tree,
-against the 30 ps planned. The sixth floorplan has not been routed to GDS or signed off yet. Each figure below names
-its run, and the run table (`runs/index.rst`) gives the commit of each run; the figures are those of the runs
-recorded up to commit 0ef85f8.
+and the global route has no overflow at -50.1 ps setup at SS after its repair (top placement run 22). Routed to GDS
+and signed off (top route run 14), it ends SIGNOFF FAIL with 22 checks passing: port skew fails (100.5 ps at SS
+against 62.5 ps), and setup (-230.2 ps at SS), hold (-41.6 ps at SS), transition (13,775 pins at SS, the worst
+0.489 ns), IR drop (3.100% on VDD, 3.498% on VSS), 66 LVS shorts, 591 routing violations and DRC markers are open.
+Most of them gather in the north band over the pin ends of slices 5 and 6, behind a late branch of the top's clock
+tree, and the rest of the transitions come from band wires that the router put on M2 and M4 while placement
+estimated them at M6. Each figure below names its run, and the run table (`runs/index.rst`) gives the commit of
+each run; the figures are those of the runs recorded up to the commit that adds top route run 14.
 
 ## Targets
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | `clk_core`, slice | 1.25 ns at SS with OCV | WNS +1.6 ps at placement; after routing, the ECO and the slew stage, extracted, setup +8.4 ps at SS and hold +3.9 ps at FF (-43.9 and -3.5 ps before the ECO, run 2b) | slice placement run 5, slice route run 6, `signoff` | met in sign-off |
-| `clk_core`, top | 1.25 ns at SS with OCV | fifth floorplan: routed and extracted in sign-off, setup -264.1 ps at SS and hold -11.7 ps at FF (make signoff run 1); sixth floorplan: WNS -27.9 ps at placement, and -50.1 ps at SS and -6.2 ps hold at FF after the global route's repair (top placement run 22), not yet routed | make signoff run 1, top placement run 22, `signoff` | open |
+| `clk_core`, top | 1.25 ns at SS with OCV | fifth floorplan: setup -264.1 ps at SS and hold -11.7 ps at FF in sign-off (make signoff run 1); sixth floorplan: WNS -27.9 ps at placement and -50.1 ps at global route after its repair (top placement run 22), routed and extracted in sign-off setup -230.2 ps at SS (1,322 endpoints) and -42.3 ps at TT, hold -41.6 ps at SS and -33.5 ps at FF (top route run 14) | make signoff run 1, top placement run 22, top route run 14, `signoff` | open |
 | `pclk` | 10 ns, asynchronous | timed in the same runs, not limiting | top placement run 12 | open until sign-off |
 | placed cells, both levels | about 209,000 (estimate) | 388,122 routed (8 x 42,732 + 46,266) | slice route run 4, top route run 13 | missed at the lowest accepted `ENTRIES` |
 | top global route | no overflow (DR-13) | fifth floorplan: none from top placement run 16 on, and none after the tree in top route runs 9 to 13 and make signoff run 1; sixth floorplan: 631 with bands of 51.3 um (top placement run 21), none with bands sized from their cuts (top placement run 22) | top placement runs 16, 21 and 22, make signoff run 1 | met at the first global route |
-| top detailed route | no violation | fifth floorplan: 3,483 after eight rounds (top route run 13) and 656 after 16 rounds, rebuilt by `make signoff` from the committed stages, most at the north ends of slices 4 and 5 (make signoff run 1); sixth floorplan not yet routed | top route run 13, make signoff run 1 | open |
+| top detailed route | no violation | fifth floorplan: 656 after 16 rounds (make signoff run 1); sixth floorplan: 590 after 16 rounds, 393 of them in one 40 x 20 um box of the north band over the pin ends of slices 5 and 6 (top route run 14) | make signoff run 1, top route run 14 | open |
 | SLVT share | at most 28% of cells | slice 11.5%, top 11.2%, hierarchy 11.5% (`make check-vt-mix`) | slice route run 4, top route run 13 | met |
-| maximum transition | 150 ps data, 70 ps clock | slice: none over at any corner after the slew stage's two resized drivers (6 pins up to 158.0 ps at SS in slice route runs 4 and 5, slice route run 6); top, fifth floorplan: 11,452 pins at SS in sign-off, the worst 0.958 ns at the far end of a crossing over a slice that takes no buffer (make signoff run 1); sixth floorplan: 5 pins on the placement estimate, none on a held net (top placement run 22), not yet routed | slice route run 6, make signoff run 1, top placement run 22, `signoff` | met at the slice, open at the top |
-| skew within `clk_core` | 100 ps | slice registers spread 39.0 ps at SS (40 ps planned); across the hierarchy 101.5 ps at SS on the route of make signoff run 1 (78.1 ps at TT, 70.5 ps at FF; 94.4 ps at SS in top route run 13), the top's own 70.9 ps at SS against the 30 ps planned; on the sixth floorplan the top's registers spread 119.5 ps at SS after the tree (top placement run 22) | slice route run 4, top route run 13, make signoff run 1, top placement run 22 | open: over at SS on the last route, and the top's own 30 ps |
-| hold buffers | under 8% of cell area a level | slice 7.04%; routed top 6.46% (`make check-hold-buffers`, top route run 13; 7.30% in top route run 6), while hold still misses by 15.2 ps at FF | slice route run 4, top route run 13 | met at the slice, open at the top until hold is met |
-| static IR drop | 3% (0.75% slice, 2.25% top) | slice 0.353%; top 2.700% on VDD and 3.094% on VSS with the one-cut grid stacks, worst on VSS at a repair buffer in the north band's first row above slice 4 (2.907% and 2.996% in top route run 6); 2.975% on VDD and 3.558% on VSS on the route of make signoff run 1 | slice route run 4, top route runs 6 and 13, `signoff`, make signoff run 1 | met at the slice, open at the top |
+| maximum transition | 150 ps data, 70 ps clock | slice: none over at any corner after the slew stage's two resized drivers (slice route run 6); top, fifth floorplan: 11,452 pins at SS, the worst 0.958 ns on a crossing over a slice (make signoff run 1); sixth floorplan: 5 pins on the placement estimate (top placement run 22) but 13,775 at SS, 6,929 at TT and 5,067 at FF routed, the worst 0.489 ns (top route run 14); the clock transition passes | slice route run 6, make signoff run 1, top route run 14, `signoff` | met at the slice, open at the top |
+| skew within `clk_core` | 100 ps | slice registers spread 39.0 ps at SS (40 ps planned); across the hierarchy 101.5 ps at SS on the fifth floorplan (make signoff run 1), and 174.9 ps at SS, 127.1 ps at TT and 123.0 ps at FF on the sixth, set by the top's own registers (top route run 14, `make check-skew`); sign-off's port skew 100.5 ps at SS against 62.5 ps | slice route run 4, make signoff run 1, top route run 14 | open |
+| hold buffers | under 8% of cell area a level | slice 7.04%; top 6.44% on the fifth floorplan (make signoff run 1), 9.65% on the sixth (6,050 buffers, top route run 14, `make check-hold-buffers`) | slice route run 4, top route run 14 | met at the slice, missed at the top |
+| static IR drop | 3% (0.75% slice, 2.25% top) | slice 0.353%; top 2.975% on VDD and 3.558% on VSS on the fifth floorplan (make signoff run 1), 3.100% and 3.498% on the sixth, worst in the north band above slice 6; sum over the levels 3.453% and 3.844% (top route run 14, `make check-ir-sum`) | slice route run 4, make signoff run 1, top route run 14, `signoff` | met at the slice, open at the top |
 | port throughput | 25.6 GB/s a direction | 25.6 GB/s on 5 peer credits, lowest of the four directions | bench run `+test=workload`, commit 894f868 | met in RTL simulation |
 | allocations a cycle | 1.0 at one slice | 1.00 | bench run `+test=workload`, commit 894f868 | met in RTL simulation |
 | data beats a cycle from one slice | 0.75, the size of its transmit data queue | 0.75 | bench run `+test=workload`, commit 739ef8e | met in RTL simulation |
 | request to Grant or Retry | at most 8 cycles | checked on every uncontended probe | bench runs, commit 894f868 | met in RTL simulation |
 | mutants caught | 85% of 30, 70% of 20 in control | top 96.7% and 100%, slice 93.3% and 100% | `signoff run --only mutants`, commit 739ef8e | met in RTL simulation |
 | coverage | 90% of lines and of branches at each level | top 100% of lines and of branches, slice 100% and 100% | `signoff run --only coverage`, commit 739ef8e | met in RTL simulation, in CI |
-| sign-off | SIGNOFF PASS at both levels, rev A and rev B | slice rev A: SIGNOFF PASS, 27 checks (slice route run 6); slice rev B: not signed off; top, fifth floorplan: SIGNOFF OPEN with 22 checks passing, slack, transition, IR drop, routing, DRC, LVS (72 shorts) and levels failing, each a pending row (make signoff run 1); sixth floorplan not yet signed off | slice route run 6, make signoff run 1 | met for the slice rev A, open for rev B and the top |
+| sign-off | SIGNOFF PASS at both levels, rev A and rev B | slice rev A: SIGNOFF PASS, 27 checks (slice route run 6); slice rev B: not signed off; top, fifth floorplan: SIGNOFF OPEN with 22 checks passing (make signoff run 1); sixth floorplan: SIGNOFF FAIL with 22 passing, clocks failing (port skew) and routing, IR, DRC, LVS (66 shorts), slack and transition open, each a pending row (top route run 14) | slice route run 6, make signoff run 1, top route run 14 | met for the slice rev A, open for rev B and the top |
 
 The planned-size setting `cells` of the locked limits is 48,000 for the slice and 34,000 for the top, twice the
 estimates of the hand-off sheet (24,000 and 17,000). The size check only bounds the synthesized netlist from above, so
@@ -82,10 +84,11 @@ through all 37 chains and 69,088 flops of the hierarchy (`make check-scan-top`, 
 
 Open, with the next work:
 
-- The top on the sixth floorplan. It is placed and globally routed with no overflow (top placement run 22); its
-  detailed route, final stage and sign-off have not run to their end. The transition, IR-drop, LVS, routing and DRC
-  figures of the top in the rows above are the fifth floorplan's, whose crossings over the west arm caused most of
-  them, and have to be measured again on the sixth.
+- The top on the sixth floorplan is routed to GDS and signed off with misses (top route run 14). Its route leaves
+  590 violations, most in the north band over the pin ends of slices 5 and 6, where the DRC markers and the worst IR
+  drop also lie. Its transitions break the limit on 13,775 pins at SS, mostly band wires that the router put on M2
+  and M4 while every stage up to the tree estimated them at M6, and no stage repairs transitions after the tree: the
+  global route stage needs a transition repair on its own parasitics, or the ECO stage brought into the chain.
 - The top's timing. After the global route's repair the worst paths run from the receive queues at the die's centre
   line to slice 7 at the east end (-50.1 ps at SS), and functional-mode scan inputs to slice 7 miss by up to 31.5 ps
   (top placement run 22). The slices' chain ends are budgeted in the functional mode like mesh pins (625 ps), which
@@ -96,8 +99,12 @@ Open, with the next work:
 - The top's clock tree. On the sixth floorplan the top's registers spread over 119.5 ps at SS after the tree against
   the 30 ps planned. 1% of them, in the north band east of slice 5, arrive more than 90 ps after the mean, on a
   branch that climbs a channel from the middle band, and the trim aligns early groups only (top placement run 22).
-- The top's IR drop was 2.975% on VDD and 3.558% on VSS against 2.25% on the fifth floorplan (make signoff run 1).
-  The sixth has 80 and 73 bumps inside its outline, against 57 and 63.
+  Routed, that sets sign-off's port skew (100.5 ps), the skew across the hierarchy (174.9 ps at SS) and most hold
+  misses, and hold buffers take 9.65% of the top's cell area against 8% (top route run 14). Aligning the trim to
+  the 99th percentile cut the spread to 33.5 ps but doubled the delay buffers (top placement run 23). The tree
+  needs matched branches to each band and a trunk to the eight slices' clock pins.
+- The top's IR drop is 3.100% on VDD and 3.498% on VSS against 2.25% (top route run 14), worst in the north band
+  above slice 6, with 80 and 73 bumps inside the outline.
 - The slice keeps 3.9 ps of hold at FF, the low end of the 4 to 6 ps that flat timing at the top reads worse (slice
   route run 6). Its sign-off passes; the top's flat timing is where that margin is judged.
 - `make signoff` from a clean checkout (make signoff run 1, commit 7fa507d, on a new machine) rebuilt the slice in
