@@ -36,7 +36,7 @@ against 62.5 ps), and setup (-230.2 ps at SS), hold (-41.6 ps at SS), transition
 Most of them gather in the north band over the pin ends of slices 5 and 6, behind a late branch of the top's clock
 tree, and the rest of the transitions come from band wires that the router put on M2 and M4 while placement
 estimated them at M6. Each figure below names its run, and the run table (`runs/index.rst`) gives the commit of
-each run; the figures are those of the runs recorded up to the commit that adds top route run 14.
+each run; the figures are those of the runs recorded up to commit 7023017.
 
 ## Targets
 
