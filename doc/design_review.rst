@@ -269,8 +269,8 @@ logs. Its rows R3-1 to R3-6 follow.
        the north band and the die-to-die port from the middle band, and no top signal routed over a slice.
      - Make signoff run 1, top placement runs 21 and 22, top route run 14. At placement 5 pins are over the
        limit on the estimate, none of them on a held net, against 3,691. Routed and signed off, the worst
-       transition falls from 0.958 to 0.489 ns, but 13,775 pins are over at SS, on band wires that the router
-       put on M2 and M4 (top route run 14). Not met.
+       transition falls from 0.958 to 0.489 ns, but 13,775 pins are over at SS (top route run 14), against 5
+       on the placement estimate. Not met.
    * - R3-1
      - The returns of slices 0 to 3 and of slices 4 to 7 are merged apart, so a cut through channel 1 or 5
        carries a group's returns both ways: 1,249 nets cross the north band and 1,384 the middle band there,

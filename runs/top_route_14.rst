@@ -70,9 +70,10 @@ Diagnosis
 ---------
 
 The sixth floorplan removed the unbuffered crossings, and the worst transition fell from 0.958 to 0.489 ns, but
-the count rose. On the placement estimate only 5 pins were over the limit (top placement run 22): the estimate
-takes every long wire at M6, while the router puts much of the bands' traffic on M2 and M4, whose resistance is
-1.5 to 4 times M6's, and no stage repairs transitions after the tree stage. The clock tree's late branch in the
+the count rose. On the placement estimate only 5 pins were over the limit (top placement run 22). The estimate
+takes every long wire at M6, whose resistance is a quarter to two thirds of M2's to M4's, and no stage repairs
+transitions after the tree stage. The pins over the limit have not yet been traced to the layers of their nets,
+so this cause is the likely one, not a shown one. The clock tree's late branch in the
 north band east of slice 5 sets the port skew failure, most of the hold misses and the skew check, and the same
 corner of the north band holds the route's violations, the DRC markers and the worst IR drop. The next run needs a
 tree with matched branches to each band (top placement run 23 tried a later trim), a transition repair on global

@@ -34,8 +34,8 @@ and signed off (top route run 14), it ends SIGNOFF FAIL with 22 checks passing: 
 against 62.5 ps), and setup (-230.2 ps at SS), hold (-41.6 ps at SS), transition (13,775 pins at SS, the worst
 0.489 ns), IR drop (3.100% on VDD, 3.498% on VSS), 66 LVS shorts, 591 routing violations and DRC markers are open.
 Most of them gather in the north band over the pin ends of slices 5 and 6, behind a late branch of the top's clock
-tree, and the rest of the transitions come from band wires that the router put on M2 and M4 while placement
-estimated them at M6. Each figure below names its run, and the run table (`runs/index.rst`) gives the commit of
+tree. The placement estimate, which takes every long wire at M6, saw 5 pins over the transition limit where
+sign-off reads 13,775; the pins have not yet been traced to the layers of their nets. Each figure below names its run, and the run table (`runs/index.rst`) gives the commit of
 each run; the figures are those of the runs recorded up to commit 7023017.
 
 ## Targets
@@ -86,9 +86,10 @@ Open, with the next work:
 
 - The top on the sixth floorplan is routed to GDS and signed off with misses (top route run 14). Its route leaves
   590 violations, most in the north band over the pin ends of slices 5 and 6, where the DRC markers and the worst IR
-  drop also lie. Its transitions break the limit on 13,775 pins at SS, mostly band wires that the router put on M2
-  and M4 while every stage up to the tree estimated them at M6, and no stage repairs transitions after the tree: the
-  global route stage needs a transition repair on its own parasitics, or the ECO stage brought into the chain.
+  drop also lie. Its transitions break the limit on 13,775 pins at SS against 5 on the placement estimate, which
+  takes every long wire at M6; the pins have not been traced to their nets' layers yet, and no stage repairs
+  transitions after the tree, so the global route stage needs a transition repair on its own parasitics, or the
+  ECO stage brought into the chain.
 - The top's timing. After the global route's repair the worst paths run from the receive queues at the die's centre
   line to slice 7 at the east end (-50.1 ps at SS), and functional-mode scan inputs to slice 7 miss by up to 31.5 ps
   (top placement run 22). The slices' chain ends are budgeted in the functional mode like mesh pins (625 ps), which
