@@ -14,7 +14,7 @@ revb_gds = $(revb_orfs) do-klayout_tech do-klayout do-gds-merged && \
   cp $(revb_build)/orfs/results/asap7/ha_slice/base/6_1_merged.gds $(revb_build)/final.gds
 
 slice-revb: slice-final
-	$(call flow_stage,ha_slice_revb,$(revb_build)/final.gds,$(slice_build)/final.odb $(slice_build)/final.spef flow/ha_slice/revb.tcl flow/ha_slice/revb_swap.tcl $(revb_constraints) $(slice_stage_scripts),$(revb_tcl)flow/ha_slice/revb.tcl && $(revb_tcl)flow/ha_slice/revb_swap.tcl && $(revb_gds),$(revb_build)/logs/revb.log,$(flow_dont_use))
+	$(call flow_stage,ha_slice_revb,$(revb_build)/final.gds,$(slice_build)/final.odb $(slice_build)/final.spef flow/ha_slice/revb.tcl flow/ha_slice/revb_procs.tcl flow/ha_slice/revb_swap.tcl $(revb_constraints) $(slice_stage_scripts),$(revb_tcl)flow/ha_slice/revb.tcl && $(revb_tcl)flow/ha_slice/revb_swap.tcl && $(revb_gds),$(revb_build)/logs/revb.log,$(flow_dont_use))
 
 # hand-off views of rev B, each corner in a session of its own
 revb_view_inputs = $(revb_build)/final.odb flow/ha_slice/revb_abstract.tcl constraints/ha_slice.views.sdc $(revb_constraints) $(slice_constraints)
