@@ -165,6 +165,11 @@ names = ["mesh_rx_req_flit[91]", "mesh_rx_req_flit[92]", "mesh_rx_req_flit[93]",
   "d2d_rx_dat_tag[28]", "d2d_rx_dat_tag[29]", "d2d_rx_dat_tag[30]", "d2d_rx_dat_tag[31]"]
 reason = "reserved bits of the request flit, response flit and data tag, which are not read"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "apb_paddr is a byte address whose bits 1:0 are not decoded (DJEMBE-HA ports and registers, section Ports)"
+
 # crossings between pclk and clk_core
 # the register block's transfer is a four-phase handshake of levels, each through a two-flop synchronizer, and its
 # address, data and result are held stable while the levels that enable their capture are up
@@ -184,6 +189,18 @@ scheme = "qualified"
 from = ["u_apb_regs.core_rdata", "u_apb_regs.core_error"]
 to = ["u_apb_regs.apb_prdata", "u_apb_regs.slverr"]
 reason = "held in the clk_core domain while the acknowledge is up, and taken by pclk on the synchronized acknowledge"
+
+# scan inputs into the slices
+# the functional constraints make setup from scan_in a false path, so sign-off takes the pins as asynchronous. In
+# that mode scan_en and scan_mode are held low, and inside a slice a scan input reaches only the unselected scan input
+# of its chain's first flop; the slice's timing view does not carry that case analysis, so the crossing is found at
+# the slice pin. The top's own flops are not reached at all.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only the unselected scan input of a slice's first scan flop while scan_en is held low in the functional mode"
 
 # resets
 [[crossing]]

@@ -1,11 +1,43 @@
 source flow/djembe_ha/load.tcl
 load_stage build/djembe_ha/8_fill.odb
+
+# supply pins
+# the tree stage sets its latency lines and trim buffers do-not-touch, and global_connect leaves the pins of a
+# do-not-touch cell as they are: in top route run 15, 49 clock_line and 204 clock_trim buffers had their VDD and VSS
+# pins on no net, though their rails joined the grid. Such cells are released for the connection and held again.
+set block [ord::get_db_block]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend held $inst
+        $inst setDoNotTouch 0
+        break
+      }
+    }
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set open 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open
+    }
+  }
+}
+utl::info FLW 161 "[llength $held] do-not-touch cells connected to the supplies, $open supply pins left on no net"
+if {$open > 0} {
+  utl::error FLW 162 "$open supply pins are on no net"
+}
 
 # net names
 # a net that shares its name with an instance is renamed, because a Verilog module cannot hold both and the sign-off
 # checks read the final netlist. The placement stage named each OR2 pair's output net after the pair.
-set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
