@@ -890,6 +890,18 @@ once a clock tree is built. DRC is not counted before detailed routing.
      - 0 (router), 0 in the sign-off check
      - 6,799
      - 46,207
+   * - `top route run 15 <top_route_15.rst>`_
+     - ``djembe_ha``, RTL freeze efcd712, routed on the global route of top placement run 29, signed off
+     - efcd712 (tree stage a56cad6; final stage and sign-off entries 75cf471)
+     - GDS and sign-off (FAIL: structure, crossings, grid; open: routing, ir, drc, lvs, slack, clocks,
+       electrical); after 75cf471 structure, crossings, grid and IR pass
+     - -100.5 (SS, sign-off)
+     - -8,956
+     - -25.1 (FF, sign-off; -11.5 at SS)
+     - 0 at global route
+     - 257 (router, 16 rounds)
+     - 10,734 (cells, sign-off)
+     - 68,996 (final)
 
 From top placement run 5 on, the top's placement estimates long wires at M6 rather than at the platform's mixed
 value, so its placement slack reads better than that of earlier runs for the same paths. The slack at global route
@@ -916,6 +928,7 @@ run 4a), `ha_slice_placed_run2.png <ha_slice_placed_run2.png>`_ (slice placement
 `djembe_ha_placed_run27.png <djembe_ha_placed_run27.png>`_ (top placement run 27, the placement stage's own
 picture scaled to 1,000 pixels with ImageMagick's ``convert``, the slice pin buffers in rows along the pin ends),
 `djembe_ha_placed_run22.png <djembe_ha_placed_run22.png>`_ (top placement run 22, the sixth floorplan),
+`djembe_ha_routed_run15.png <djembe_ha_routed_run15.png>`_ (top route run 15, routed, the RTL freeze efcd712),
 `djembe_ha_routed_run14.png <djembe_ha_routed_run14.png>`_ (top route run 14, routed),
 `djembe_ha_cts_run24.png <djembe_ha_cts_run24.png>`_ (top placement run 24, the clock trunk after the tree stage),
 `djembe_ha_placed.png <djembe_ha_placed.png>`_ (top placement run 16),

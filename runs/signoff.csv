@@ -3,19 +3,19 @@ djembe_ha,bench_alloc_per_cycle,1
 djembe_ha,bench_cycles,3592
 djembe_ha,bench_port_gbps,25.6
 djembe_ha,bench_slice_beats_per_cycle,0.75
-djembe_ha,cell_area_um2,6198.02
+djembe_ha,cell_area_um2,10734
 djembe_ha,core_area_um2,232220
 djembe_ha,die_area_um2,234401
-djembe_ha,excepted_endpoints,408
-djembe_ha,exceptions,16
-djembe_ha,hold_slack_ns,-0.041615
+djembe_ha,excepted_endpoints,474
+djembe_ha,exceptions,18
+djembe_ha,hold_slack_ns,-0.025129
 djembe_ha,max_delays_ns,11.25
 djembe_ha,period_ns,1.25
-djembe_ha,power_mw,287.508
-djembe_ha,setup_slack_ns,-0.230214
-djembe_ha,synth_cells,21831
-djembe_ha,timed_endpoints,34663
-djembe_ha,wire_length_um,2.0947e+06
+djembe_ha,power_mw,289.79
+djembe_ha,setup_slack_ns,-0.100507
+djembe_ha,synth_cells,21817
+djembe_ha,timed_endpoints,34615
+djembe_ha,wire_length_um,2.07582e+06
 ha_slice,bench_alloc_per_cycle,1
 ha_slice,bench_cycles,3592
 ha_slice,bench_port_gbps,25.6
