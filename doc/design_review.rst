@@ -274,7 +274,8 @@ routed slice with its own parasitics. Its rows R5-1 to R5-4 follow. The fixes of
      - Make signoff run 1, top placement runs 21 and 22, top route run 14. At placement 5 pins are over the
        limit on the estimate, none of them on a held net, against 3,691. Routed and signed off, the worst
        transition falls from 0.958 to 0.489 ns, but 13,775 pins are over at SS (top route run 14), against 5
-       on the placement estimate. Not met.
+       on the placement estimate. On the RTL freeze, with the estimate from routed wires and the slice pin
+       buffers, 819 pins are over at SS, the worst 0.311 ns (top route run 15). Not met.
    * - R3-1
      - The returns of slices 0 to 3 and of slices 4 to 7 are merged apart, so a cut through channel 1 or 5
        carries a group's returns both ways: 1,249 nets cross the north band and 1,384 the middle band there,
@@ -314,8 +315,9 @@ routed slice with its own parasitics. Its rows R5-1 to R5-4 follow. The fixes of
      - medium
      - The tree builder buffers its own long wires every 60 um, so that it balances them. A matched trunk
        to the eight slice pins, which the case proposes, is not built.
-     - Tree stage of top placement run 22, top route run 14. Not met: the spread across the hierarchy is
-       174.9 ps at SS routed, and sign-off's port skew fails at 100.5 ps.
+     - Tree stage of top placement run 22, top route run 14: not met, the spread across the hierarchy
+       174.9 ps at SS routed, and sign-off's port skew failing at 100.5 ps. With the designed trunk of top
+       placement run 24, top route run 15 reads 65.1 ps at SS across the hierarchy, and port skew passes.
    * - R3-6
      - The specification gave the channels as 11.81 um (they are 11.90) and said that no top signal
        crosses a slice, while 68 connections between channels still go round one.

@@ -373,13 +373,24 @@ and the repairs run a second time on the legal placement. A cell that the repair
 moved more than 3 um gets rev A's cell and place back first, and the second round buffers its nets instead.
 A pin still over the limit at the end of a long two-pin net gets a repeater halfway.
 
-Only the nets of added, moved or reshaped cells lose their wires. The global router then routes exactly
-those nets around the kept wires, with no layer adjustment, because the kept wires already take their
-tracks, and the detailed router finishes them. When the extracted slice misses a target, the stage repairs
-it once more on its own SPEF, places and routes that round's cells in the same way and extracts again. It
-writes the database, netlist and GDS to ``build/ha_slice_revb``, and ``make slice-revb-abstract`` writes
-its views there under rev A's cell and library names, so that the top's rev B reads them in place of rev
-A's. The stage prints the cells it added, resized and moved.
+The nets of added, moved or reshaped cells lose their wires, and the global router routes exactly those nets
+around the kept wires, with no layer adjustment, because the kept wires already take their tracks. Every other
+signal net then loses its wires too and is routed again on rev A's guides, since rev A's M2 wires over former
+fill took the new cells' pin access; a clock net keeps its wires unless they cross a changed cell on M1 or M2.
+When the extracted slice misses a target, the stage repairs it once more on its own SPEF, places and routes that
+round's cells in the same way and extracts again.
+
+A threshold stage, ``flow/ha_slice/revb_swap.tcl``, follows in a session of its own on the routed database and
+its extraction, because the repair rounds judge their buffers on placement estimates and the route lays some of
+them longer. It swaps the cells of each path under 1 ps of setup slack at SS to their SLVT twin, the stage with
+the longest delay first, and takes back any swap that would lower hold at FF below its value before the swaps.
+A twin has the same footprint and pins, so no cell moves and no wire changes. The driver of a pin still over the
+transition limit, with no faster twin, gets the smallest cell of its function and threshold that brings its net
+under 95 ps; it is placed with every other cell locked, its nets are routed again around the kept wires, and the
+slice is extracted again. The stage writes the database, netlist and GDS to ``build/ha_slice_revb``, and
+``make slice-revb-abstract`` writes its views there under rev A's cell and library names, so that the top's rev
+B reads them in place of rev A's. The rev B stage prints the cells it added, resized and moved against rev A,
+and the threshold stage each cell that it swaps or grows.
 
 The slice's ``[frozen]`` table keeps ports, pins, pin order, outline, clock tree and logic against rev A's
 final database, and a goal holds the moved cells to 854, 2% of rev A's 42,732 standard cells. The
@@ -387,31 +398,32 @@ register files and the power grid have no item of their own there. The stage nev
 edits a special net, and sign-off's grid and macro checks cover the grid's connection and the macros'
 legality.
 
-The slice's rev B is not signed off yet. The figures below are the stage's own extraction in slice rev B run 3,
-after its repair round on the extracted slice. Its detailed route leaves 2,758 violations in the tracker's compare
-block.
+The slice's rev B is signed off (slice rev B run 9, SIGNOFF PASS). Its figures:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - slice rev B run 3
+     - slice rev B run 9
    * - setup at SS
      - 0 ps or more
-     - -23.4 ps
+     - +5.9 ps
    * - hold at FF, 10 ps uncertainty
      - 0 ps or more
      - +2.0 ps
    * - data pins over 100 ps at SS
      - none
-     - 4 (worst 108.4 ps)
+     - none (worst 99.7 ps)
    * - cells added, resized, moved
      - fewer than 854 moved
-     - 3,246, 305, 185 (0.43%)
+     - 3,475, 287, 164 (0.38%) by the rev B stage, then 9 swapped to SLVT and 1 grown
    * - SLVT share
      - 28% or less
      - 11.5%
    * - hold buffers, share of cell area
      - under 8%
      - 7.15%
+   * - static IR drop
+     - 0.5%
+     - 0.348% VDD, 0.346% VSS

@@ -1548,6 +1548,9 @@ placed cells are repeaters on the long wires of the crossbars across the L.
    * - eight slices and the top, routed on the sixth floorplan
      - 390,094 (8 x 42,732 + 48,238), 87% over the estimate
      - slice route run 6, top route run 14
+   * - eight slices and the top, routed on the RTL freeze, with pin buffers and the designed trunk
+     - 410,852 (8 x 42,732 + 68,996), 97% over the estimate
+     - slice route run 6, top route run 15
 
 The sign-off limits set the planned size ``cells`` at 48,000 for the slice and 34,000 for the top, twice
 the estimates of 24,000 and 17,000. The size check bounds only the synthesized netlist from above, at 1.5

@@ -691,19 +691,23 @@ asserted by the testbench on every uncontended probe.
        1,987, 1,987, 1,987 and 1,984 flops. Before the scan stitch removed the tie buffer of each
        ``scan_out``, the check failed on two drivers of every ``scan_out`` bit at both levels
    * - scan shift, top
-     - 37 chains, 68,278 flops, shift on top placement run 2's database, which still had the two drivers.
-       Not run again, because no placed top database at hand could be tied to a later recorded run
+     - 37 chains, 69,222 flops, shift on the final databases of top route run 15. On top placement run 2's
+       database, which still had the two drivers, 37 chains of 68,278 flops shifted
    * - control outputs after reset
      - passes, 17 outputs, on the RTL of commit 580bf9d, unchanged up to commit 739ef8e, on the RTL
        of commit 2254eeb and on that of commit efcd712
    * - SLVT share
-     - 11.0% slice, 7.0% top, 10.5% over the hierarchy (slice placement run 3, top placement run 2)
+     - 11.5% slice, 9.1% top, 11.1% over the hierarchy (slice route run 6, top route run 15)
    * - channels
-     - 11.92 um between the slices of every pair (top placement run 6's floorplan)
+     - 11.90 um between the slices of every pair (top route run 15)
    * - slice boundary
-     - 6,487 of 12,840 slice pins miss on the routed top of top route run 14, which had no pin
-       buffers, the worst at 176.42 um. 96 of them are unloaded outputs whose net reaches no cell
+     - passes on top route run 15, every one of 12,840 slice pins with its first cell within 14 um, the
+       worst at 13.13 um. On top route run 14, which had no pin buffers, 6,487 missed, the worst at
+       176.42 um
    * - hold buffers, skew
-     - not run, no clock tree at the top
+     - pass on top route run 15: hold buffers 7.04% of the slice's cell area and 1.77% of the top's;
+       skew within ``clk_core`` 65.1 ps at SS, 49.1 ps at TT and 45.6 ps at FF over 69,136 flops
    * - IR drop, flat timing
-     - not run, no routed top and no sign-off report
+     - on top route run 15, the sum over the hierarchy passes (1.489% on VDD, 1.574% on VSS, with the
+       final stage of commit 75cf471), and flat timing fails: setup -126.8 ps at SS, hold -11.7 ps at SS,
+       -16.4 ps at TT and -22.0 ps at FF

@@ -902,6 +902,17 @@ once a clock tree is built. DRC is not counted before detailed routing.
      - 257 (router, 16 rounds)
      - 10,734 (cells, sign-off)
      - 68,996 (final)
+   * - `slice rev B run 9 <slice_revb_9.rst>`_
+     - ``ha_slice`` rev B, the threshold stage on the routed extraction, on slice route run 7
+     - dcdf2ee
+     - GDS, views and sign-off (PASS)
+     - +5.9 (SS, sign-off)
+     - 0
+     - +2.0 (FF, sign-off)
+     - not run
+     - 0 (router), 0 in the sign-off check
+     - 6,800
+     - 46,207
 
 From top placement run 5 on, the top's placement estimates long wires at M6 rather than at the platform's mixed
 value, so its placement slack reads better than that of earlier runs for the same paths. The slack at global route

@@ -32,3 +32,19 @@ ha_slice,setup_slack_ns,0.00835
 ha_slice,synth_cells,30294
 ha_slice,timed_endpoints,34588
 ha_slice,wire_length_um,379748
+ha_slice_revb,bench_alloc_per_cycle,1
+ha_slice_revb,bench_cycles,3592
+ha_slice_revb,bench_port_gbps,25.6
+ha_slice_revb,bench_slice_beats_per_cycle,0.75
+ha_slice_revb,cell_area_um2,6799.62
+ha_slice_revb,core_area_um2,11105.1
+ha_slice_revb,die_area_um2,11618.2
+ha_slice_revb,excepted_endpoints,0
+ha_slice_revb,exceptions,2
+ha_slice_revb,hold_slack_ns,0.00203
+ha_slice_revb,period_ns,1.25
+ha_slice_revb,power_mw,33.5052
+ha_slice_revb,setup_slack_ns,0.005932
+ha_slice_revb,synth_cells,30294
+ha_slice_revb,timed_endpoints,34588
+ha_slice_revb,wire_length_um,386149

@@ -17,8 +17,8 @@ The detailed route took 8,629 s and left 257 violations after its 16 rounds (590
 
 237 of the 257 are Rect Only markers on M5 (207) and M4 (30), and 9 more are spacing markers on M6 and M5, all on
 the clock trunk's nets, which carry the trunk's non-default rule of double width (0.048 um on M4 and M5, 0.064 um on
-M6 and M7). The other 11 are shorts, spacing and end-of-line markers on signal nets, 7 of them within 3 um of (441, 309) um
-in the north band. No antenna violation was found.
+M6 and M7). The other 11 are shorts, spacing and end-of-line markers on signal nets, 7 of them within 3 um of (441,
+309) um in the north band. No antenna violation was found.
 
 Sign-off
 --------
@@ -99,11 +99,12 @@ with ``--only structure,crossings,grid,ir,lvs`` on 6 threads, in its own folder,
            drop/VSS: 1.2281 % (at most 2.5), 8.6 mV at u_slice4 (362.043, 212.301)
            fail pending/*: nothing fails under the pending row djembe_ha:ir: remove the row
 
-The drop passes on both rails, and the pending row of the top's IR drop is removed. ``scripts/checks/ir_sum.py``
-on this report and slice route run 7's reads 1.489% on VDD and 1.574% on VSS against 3%, so that row goes too.
-``make check-flat-timing`` on the final databases and sign-off's parasitics fails: setup -126.8 ps at SS, hold
--11.7 ps at SS, -16.4 ps at TT and -22.0 ps at FF, on the paths of the top's own misses. ``make check-scan-top`` shifts a pattern through all 37 chains and 69,222
-flops of the final databases. The reset-outputs check was not run again; its input, the RTL, did not change.
+The drop passes on both rails, and the pending row of the top's IR drop is removed. ``scripts/checks/ir_sum.py`` on
+this report and slice route run 7's reads 1.489% on VDD and 1.574% on VSS against 3%, so that row goes too. ``make
+check-flat-timing`` on the final databases and sign-off's parasitics fails: setup -126.8 ps at SS, hold -11.7 ps at
+SS, -16.4 ps at TT and -22.0 ps at FF, on the paths of the top's own misses. ``make check-scan-top`` shifts a
+pattern through all 37 chains and 69,222 flops of the final databases. The reset-outputs check was not run again;
+its input, the RTL, did not change.
 
 Diagnosis
 ---------
