@@ -43,11 +43,12 @@ The documents in `doc/`, the Murphi models, the Python reference model, the RTL 
 efcd712) with its testbench, and the constraints by level and mode. Commit efcd712 changed only the top's RTL from the
 freeze at commit 580bf9d: the slices' reset flops are cleared by the top's reset, so a core reset of 2 cycles no longer
 leaves the top's credit and event counters wrong, and APB address bits 1:0 are no longer decoded. The slice's flow to
-GDS with its hand-off views, signed off. The top of the RTL freeze, routed to GDS (top route run 15): its skew, hold
-buffers, IR drop (with the sum over the hierarchy), slice boundary, channels, SLVT share, structure, crossings and grid
-pass, the last four after the final stage and sign-off entries of commit 75cf471. The project's own checks, each seen to
-fail on its bad input. Every scan chain of the routed top shifts (37 chains, 69,222 flops, top route run 15). The scan
-pins' functional-mode setup is a false path with its reason (top timing run 1).
+GDS with its hand-off views, signed off, and the slice's rev B, signed off (slice rev B run 9). The top of the RTL
+freeze, routed to GDS (top route run 15): its skew, hold buffers, slice boundary, channels, SLVT share, IR drop (with
+the sum over the hierarchy), structure, crossings and grid pass, the last four after the final stage and sign-off
+entries of commit 75cf471. The project's own checks, each seen to fail on its bad input. Every scan chain of the routed
+top shifts (37 chains, 69,222 flops, top route run 15). The scan pins' functional-mode setup is a false path with its
+reason (top timing run 1).
 
 ## Open
 
