@@ -41,10 +41,29 @@ set dbu [$block getDbUnitsPerMicron]
 insert_buffer -net [$clock_net getName] -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name clkbuf_port_$clock_port \
   -location [list [expr {double([$pin_box xCenter]) / $dbu}] [expr {double([$pin_box yCenter]) / $dbu - 1.0}]]
 
+# clock input repeater
+# the port lies on the slice's top edge and the tree's root near its middle, about 110 um apart, and at the end of
+# that wire the root's input reached 86 ps at SS on the routed slice of commit c34e088, over the constraints' 70 ps
+# clock limit. A second BUFx16f halfway along splits the wire.
+set port_buffer [lindex [[[$block findBTerm $clock_port] getNet] getITerms] 0]
+set trunk [[$port_buffer getInst] findITerm Y]
+foreach iterm [[$trunk getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root [$iterm getInst]
+  }
+}
+lassign [[$port_buffer getInst] getLocation] port_x port_y
+lassign [$root getLocation] root_x root_y
+insert_buffer -net [[$trunk getNet] getName] -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name clkbuf_port_repeater \
+  -location [list [expr {($port_x + $root_x) / 2.0 / $dbu}] [expr {($port_y + $root_y) / 2.0 / $dbu}]]
+utl::info FLW 243 [format "clock input repeater halfway between %s and %s, %.1f um apart" \
+  [[$port_buffer getInst] getName] [$root getName] \
+  [expr {double(abs($port_x - $root_x) + abs($port_y - $root_y)) / $dbu}]]
+
 # register files on the leaves
-# each pair of clock pins gets a leaf buffer of its own, placed at the pins and driven from the parent of the nearest
-# register leaf. Once the constraints are read again, the buffer moves up the tree until the register file is
-# clocked 5 to 30 ps ahead of the registers' mean, so that it stays early through the repairs.
+# each pair of clock pins gets a leaf buffer of its own, placed at the pins and fed through a tap buffer from the
+# parent of the nearest register leaf. Once the constraints are read again, the tap moves up the tree until the
+# register file is clocked 5 to 30 ps ahead of the registers' mean, so that it stays early through the repairs.
 set register_clock_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set register_clock_pins [get_full_name $pin] 1
@@ -76,9 +95,29 @@ while {[llength $nets]} {
 }
 utl::info FLW 141 "[llength $leaves] leaf nets of the register tree"
 
+# The leaf buffer is fed through a tap buffer of its own, kept halfway between the tap's driver and the leaf buffer,
+# because the register files lie at the slice's west edge, up to 70 um from the tree nets that clock them early
+# enough, and a branch that long took the leaf buffer's input to 85 ps at SS on the routed slice of commit c34e088,
+# over the constraints' 70 ps clock limit.
 set memory_leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set memories {}
 set memory_buffers {}
+set memory_taps {}
+
+proc buffer_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc place_tap {tap buffer} {
+  lassign [[[[[buffer_input $tap] getNet] getFirstOutput] getInst] getLocation] driver_x driver_y
+  lassign [$buffer getLocation] x y
+  $tap setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+  $tap setPlacementStatus PLACED
+}
 foreach iterm $memory_clock_pins {
   dict lappend memories [[$iterm getInst] getName] $iterm
 }
@@ -114,9 +153,19 @@ dict for {name pins} $memories {
   set buffer [odb::dbInst_create $block $memory_leaf_master clkbuf_memory_[regsub -all {[^A-Za-z0-9]} $name _]]
   set leaf [odb::dbNet_create $block [$buffer getName]_net]
   $leaf setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
+  set tap [odb::dbInst_create $block $memory_leaf_master clkbuf_memory_tap_[regsub -all {[^A-Za-z0-9]} $name _]]
+  set tap_net [odb::dbNet_create $block [$tap getName]_net]
+  $tap_net setSigType CLOCK
+  foreach iterm [$tap getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm connect $parent
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $tap_net
+    }
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $tap_net
     } elseif {[$iterm isOutputSignal]} {
       $iterm connect $leaf
     }
@@ -125,8 +174,10 @@ dict for {name pins} $memories {
     $iterm connect $leaf
   }
   dict set memory_buffers $name $buffer
+  dict set memory_taps $name $tap
   $buffer setLocation [expr {$x + 2 * [$block getDbUnitsPerMicron]}] $y
   $buffer setPlacementStatus PLACED
+  place_tap $tap $buffer
   utl::info FLW 142 [format "%s on leaf %s beside %s, %.1f um away" $name [$leaf getName] [$leaf_buffer getName] \
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
@@ -139,6 +190,17 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+
+# clock transitions
+# the buffer that drives a clock net with a pin over 52 ps on these estimates grows, which leaves room for the
+# routed wires: the routed slice of commit c34e088 read its clock pins up to 25 ps slower than this stage's
+# estimates of the same tree, on the long nets near the root. This runs ahead of the trim, which balances what it changes, and again after the
+# register files are hung higher in the tree.
+set clock_slew_target 52.0
+set grown [grow_clock_drivers $clock_slew_target {estimate_parasitics -placement}]
+utl::info FLW 244 "[dict size $grown] clock buffers grown for transitions"
+detailed_placement
+estimate_parasitics -placement
 
 # clock trim
 # the tree builder balances the 65 gated subtrees against the free-running registers only coarsely, through chains
@@ -164,40 +226,52 @@ proc memory_offsets {name} {
   return [list [tcl::mathfunc::max {*}$offsets] [tcl::mathfunc::min {*}$offsets]]
 }
 
-proc buffer_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-}
-
-# each register file's leaf buffer moves up the tree until it is 5 to 30 ps ahead of the mean
+# each register file's tap buffer moves up the tree, no higher than the root's input, until the register file is 5
+# to 30 ps ahead of the mean
 dict for {name buffer} $memory_buffers {
+  set tap [dict get $memory_taps $name]
   set name [string map {\\ ""} $name]
-  set input [buffer_input $buffer]
+  set input [buffer_input $tap]
   lassign [memory_offsets $name] latest earliest
   while {$latest > -5e-12} {
     set parent_net [$input getNet]
     set parent_driver [[$parent_net getFirstOutput] getInst]
-    if {![get_property [get_lib_cells -of_objects [get_cells [$parent_driver getName]]] is_buffer]} {
+    if {![get_property [get_lib_cells -of_objects [get_cells [$parent_driver getName]]] is_buffer]
+        || [string match clkbuf_port_* [$parent_driver getName]]} {
       break
     }
     $input disconnect
     $input connect [[buffer_input $parent_driver] getNet]
+    place_tap $tap $buffer
     estimate_parasitics -placement
     lassign [memory_offsets $name] latest earliest
     if {$earliest < -30e-12} {
       $input disconnect
       $input connect $parent_net
+      place_tap $tap $buffer
       estimate_parasitics -placement
       lassign [memory_offsets $name] latest earliest
       break
     }
   }
-  utl::info FLW 147 [format "%s driven from %s, %+.1f to %+.1f ps from the mean" [$buffer getName] \
+  utl::info FLW 147 [format "%s driven from %s, %+.1f to %+.1f ps from the mean" [$tap getName] \
     [[$input getNet] getName] [expr {$earliest * 1e12}] [expr {$latest * 1e12}]]
 }
+
+# the clock buffers grown again for what the register files' tap buffers add high in the tree
+detailed_placement
+estimate_parasitics -placement
+set grown [grow_clock_drivers $clock_slew_target {estimate_parasitics -placement}]
+utl::info FLW 244 "[dict size $grown] clock buffers grown for transitions"
+detailed_placement
+estimate_parasitics -placement
+dict for {name buffer} $memory_buffers {
+  lassign [memory_offsets [string map {\\ ""} $name]] latest earliest
+  set tap [dict get $memory_taps $name]
+  utl::info FLW 147 [format "%s driven from %s, %+.1f to %+.1f ps from the mean" [$tap getName] \
+    [[[buffer_input $tap] getNet] getName] [expr {$earliest * 1e12}] [expr {$latest * 1e12}]]
+}
+report_clock_slews
 
 utl::info FLW 143 "before repair"
 report_stage
@@ -227,5 +301,6 @@ report_clock_latency -digits 1
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 report_clock_arrivals
+report_clock_slews
 
 write_db build/ha_slice/5_cts.odb

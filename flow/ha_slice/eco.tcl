@@ -133,6 +133,17 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getMaster] [$inst getLocation]]
 }
 
+# clock transitions on the routed wires
+# the buffer that drives a clock net with a pin over 64 ps on the extraction grows, as in the tree stage, so that the
+# clock path keeps the constraints' 70 ps with room for the route below, which lays every wire again. A grown buffer
+# is placed again with the ECO's other cells.
+report_clock_slews
+set grown [grow_clock_drivers 64.0 {}]
+dict for {name master} $grown {
+  utl::info FLW 245 "$name: $master to [get_property [get_cells $name] ref_name]"
+}
+report_clock_slews
+
 # setup paths to SLVT
 # the SLVT twin of a cell has the same footprint and pins, so a swap needs no new wires. Registers and the clock
 # tree keep their threshold voltage, so that the clock arrivals stay as routed.
@@ -313,6 +324,7 @@ foreach corner $::env(CORNERS) {
 read_constraints
 utl::info FLW 187 "after the ECO, extracted"
 report_stage
+report_clock_slews
 report_clock_arrivals
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1

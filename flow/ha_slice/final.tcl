@@ -28,6 +28,7 @@ read_constraints
 
 # reports
 report_stage
+report_clock_slews
 report_clock_arrivals
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1

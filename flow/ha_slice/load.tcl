@@ -142,7 +142,7 @@ proc insert_clock_delay {input cell} {
 # leaf buffer's. A group that is early gets a delay buffer in front of its input. One that is late sheds a buffer
 # that drives it alone, such as a delay buffer of the tree builder, with a smaller delay buffer where that comes
 # nearer. Other buffers are never bypassed, because the branch would load a net of the trunk and slow every group
-# on it. Each pass times the slice once and predicts its edits from the arrivals at the pins and the delays that
+# on it, and neither is a register file's tap buffer, which the tree stage moves up the tree instead. Each pass times the slice once and predicts its edits from the arrivals at the pins and the delays that
 # the buffer cells have shown.
 proc trim_clock_groups {groups target tolerance refresh} {
   global clock_delay_cells
@@ -190,7 +190,8 @@ proc trim_clock_groups {groups target tolerance refresh} {
       set parent [$input getNet]
       if {$offset > 0} {
         set driver [$parent getFirstOutput]
-        if {$driver eq "NULL" || [$parent getITermCount] != 2 || ![is_buffer [$driver getInst]]} {
+        if {$driver eq "NULL" || [$parent getITermCount] != 2 || ![is_buffer [$driver getInst]]
+            || [string match clkbuf_memory_tap_* [[$driver getInst] getName]]} {
           continue
         }
         set driver_inst [$driver getInst]
@@ -317,4 +318,129 @@ proc trim_clock_tree {refresh} {
   }
   incr edits [trim_clock_groups $memories [expr {$target - 15e-12}] 10e-12 $refresh]
   return $edits
+}
+
+# clock transitions
+# the constraints limit the clock path to 70 ps (set_max_transition -clock_path), but the timer applies that limit
+# only while the clock is ideal: once the tree is propagated, report_check_types holds clock pins to the 150 ps of
+# the data paths. The stages therefore measure the clock network's pins themselves against this limit.
+set ::clock_slew_limit 70.0
+
+# every pin on the nets from the clock port through buffers, inverters and clock gates to the registers' and the
+# register files' clock pins, by the timer's names
+proc clock_network_pins {} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set registers [get_full_name $pin] 1
+  }
+  set port [get_full_name [lindex [get_property [get_clocks clk_core] sources] 0]]
+  set nets [list [[$block findBTerm $port] getNet]]
+  set seen {}
+  set pins {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [string map {\\ ""} [$inst getName]]
+      set name $inst_name/[[$iterm getMTerm] getName]
+      lappend pins $name
+      if {[$iterm isOutputSignal] || [dict exists $registers $name] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set lib_cell [get_lib_cells -of_objects [get_cells $inst_name]]
+      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]
+          || [string match ICG* [get_property $lib_cell name]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# the clock network's pins over the limit at any loaded corner, worst first, each as {slew pin}, in ps as the
+# libraries give it
+proc clock_slew_violators {{limit ""}} {
+  if {$limit eq ""} {
+    set limit $::clock_slew_limit
+  }
+  set over {}
+  foreach name [clock_network_pins] {
+    set pin [get_pins $name]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $limit} {
+      lappend over [list $slew $name]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $over]
+}
+
+# the count of clock pins over the limit, the worst transition on the clock network, and the ten worst pins
+proc report_clock_slews {} {
+  set pins [clock_network_pins]
+  set worst 0.0
+  set worst_pin ""
+  foreach name $pins {
+    set pin [get_pins $name]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $name
+    }
+  }
+  set over [clock_slew_violators]
+  utl::info FLW 241 [format "clock transitions: %d of %d clock network pins over %.0f ps, worst %.1f ps at %s" \
+    [llength $over] [llength $pins] $::clock_slew_limit $worst $worst_pin]
+  foreach entry [lrange [clock_slew_violators 0.0] 0 9] {
+    lassign $entry slew name
+    utl::info FLW 242 [format "clock pin %s %.1f ps" $name $slew]
+  }
+}
+
+# clock buffers from the weakest to the strongest
+set ::clock_buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+
+# the buffer that drives each clock net with a pin over the target grows one step on the ladder, in its threshold
+# voltage, a round at a time, until no pin is over or no such driver can grow. A driver that grows loads its own input
+# net more, which the next round sees. Returns the name and first master of each buffer that grew.
+proc grow_clock_drivers {target refresh} {
+  set grown {}
+  for {set round 1} {$round <= 8} {incr round} {
+    set drivers {}
+    foreach entry [clock_slew_violators $target] {
+      set net [get_nets -of_objects [get_pins [lindex $entry 1]]]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [$driver instance]] [$driver instance]
+      }
+    }
+    set edits 0
+    dict for {name cell} $drivers {
+      set master [get_property $cell ref_name]
+      if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} {
+        continue
+      }
+      set step [lsearch -exact $::clock_buffer_ladder $base]
+      if {$step < 0 || $step == [llength $::clock_buffer_ladder] - 1} {
+        continue
+      }
+      if {![dict exists $grown $name]} {
+        dict set grown $name $master
+      }
+      replace_cell $cell [lindex [get_lib_cells */[lindex $::clock_buffer_ladder [expr {$step + 1}]]_ASAP7_75t_$vt] 0]
+      incr edits
+    }
+    uplevel #0 $refresh
+    if {!$edits} {
+      break
+    }
+  }
+  return $grown
 }

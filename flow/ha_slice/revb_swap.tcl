@@ -251,6 +251,7 @@ if {[dict size $grown]} {
 }
 utl::info FLW 224 "rev B, final"
 report_stage
+report_clock_slews
 report_clock_arrivals
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1

@@ -144,6 +144,16 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
+# clock drivers
+# a clock pin still over 68 ps on the ECO's extraction has its driver grown, and the grown buffer is placed and routed
+# again with the data drivers
+report_clock_slews
+dict for {name master} [grow_clock_drivers 68.0 {}] {
+  if {![dict exists $resized $name]} {
+    dict set resized $name $master
+  }
+}
+
 if {[dict size $resized]} {
   dict for {name master} $resized {
     utl::info FLW 195 "$name: $master to [get_property [get_cells $name] ref_name]"
@@ -205,6 +215,7 @@ foreach corner $::env(CORNERS) {
 read_constraints
 utl::info FLW 197 "after the slew stage, extracted"
 report_stage
+report_clock_slews
 report_clock_arrivals
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
