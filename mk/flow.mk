@@ -132,3 +132,17 @@ top_constraints = constraints/djembe_ha.func.sdc
 
 top-synth:
 	$(call flow_stage,djembe_ha,$(top_build)/synth.v,$$(python3 scripts/rtl_files.py djembe_ha) flow/djembe_ha/config.mk flow/djembe_ha/canonicalize.tcl $(top_constraints),$(top_orfs) do-yosys-canonicalize do-yosys && cp $(top_build)/orfs/results/asap7/djembe_ha/base/1_2_yosys.v $(top_build)/synth.v,$(top_build)/logs/1_synth.log,$(flow_dont_use))
+
+# clock transitions of the final slice in each mode and at each corner, against the constraints' 70 ps clock limit
+# (make slice-clock-slews, or CLOCK_SLEW_BUILD=build/ha_slice_revb for rev B). A report, outside the chain.
+CLOCK_SLEW_BUILD ?= build/ha_slice
+.PHONY: slice-clock-slews
+
+slice-clock-slews:
+	@mkdir -p $(CLOCK_SLEW_BUILD)/reports
+	@for mode in func shift; do for corner in ss tt ff; do \
+	  VIEW_CORNER=$$corner CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_BUILD=$(CLOCK_SLEW_BUILD) \
+	    $(slice_orfs) WORK_HOME=$(CLOCK_SLEW_BUILD)/orfs_clock_slews run RUN_SCRIPT=flow/ha_slice/clock_slews.tcl \
+	    > $(CLOCK_SLEW_BUILD)/reports/clock_slews_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  grep -h "FLW-0241" $(CLOCK_SLEW_BUILD)/reports/clock_slews_$${mode}_$$corner.log | sed "s/^/$$mode $$corner: /" || exit 1; \
+	done; done

@@ -154,14 +154,92 @@ dict for {name master} [grow_clock_drivers 68.0 {}] {
   }
 }
 
-if {[dict size $resized]} {
-  dict for {name master} $resized {
-    utl::info FLW 195 "$name: $master to [get_property [get_cells $name] ref_name]"
+# long clock wires
+# a clock input still over 68 ps sits at the far end of a long wire that no driver size mends. A register so far from
+# its leaf buffer, such as one that the tree builder left 74 um from it in slice route run 8 (92.9 ps at SS on the
+# ECO's extraction, and 65 ps later than the registers' mean), moves to the nearest leaf net of the same clock, whose
+# registers are clocked with it, and both nets are routed again. Any other pin, such as a buffer's input at the end of
+# a long branch, gets a BUFx12 halfway between the driver and the far pins, which splits the wire.
+set split {}
+set reassigned {}
+set dbu [$block getDbUnitsPerMicron]
+foreach entry [clock_slew_violators 68.0] {
+  set pin [get_pins [lindex $entry 1]]
+  if {[get_property $pin direction] ne "input"} {
+    continue
   }
+  set db_pin [sta::sta_to_db_pin $pin]
+  set db_net [$db_pin getNet]
+  if {[regexp {^clknet_leaf_[0-9]+_(.*)$} [$db_net getName] -> clock]
+      && ![get_property [get_lib_cells -of_objects [$pin instance]] is_buffer]} {
+    lassign [$db_pin getAvgXY] found x y
+    set nearest ""
+    foreach net [$block getNets] {
+      if {$net eq $db_net || ![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> other] || $other ne $clock} {
+        continue
+      }
+      lassign [[$net getFirstOutput] getAvgXY] found leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $net
+        set best $distance
+      }
+    }
+    if {$nearest ne ""} {
+      $db_pin disconnect
+      $db_pin connect $nearest
+      lappend reassigned $db_net $nearest
+      utl::info FLW 227 [format "%s moved from %s to %s, %.1f um from its driver" [lindex $entry 1] [$db_net getName] \
+        [$nearest getName] [expr {double($best) / $dbu}]]
+      continue
+    }
+  }
+  dict lappend split [get_full_name [get_nets -of_objects $pin]] $pin
+}
+dict for {net_name pins} $split {
+  set db_net [sta::sta_to_db_net [get_nets $net_name]]
+  lassign [[$db_net getFirstOutput] getAvgXY] found driver_x driver_y
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {($driver_x + $x / [llength $pins]) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $y / [llength $pins]) / 2.0 / $dbu}]
+  insert_buffer -net [$db_net getName] -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L -buffer_name clock_split \
+    -location [list $x $y]
+  set buffer [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
+  [$buffer getNet] setSigType CLOCK
+  utl::info FLW 225 [format "%s splits %s at (%.1f, %.1f) um for %d pins" [[$buffer getInst] getName] \
+    [$db_net getName] $x $y [llength $pins]]
+}
 
-  # placement of the replaced cells, every other cell locked
+# hold
+# the ECO's detailed route lays the clock nets again as well, after the ECO's hold repair, and the clock arrivals
+# that it leaves differ from those that the repair saw (hold -15.5 ps at FF on the ECO's extraction in slice route
+# run 8, a scan path from a gated subtree into the free-running one). Hold is repaired here on the extraction, to 5 ps at FF as in the ECO, and
+# the new hold buffers are placed and routed with the other changed cells.
+utl::info FLW 226 [format "hold at FF before the repair %.1f ps" [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]]
+repair_timing -hold -hold_margin 5 -verbose
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $placed [$inst getName]]} {
+    incr added
+  }
+}
+utl::info FLW 226 [format "hold at FF after the repair %.1f ps, %d cells added in this stage" \
+  [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}] $added]
+
+dict for {name master} $resized {
+  utl::info FLW 195 "$name: $master to [get_property [get_cells $name] ref_name]"
+}
+if {[dict size $resized] || $added || [llength $reassigned]} {
+  # placement of the replaced and new cells, every other cell locked
   foreach inst [$block getInsts] {
-    if {![dict exists $resized [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $placed [$inst getName]] && ![dict exists $resized [string map {\\ ""} [$inst getName]]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -176,12 +254,22 @@ if {[dict size $resized]} {
     utl::error FLW 113 "$violations placement violations"
   }
 
-  # nets of the replaced and moved cells, routed again
+  # nets of the replaced and moved cells and the clock nets whose registers moved, routed again
   set rerouted {}
+  foreach net $reassigned {
+    if {![dict exists $rerouted [$net getName]]} {
+      dict set rerouted [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
   foreach inst [$block getInsts] {
-    lassign [dict get $placed [$inst getName]] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-      continue
+    if {[dict exists $placed [$inst getName]]} {
+      lassign [dict get $placed [$inst getName]] master location
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        continue
+      }
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
