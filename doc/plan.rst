@@ -976,9 +976,13 @@ stands on its north end, 1.7 um from its east edge, so the eight pins lie in one
 row, 79.344 um apart. Clock nets keep a transition of 70 ps or less at all corners (60 ps at the registers' clock
 pins at the typical corner).
 
-Any two registers of the hierarchy must lie within 100 ps of each other. A slice's view places its registers
-between 342.2 and 399.9 ps behind its clock pin at SS and between 206.7 and 247.2 ps at FF, a span of 57.8 ps and
-40.6 ps that includes the on-chip variation of the slice's own tree. The top's tree is held to the targets below.
+Any two registers of the hierarchy must lie within 100 ps of each other. The slice's views of slice route run 6
+place its registers between 342.2 and 399.9 ps behind its clock pin at SS and between 206.7 and 247.2 ps at FF, a
+span of 57.8 ps and 40.6 ps that includes the on-chip variation of the slice's own tree. The slice of slice route
+run 8, whose tree holds the clock path to 70 ps with a repeater on the wire from the clock pin to the root, clocks
+its registers later (from 390.4 to 437.0 ps at SS on the flow's extraction, a spread of 46.6 ps), and the targets
+below were set for the views of run 6, which slice route run 7 repeated. The top's tree is held to the targets
+below.
 With them the slices' registers span 68 ps at SS and 51 ps at FF, the top's registers lie inside that span, and
 about 30 ps of the 100 ps are left for the parasitics of the global and detailed routes. The spread of the top's
 registers also keeps the port registers well inside sign-off's window of 62.5 ps about their mean.

@@ -174,6 +174,17 @@ once a clock tree is built. DRC is not counted before detailed routing.
      - 0 (router), 0 in the sign-off check
      - 6,428 (7,841 with taps and register files, 71% of the core)
      - 42,732
+   * - `slice route run 8 <slice_route_8.rst>`_
+     - ``ha_slice``, ENTRIES 32, clock path held to 70 ps, clean rebuild
+     - 0e1694e
+     - GDS and views; SIGNOFF PASS
+     - +9.6 (SS, sign-off)
+     - 0
+     - +5.0 (FF, sign-off)
+     - not counted (changed nets only)
+     - 0 (router), 0 in the sign-off check
+     - 6,492 (71% of the core with taps and register files)
+     - 43,589
    * - `slice rev B run 1 <slice_revb_1.rst>`_
      - ``ha_slice`` rev B, ECO on rev A's final database
      - 69c8bb3
@@ -939,6 +950,7 @@ run 4a), `ha_slice_placed_run2.png <ha_slice_placed_run2.png>`_ (slice placement
 `djembe_ha_placed_run27.png <djembe_ha_placed_run27.png>`_ (top placement run 27, the placement stage's own
 picture scaled to 1,000 pixels with ImageMagick's ``convert``, the slice pin buffers in rows along the pin ends),
 `djembe_ha_placed_run22.png <djembe_ha_placed_run22.png>`_ (top placement run 22, the sixth floorplan),
+`ha_slice_routed_run8.png <ha_slice_routed_run8.png>`_ (slice route run 8, routed, the clock path held to 70 ps),
 `djembe_ha_routed_run15.png <djembe_ha_routed_run15.png>`_ (top route run 15, routed, the RTL freeze efcd712),
 `djembe_ha_routed_run14.png <djembe_ha_routed_run14.png>`_ (top route run 14, routed),
 `djembe_ha_cts_run24.png <djembe_ha_cts_run24.png>`_ (top placement run 24, the clock trunk after the tree stage),

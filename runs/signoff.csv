@@ -20,18 +20,18 @@ ha_slice,bench_alloc_per_cycle,1
 ha_slice,bench_cycles,3592
 ha_slice,bench_port_gbps,25.6
 ha_slice,bench_slice_beats_per_cycle,0.75
-ha_slice,cell_area_um2,6428.34
+ha_slice,cell_area_um2,6492.42
 ha_slice,core_area_um2,11105.1
 ha_slice,die_area_um2,11618.2
 ha_slice,excepted_endpoints,0
 ha_slice,exceptions,2
-ha_slice,hold_slack_ns,0.003929
+ha_slice,hold_slack_ns,0.004993
 ha_slice,period_ns,1.25
-ha_slice,power_mw,33.325
-ha_slice,setup_slack_ns,0.00835
+ha_slice,power_mw,33.443
+ha_slice,setup_slack_ns,0.009561
 ha_slice,synth_cells,30294
 ha_slice,timed_endpoints,34588
-ha_slice,wire_length_um,379748
+ha_slice,wire_length_um,384625
 ha_slice_revb,bench_alloc_per_cycle,1
 ha_slice_revb,bench_cycles,3592
 ha_slice_revb,bench_port_gbps,25.6
