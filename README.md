@@ -94,7 +94,7 @@ met: no clock pin is over 70 ps, the worst 63.6 ps at SS, 58.5 ps at TT and 57.5
 
 | item | figure | run (commit) |
 |---|---|---|
-| `ha_slice_revb`, clock pins over 70 ps | not measured; rev B keeps the clock tree of the slice that it is built on, and slice rev B run 9 is built on the slice of slice route run 7, whose tree had 14 clock pins over 70 ps at SS (worst 86.1 ps at `clkbuf_0_clk_core/A`), 2 at TT and 1 at FF | slice rev B run 9 (dcdf2ee) |
+| `ha_slice_revb`, clock pins over 70 ps | not measured; rev B keeps the clock tree of the slice that it is built on, and slice rev B run 9 is built on the slice of slice route run 7, whose scripts commit c34e088 keeps and whose tree had, at that commit, 14 clock pins over 70 ps at SS (worst 86.1 ps at `clkbuf_0_clk_core/A`), 2 at TT and 1 at FF | slice rev B run 9 (dcdf2ee) |
 | `djembe_ha`, clock pins over 70 ps | not measured against 70 ps; sign-off's clock item reads 82.7 ps at TT on 10 clock pins, so the top misses 70 ps as well | top route run 15 (efcd712) |
 
 ## Testing
