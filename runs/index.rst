@@ -924,6 +924,17 @@ once a clock tree is built. DRC is not counted before detailed routing.
      - 0 (router), 0 in the sign-off check
      - 6,800
      - 46,207
+   * - `slice rev B run 10 <slice_revb_10.rst>`_
+     - ``ha_slice`` rev B, the stages of run 9, on slice route run 8
+     - 0e1694e
+     - GDS, views and sign-off (FAIL, 14 data pins over 100 ps)
+     - +1.4 (SS, flow)
+     - 0
+     - +1.4 (FF, flow)
+     - not run
+     - not counted
+     - 6,872
+     - 47,181
 
 From top placement run 5 on, the top's placement estimates long wires at M6 rather than at the platform's mixed
 value, so its placement slack reads better than that of earlier runs for the same paths. The slack at global route

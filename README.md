@@ -13,7 +13,8 @@ The top as routed in top route run 15.
 **The design is not signed off.** The slice ends in SIGNOFF PASS (slice route run 8, commit 0e1694e, whose tree holds
 the clock path to the constraints' 70 ps), the top in SIGNOFF FAIL (top route run 15, on the RTL freeze efcd712, built
 on the slice of slice route run 7), and the slice's rev B in SIGNOFF PASS on the slice of slice route run 7 (slice rev
-B run 9, commit dcdf2ee); rev B on the slice of run 8 is not yet signed off. The top's rev B stage does not exist yet.
+B run 9, commit dcdf2ee) and in SIGNOFF FAIL on the slice of run 8 (slice rev B run 10, 14 data pins over its 100 ps
+transition). The top's rev B stage does not exist yet.
 The top's sign-off figures are those of top route run 15, with its final stage and sign-off entries of commit 75cf471
 for structure, crossings, grid and IR drop; the slice's are those of slice route run 8, and rev B's those of slice rev
 B run 9. Each run is given with the commit it was built from.
@@ -36,7 +37,7 @@ B run 9. Each run is given with the commit it was built from.
 | throughput | 25.6 GB/s a port direction, 1 allocation a cycle at one slice | 25.6 GB/s, 1.00; the transmit data queue of one slice holding only `CompData` beats drains 0.75 beats a cycle, its sizing figure | bench `workload` (894f868; queue 739ef8e) | met in RTL simulation |
 | request to Grant or Retry | at most 8 cycles | met on every uncontended probe | bench (894f868) | met in RTL simulation |
 | mutants, coverage | 85% and 70% caught; 90% of lines and branches | top 93.3% and 100%, slice 93.3% and 100%; 100% at both levels | sign-off (3f20cff) | met |
-| sign-off | SIGNOFF PASS at both levels and revisions | slice PASS, slice rev B PASS on the slice of run 7, top FAIL (19 checks passed, and structure, crossings, grid and IR drop after commit 75cf471), top rev B not built | slice route run 8, slice rev B run 9 (dcdf2ee), top route run 15 | open |
+| sign-off | SIGNOFF PASS at both levels and revisions | slice PASS, slice rev B PASS on the slice of run 7 and FAIL on that of run 8 (14 data pins over 100 ps, slice rev B run 10), top FAIL (19 checks passed, and structure, crossings, grid and IR drop after commit 75cf471), top rev B not built | slice route run 8, slice rev B run 9 (dcdf2ee), top route run 15 | open |
 
 ## Closed
 
@@ -75,7 +76,9 @@ The top is not signed off (top route run 15, SIGNOFF FAIL):
   at SS in its sign-off), so the top's tree must be trimmed to the new views before its next route.
 - Rev B of the top: its stage does not exist yet. The slice's rev B is signed off with +5.9 ps of setup at SS and
   +2.0 ps of hold at FF on the slice of slice route run 7 (slice rev B run 9), a small hold margin against the 4 to
-  6 ps by which flat timing reads hold worse at a top; rev B on the slice of run 8 is not yet signed off.
+  6 ps by which flat timing reads hold worse at a top. On the slice of run 8 rev B fails sign-off (slice rev B run
+  10): 14 data pins stay over its 100 ps transition at SS, up to 115.5 ps, which the threshold stage did not mend;
+  setup and hold keep +1.4 ps, and hold buffers are 7.99% of the cell area.
 - Four mutants survive, two at each level, each with its reason in the verification reference.
 
 Each miss is a row of `signoff/pending`, and the history is in `runs/`.
@@ -90,11 +93,12 @@ only to an ideal clock, so neither the flow's transition counts nor sign-off's e
 clock's pins to it. The slice's stages measure the clock network against it themselves (FLW-0241), and
 `make slice-clock-slews` reads the final slice in each mode at each corner. On the slice of slice route run 8 the
 items `ha_slice:electrical:slew/func/SS`, `/TT`, `/FF` and `ha_slice:electrical:slew/shift/SS`, `/TT`, `/FF` are
-met: no clock pin is over 70 ps, the worst 63.6 ps at SS, 58.5 ps at TT and 57.5 ps at FF in both modes.
+met: no clock pin is over 70 ps, the worst 63.6 ps at SS, 58.5 ps at TT and 57.5 ps at FF in both modes. Rev B on
+that slice (slice rev B run 10) has none over either, the worst 63.8 ps at SS.
 
 | item | figure | run (commit) |
 |---|---|---|
-| `ha_slice_revb`, clock pins over 70 ps | not measured; rev B keeps the clock tree of the slice that it is built on, and slice rev B run 9 is built on the slice of slice route run 7, whose scripts commit c34e088 keeps and whose tree had, at that commit, 14 clock pins over 70 ps at SS (worst 86.1 ps at `clkbuf_0_clk_core/A`), 2 at TT and 1 at FF | slice rev B run 9 (dcdf2ee) |
+| `ha_slice_revb`, clock pins over 70 ps, rev B on the slice of slice route run 7 | not measured; rev B keeps the clock tree of the slice that it is built on, and the slice of slice route run 7, whose scripts commit c34e088 keeps, had at that commit 14 clock pins over 70 ps at SS (worst 86.1 ps at `clkbuf_0_clk_core/A`), 2 at TT and 1 at FF | slice rev B run 9 (dcdf2ee) |
 | `djembe_ha`, clock pins over 70 ps | not measured against 70 ps; sign-off's clock item reads 82.7 ps at TT on 10 clock pins, so the top misses 70 ps as well | top route run 15 (efcd712) |
 
 ## Testing
